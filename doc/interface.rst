@@ -1,0 +1,430 @@
+Soapstone-HA interface
+======================
+
+Soapstone-HA is the snoop-filter home agent of one mesh stop. It receives read requests from the 64 cores over the
+mesh, tracks in its filter which pairs of cores may hold each line homed at this stop, and answers every request with
+a completion. When a request needs other pairs to give up or share a line, the home snoops them, tells the requester
+to wait with a Retry response, and sends a Grant once every acknowledge is back and the filter holds the new state.
+This note gives everything that is seen at the ports and registers, so that the block can be verified from it.
+
+Ports
+-----
+
+All mesh ports and the test ports are on ``clk``. The AXI4-Lite ports are on ``axi_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.111 ns (900 MHz)
+   * - ``axi_clk``
+     - in
+     - 1
+     - AXI4-Lite clock, 2.222 ns, from the same source as ``clk``; each rising edge coincides with a rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - Core-domain reset, active low, asynchronous assertion, synchronized release
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - AXI-domain reset, active low, asynchronous assertion, synchronized release
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - Held high in test; bypasses the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - Scan chains: 4 in each bank and 4 in the top's own logic
+   * - ``mesh_req_valid``, ``mesh_req_flit``
+     - in
+     - 1, 96
+     - Request channel
+   * - ``mesh_req_credit``
+     - out
+     - 1
+     - One-cycle pulse for each request buffer slot freed
+   * - ``mesh_snp_valid``, ``mesh_snp_flit``
+     - out
+     - 1, 96
+     - Snoop channel
+   * - ``mesh_snp_credit``
+     - in
+     - 1
+     - One-cycle pulse from the mesh stop for each snoop buffer slot freed
+   * - ``mesh_srsp_valid``, ``mesh_srsp_flit``
+     - in
+     - 1, 64
+     - Snoop response channel
+   * - ``mesh_srsp_credit``
+     - out
+     - 1
+     - One-cycle pulse for each snoop response buffer slot freed
+   * - ``mesh_cmp_valid``, ``mesh_cmp_flit``
+     - out
+     - 1, 64
+     - Grant and completion channel
+   * - ``mesh_cmp_credit``
+     - in
+     - 1
+     - One-cycle pulse from the mesh stop for each completion buffer slot freed
+   * - ``s_axi_*``
+     - 
+     - 
+     - AXI4-Lite slave: 12-bit address, 32-bit data, ``awprot`` and ``arprot`` ignored
+
+Lines and banks
+---------------
+
+Physical addresses are 44 bits and lines are 64 bytes. The line address ``line[37:0]`` is ``addr[43:6]``. The filter is
+split over four banks by line address, and each bank holds 256 sets of 8 ways.
+
+- The set index is ``line[9:2]``.
+- The tag is ``line[37:10]`` (28 bits).
+- The bank is ``line[1:0] ^ fold(tag)``, where ``fold`` is the XOR of the fourteen 2-bit groups of the tag
+  (``tag[1:0] ^ tag[3:2] ^ ... ^ tag[27:26]``).
+
+Lines that differ only in ``line[1:0]`` therefore go to four different banks. The bank and the tag give ``line[1:0]``
+back, so a bank stores no more than the tag.
+
+Flits
+-----
+
+Reserved fields are sent as zero and ignored on receipt.
+
+Request (``mesh_req_flit``, 96 bits)
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits
+        - Field
+      * - 1:0
+        - Opcode: 0 ReadShared, 1 ReadUnique, 2 and 3 reserved
+      * - 7:2
+        - Requesting core (0 to 63); its pair is ``core[5:1]``
+      * - 19:8
+        - Transaction identifier, returned in the completion
+      * - 63:20
+        - Physical address ``addr[43:0]``; bits 5:0 are ignored
+      * - 95:64
+        - Reserved
+
+Completion (``mesh_cmp_flit``, 64 bits)
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits
+        - Field
+      * - 1:0
+        - Opcode: 0 Comp, 1 Retry, 2 Grant, 3 never sent
+      * - 7:2
+        - Destination core, the requester
+      * - 19:8
+        - Transaction identifier of the request
+      * - 20
+        - Granted state for Comp and Grant: 0 Shared, 1 Unique; 0 for Retry
+      * - 58:21
+        - Line address ``line[37:0]``
+      * - 63:59
+        - Reserved
+
+Snoop (``mesh_snp_flit``, 96 bits)
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits
+        - Field
+      * - 1:0
+        - Opcode: 0 SnpShared, 1 SnpInv
+      * - 6:2
+        - Target core pair
+      * - 44:7
+        - Line address ``line[37:0]``
+      * - 46:45
+        - Bank
+      * - 51:47
+        - Victim tracker entry
+      * - 52
+        - Epoch
+      * - 95:53
+        - Reserved
+
+Snoop response (``mesh_srsp_flit``, 64 bits)
+   The pair that took a snoop answers it with exactly one acknowledge, which copies bits 52:2 of the snoop.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits
+        - Field
+      * - 1:0
+        - Opcode: 0 acknowledge; 1 to 3 reserved (logged, then taken as an acknowledge)
+      * - 52:2
+        - Copied from the snoop: pair, line, bank, entry and epoch
+      * - 63:53
+        - Reserved
+
+Credits
+-------
+
+Each mesh channel is credit based. A sender may send one flit a cycle (valid high for one cycle with the flit) while it
+holds a credit, and spends one credit on each flit. The receiver returns one credit, as a one-cycle pulse, for each flit
+that it has taken out of its buffer. Every sender starts with no credits after a reset.
+
+- The home's request buffer and snoop response buffer have 8 slots each. Once a core-domain reset has ended and every
+  bank has cleared its filter, the home pulses ``mesh_req_credit`` and ``mesh_srsp_credit`` once for each slot, one a
+  cycle. A flit that arrives without a credit is a protocol error of the sender and is not defined.
+- For the snoop and completion channels the mesh stop is the receiver. It returns its initial credits as pulses on
+  ``mesh_snp_credit`` and ``mesh_cmp_credit`` at any time after the reset, and more later. The home holds at most 31
+  credits a channel; pulses beyond that are a protocol error of the mesh stop.
+- The home takes a request out of its buffer only when it holds a free retry-list entry for it, so when all 256 entries
+  are in use the home stops returning request credits.
+- Snoop responses are always taken. A snoop response buffer slot is freed within a few cycles whatever the other
+  channels do.
+
+Requests and their outcomes
+---------------------------
+
+The filter holds, for each way of a set, a state (Invalid, Shared or Unique), a tag and a 32-bit sharer vector with one
+bit for each pair of cores. Every request gets exactly one Comp, or exactly one Retry followed later by exactly one
+Grant. A Grant is sent only once the last acknowledge of the snoops that the request waits for has arrived and the
+filter holds the request's new state.
+
+A request from pair ``p`` for line ``L`` is looked up in the bank of ``L`` and has one of these outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Filter and tracker
+     - Response
+     - Filter afterwards
+   * - ``L`` is the victim or the line of a tracker entry
+     - Retry; the request joins that entry's waiting list
+     - unchanged
+   * - ``L`` misses and its set has an eviction in flight
+     - Retry; joins that entry's list
+     - unchanged
+   * - ReadShared hits, state Shared, or state Unique held by ``p`` alone
+     - Comp, with the line's state after the request
+     - ``p`` added to the vector
+   * - ReadShared hits, state Unique held by another pair
+     - Retry; SnpShared to that pair
+     - at the acknowledge: Shared, vector gains ``p``
+   * - ReadUnique hits, no pair but ``p`` in the vector
+     - Comp Unique
+     - Unique, vector ``{p}``
+   * - ReadUnique hits, other pairs in the vector
+     - Retry; SnpInv to every other pair in the vector
+     - at the last acknowledge: Unique, vector ``{p}``
+   * - Miss, set has an Invalid way
+     - Comp (Shared for ReadShared, Unique for ReadUnique)
+     - lowest-numbered Invalid way allocated, vector ``{p}``
+   * - Miss, set full
+     - Retry; SnpInv to every pair in the victim's vector
+     - at the last acknowledge: victim replaced by ``L``, vector ``{p}``
+
+A victim is chosen by tree pseudo-LRU among the ways with no tracker entry on them. A request that needs a new tracker
+entry while all entries of its bank are in use, or that misses on a full set whose ways all have entries, gets Retry
+and joins the list of the bank's oldest entry. The home has 32 tracker entries in each bank.
+
+Waiting lists and Grants
+------------------------
+
+A Retry parks the request in the retry list, on the waiting list of one tracker entry, in arrival order. The request
+that made the entry is the head of its list. When the last acknowledge of the entry returns, the bank writes the filter
+and the home sends Grant to the head, with the state the filter now holds for it.
+
+The entry keeps matching its line until its list is empty, so a new request for the line joins the tail and never
+overtakes a waiter. After the head's Grant, the next waiter is evaluated against the filter as it now stands, and so on
+one at a time:
+
+- If it can complete, it gets Grant, with the outcome that a new request would have had as Comp.
+- If it needs snoops, the same entry starts another snoop round for it, with a new victim if it misses on a full set.
+  It gets no second Retry, and gets Grant when that round ends.
+- If its line is now under another entry, or its set has an eviction in flight under another entry, it moves to the
+  tail of that entry's list without any message.
+
+A waiter is granted exactly once, whatever lists it passes through. Waiters on one entry for one line are granted in
+the order in which their requests arrived.
+
+Snoops and acknowledges
+-----------------------
+
+- Each snoop names one pair, and that pair returns exactly one acknowledge for it. An entry has at most one snoop
+  outstanding to each pair, so up to 32 at once.
+- Snoops of one entry leave in increasing pair order. Snoops of different entries and banks, and completions, may
+  interleave in any order.
+- A snoop and a completion travel on different channels and can pass each other. A pair that has a request outstanding
+  for a line applies a snoop for that line only after the request's Comp or Grant has arrived. It acknowledges a
+  SnpInv by giving up its copy and a SnpShared by keeping a Shared copy.
+- Each pair has at most one request outstanding for any one line.
+
+Latency and throughput
+----------------------
+
+Cycle 0 is the cycle in which a flit is valid at the input pins. Without contention on any channel, bank or set:
+
+- A request that needs snoops has its Retry and its first snoop valid at the output pins by cycle 7 (bound 9).
+  A request that completes has its Comp valid by cycle 7.
+- After the last acknowledge of an entry is valid at the input pins, the Grant to the head is valid at the output pins
+  by cycle 8 (bound 9).
+
+The home accepts one request a cycle spread over the banks. Retry and Grant share the completion channel, so with a
+fraction ``r`` of requests retried it sustains at most ``1/(1+r)`` requests a cycle. On traffic that hits in the filter
+it sustains at least 990 requests in 1,000 cycles with credits always returned at once.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two requests for one line
+     - Decided in arrival order. A later one never gets Comp or Grant before an earlier one that waits on the same entry.
+   * - Requests for different lines of one set in consecutive cycles
+     - Decided as if one after the other in arrival order; the later one may lose a cycle.
+   * - A request meets the last acknowledge of the entry for its line
+     - Order free: it either joins the list and is granted after the waiters ahead of it, or sees the filter after the
+       install and gets Comp, Retry or a place on a new entry as the table says.
+   * - A request meets a full tracker or a set whose ways all have entries
+     - Retry and the list of the bank's oldest entry.
+   * - Completion credits run out
+     - Results wait in the home; requests are taken only while a completion slot can be reserved for each.
+   * - Snoop credits run out
+     - Snoops wait; Retry responses still leave.
+   * - Counter event and counter clear in one cycle
+     - The clear wins and the event is not counted.
+   * - AXI read and write of one register together
+     - Order free.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through synchronizers in each domain. No port
+accepts a transfer while the logic behind it is in reset.
+
+Core-domain reset alone (``rst_n``)
+   The whole mesh stop's core domain restarts: filter, tracker, retry list, credits and counters. Every mesh channel
+   restarts with no credits at either end, and no flit is taken while ``rst_n`` is asserted. After release, each bank
+   clears every tag and sharer word (256 cycles); only then does the home return its request and snoop response
+   credits and set STATUS.READY. Each core-domain reset toggles the epoch that snoops carry. An acknowledge whose epoch
+   differs from the current one is from before the reset: it is dropped and counted in STALE_ACKS. While ``rst_n`` is
+   asserted the AXI4-Lite slave holds AWREADY, WREADY and ARREADY low; the AXI registers keep their values.
+
+AXI-domain reset alone (``axi_rst_n``)
+   The AXI4-Lite slave and its registers return to their reset values, an access in flight is dropped, and the slave
+   holds AWREADY, WREADY and ARREADY low until the reset ends. The core domain runs on without a break: counting
+   follows CTRL.COUNT_ENABLE, which returns to 1, and an AXI reset never acts as a CLEAR command.
+
+A transfer may be offered in the first cycle after either reset ends; it is accepted as soon as the logic behind the
+port is ready (for requests, once the home has returned credits).
+
+Registers
+---------
+
+The AXI4-Lite slave handles one write and one read at a time. A write needs its address and data, in either order,
+and answers on B. A read answers on R. Writes to read-only registers are ignored with OKAY. Addresses that hold no
+register answer SLVERR, and reads of them return 0. Write strobes select bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x53484101
+     - Block identifier
+   * - 0x004
+     - CONFIG
+     - RO
+     - 0x00100420
+     - [7:0] tracker entries a bank (32), [11:8] banks (4), [23:12] retry-list entries (256)
+   * - 0x008
+     - CTRL
+     - RW
+     - 0x00000001
+     - [0] COUNT_ENABLE: counters count while 1
+   * - 0x00C
+     - CLEAR
+     - WO
+     - 
+     - Writing 1 to bit 0 clears every counter and the error log; reads return 0
+   * - 0x010
+     - STATUS
+     - RO
+     - 0
+     - [0] READY: core domain out of reset and filter cleared; [1] RETRY_FULL: no free retry-list entry;
+       [24:16] RETRY_USED: retry-list entries in use
+   * - 0x020
+     - REQUESTS
+     - RO
+     - 0
+     - Requests taken from the request buffer
+   * - 0x024
+     - COMPS
+     - RO
+     - 0
+     - Comp responses sent
+   * - 0x028
+     - RETRIES
+     - RO
+     - 0
+     - Retry responses sent
+   * - 0x02C
+     - GRANTS
+     - RO
+     - 0
+     - Grant responses sent
+   * - 0x030
+     - SNOOPS
+     - RO
+     - 0
+     - Snoops sent
+   * - 0x034
+     - ACKS
+     - RO
+     - 0
+     - Acknowledges taken with the current epoch
+   * - 0x038
+     - STALE_ACKS
+     - RO
+     - 0
+     - Acknowledges dropped for an old epoch
+   * - 0x040
+     - ERROR_LOG
+     - RO
+     - 0
+     - [31] VALID, [30:28] CODE, [27:0] the first 28 bits of the flit; holds the first error until cleared
+   * - 0x044
+     - ERROR_COUNT
+     - RO
+     - 0
+     - Errors seen
+
+The counters are 32 bits, wrap, and count in the ``clk`` domain, so an event that lasts one ``clk`` cycle is never
+missed. A CLEAR write and the COUNT_ENABLE level reach the ``clk`` domain as a toggle and a level.
+
+Error codes: 1, a request with a reserved opcode, which is then handled by its opcode bit 0; 2, a snoop response with a
+reserved opcode, which is then taken as an acknowledge.
