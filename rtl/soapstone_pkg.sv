@@ -6,9 +6,10 @@ package soapstone_pkg;
   localparam int SETS = 256;
   localparam int WAYS = 8;
   localparam int PAIRS = 32;
-  localparam int VICTIM_DEPTH = 32;
+  localparam int VICTIM_DEPTH = 28;
   localparam int RETRY_ENTRIES = 256;
   localparam int LOOKUP_QUEUE_DEPTH = 4;
+  localparam int WRITE_QUEUE_DEPTH = 16;
 
   localparam int SET_BITS = 8;
   localparam int TAG_BITS = 28;
@@ -33,7 +34,9 @@ package soapstone_pkg;
   localparam int CMP_CORE_LSB = 2;     // 6 bits
   localparam int CMP_TXN_LSB = 8;      // 12 bits
   localparam int CMP_UNIQUE_BIT = 20;
-  localparam int CMP_LINE_LSB = 21;    // 38 bits
+  localparam int CMP_BANK_LSB = 21;    // 2 bits, Grant only
+  localparam int CMP_ENTRY_LSB = 23;   // 5 bits, Grant only
+  localparam int CMP_EPOCH_BIT = 28;   // Grant only
 
   localparam logic [1:0] CMP_COMP = 2'd0;
   localparam logic [1:0] CMP_RETRY = 2'd1;
@@ -50,6 +53,7 @@ package soapstone_pkg;
   localparam logic [1:0] SNP_SHARED = 2'd0;
   localparam logic [1:0] SNP_INVALIDATE = 2'd1;
   localparam logic [1:0] SRSP_ACK = 2'd0;
+  localparam logic [1:0] SRSP_GRANT_ACK = 2'd1;
 
   // BANK RESULT KINDS
   localparam logic [1:0] RESULT_COMP = 2'd0;
