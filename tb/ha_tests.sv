@@ -1,0 +1,1359 @@
+// The runs of the testbench, from power-on to the verdict.
+class ha_tests;
+  virtual ha_bench_if bus;
+  ha_env env;
+  ha_axi_master axi;
+  real period_ns;
+  longint cycle_limit = 0;
+
+  function new(virtual ha_bench_if bus, ha_env env, real period_ns);
+    this.bus = bus;
+    this.env = env;
+    this.period_ns = period_ns;
+    axi = new(bus);
+    cycle_limit = 400000;
+  endfunction
+
+  // REGISTER OFFSETS
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_CTRL = 12'h008;
+  localparam logic [11:0] REG_CLEAR = 12'h00C;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_REQUESTS = 12'h020;
+  localparam logic [11:0] REG_COMPS = 12'h024;
+  localparam logic [11:0] REG_RETRIES = 12'h028;
+  localparam logic [11:0] REG_GRANTS = 12'h02C;
+  localparam logic [11:0] REG_SNOOPS = 12'h030;
+  localparam logic [11:0] REG_ACKS = 12'h034;
+  localparam logic [11:0] REG_STALE_ACKS = 12'h038;
+  localparam logic [11:0] REG_GRANT_ACKS = 12'h03C;
+  localparam logic [11:0] REG_ERROR_LOG = 12'h040;
+  localparam logic [11:0] REG_ERROR_COUNT = 12'h044;
+
+  localparam int READ_SHARED = 0;
+  localparam int READ_UNIQUE = 1;
+
+  // Counts at the last CLEAR, so that registers compare with the scoreboard
+  int base_requests = 0;
+  int base_comps = 0;
+  int base_retries = 0;
+  int base_grants = 0;
+  int base_snoops = 0;
+  int base_acks = 0;
+  int base_stale = 0;
+  int base_grant_acks = 0;
+  int errors_sent = 0;
+
+  // VERDICT
+  function void check(bit condition, string text);
+    if (!condition)
+      env.scoreboard.fail(text);
+  endfunction
+
+  function void final_holder_check();
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      int lines[logic [LINE_BITS-1:0]];
+      lines = env.cores.cache[pair];
+      foreach (lines[line]) begin
+        if (!env.scoreboard.vector_of(line)[pair])
+          env.scoreboard.fail($sformatf("pair %0d holds line %h but the filter does not list it", pair, line));
+        else if (lines[line] == CACHE_UNIQUE && env.scoreboard.vector_of(line) != (PAIRS'(1) << pair))
+          env.scoreboard.fail($sformatf("pair %0d holds line %h Unique but the filter lists %h", pair, line,
+                                        env.scoreboard.vector_of(line)));
+      end
+    end
+  endfunction
+
+  function void conclude(string reason);
+    if (reason != "")
+      env.scoreboard.fail(reason);
+    else begin
+      env.scoreboard.final_check();
+      final_holder_check();
+    end
+    if (axi.timeouts > 0)
+      env.scoreboard.fail($sformatf("%0d AXI4-Lite handshakes timed out", axi.timeouts));
+    $display("BENCH requests %0d comps %0d retries %0d grants %0d snoops %0d acks %0d stale %0d cycles %0d",
+             env.scoreboard.requests_sent, env.scoreboard.comps, env.scoreboard.retries, env.scoreboard.grants,
+             env.scoreboard.snoops, env.scoreboard.acks, env.stale_sent, env.cycle);
+    $display("BENCH decisions strict %0d loose %0d, snoops held until a response %0d, applied after a Retry %0d",
+             env.scoreboard.strict_decisions, env.scoreboard.loose_decisions, env.cores.held_count,
+             env.cores.retried_snoops);
+    if (env.scoreboard.errors > 0)
+      $display("BENCH FAIL %s", env.scoreboard.first_error);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  // CYCLES AND RESETS
+  task cycles(int count);
+    repeat (count) @(posedge bus.clk);
+  endtask
+
+  task between_clock_edges();
+    @(posedge bus.clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task wait_ready();
+    int waited;
+    waited = 0;
+    while ((env.request_port.credits_seen < 8 || env.response_port.credits_seen < 8) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    check(env.request_port.credits_seen >= 8, "the home returned no request credits after reset");
+  endtask
+
+  task power_on();
+    bus.rst_n = 0;
+    bus.axi_rst_n = 0;
+    cycles(12);
+    between_clock_edges();
+    bus.rst_n = 1;
+    bus.axi_rst_n = 1;
+    env.reset_end();
+    wait_ready();
+    cycles(4);
+  endtask
+
+  task settle(int limit);
+    int waited;
+    waited = 0;
+    while (!env.settled() && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (!env.settled())
+      conclude($sformatf("%0d requests still outstanding %0d cycles after traffic stopped",
+                         env.scoreboard.outstanding(), limit));
+    cycles(8);
+  endtask
+
+  // DIRECTED REQUESTS
+  function int core_of(int pair);
+    return pair * 2 + (pair % 2);
+  endfunction
+
+  function ha_request send_request(int pair, logic [LINE_BITS-1:0] line, int opcode);
+    return env.offer(core_of(pair), line, opcode);
+  endfunction
+
+  task wait_done(ha_request request, int limit);
+    int waited;
+    waited = 0;
+    while (request.status != REQUEST_COMPLETED && request.status != REQUEST_GRANTED && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (request.status != REQUEST_COMPLETED && request.status != REQUEST_GRANTED)
+      conclude($sformatf("%s not finished after %0d cycles", request.describe(), limit));
+  endtask
+
+  task wait_credits(int count);
+    int waited;
+    waited = 0;
+    while (env.request_port.credits < count && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  // Makes a line Shared by every pair in the mask, one request at a time
+  task share_line(logic [LINE_BITS-1:0] line, logic [PAIRS-1:0] pairs);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (pairs[pair]) begin
+        ha_request request;
+        request = send_request(pair, line, READ_SHARED);
+        wait_done(request, 2000);
+      end
+    end
+  endtask
+
+  // Fills a set with eight lines, each Shared by the pairs in the mask
+  task fill_set(int bank, int set, int tag, logic [PAIRS-1:0] pairs);
+    ha_request requests[$];
+    for (int way = 0; way < WAYS; way++)
+      for (int pair = 0; pair < PAIRS; pair++)
+        if (pairs[pair])
+          requests.push_back(send_request(pair, make_line(bank, set, tag + way), READ_SHARED));
+    foreach (requests[i])
+      wait_done(requests[i], 20000);
+  endtask
+
+  // REGISTERS
+  task reg_read(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit ok;
+    axi.read(address, data, response, ok);
+    check(ok, $sformatf("AXI read of %h did not finish", address));
+    check(response == 2'b00, $sformatf("AXI read of %h answered %0d", address, response));
+  endtask
+
+  task reg_expect(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    check(data == expected, $sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  task reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int order);
+    logic [1:0] response;
+    bit ok;
+    axi.write(address, data, strobe, order, response, ok);
+    check(ok, $sformatf("AXI write of %h did not finish", address));
+    check(response == 2'b00, $sformatf("AXI write of %h answered %0d", address, response));
+  endtask
+
+  task mark_clear();
+    base_requests = env.scoreboard.requests_sent;
+    base_comps = env.scoreboard.comps;
+    base_retries = env.scoreboard.retries;
+    base_grants = env.scoreboard.grants;
+    base_snoops = env.scoreboard.snoops;
+    base_acks = env.scoreboard.acks;
+    base_stale = env.stale_sent;
+    base_grant_acks = env.scoreboard.grant_acks;
+  endtask
+
+  task clear_counters();
+    reg_write(REG_CLEAR, 32'h1, 4'hF, 0);
+    cycles(8);
+    mark_clear();
+  endtask
+
+  task check_counters(string when);
+    cycles(16);
+    reg_expect(REG_REQUESTS, env.scoreboard.requests_sent - base_requests, {"REQUESTS ", when});
+    reg_expect(REG_COMPS, env.scoreboard.comps - base_comps, {"COMPS ", when});
+    reg_expect(REG_RETRIES, env.scoreboard.retries - base_retries, {"RETRIES ", when});
+    reg_expect(REG_GRANTS, env.scoreboard.grants - base_grants, {"GRANTS ", when});
+    reg_expect(REG_SNOOPS, env.scoreboard.snoops - base_snoops, {"SNOOPS ", when});
+    reg_expect(REG_ACKS, env.scoreboard.acks - base_acks, {"ACKS ", when});
+    reg_expect(REG_STALE_ACKS, env.stale_sent - base_stale, {"STALE_ACKS ", when});
+    reg_expect(REG_GRANT_ACKS, env.scoreboard.grant_acks - base_grant_acks, {"GRANT_ACKS ", when});
+  endtask
+
+  task check_retry_list_empty();
+    logic [31:0] status;
+    cycles(16);
+    reg_read(REG_STATUS, status);
+    check(status[0] == 1, "STATUS.READY is low after traffic");
+    check(status[1] == 0, "STATUS.RETRY_FULL is set with no request waiting");
+    check(status[24:16] == 0, $sformatf("STATUS.RETRY_USED reads %0d with no request waiting", status[24:16]));
+  endtask
+
+  // TRAFFIC SETTINGS
+  task channels_at_once();
+    env.snoop_port.delay_min = 0;
+    env.snoop_port.delay_max = 0;
+    env.snoop_port.stall_percent = 0;
+    env.completion_port.delay_min = 0;
+    env.completion_port.delay_max = 0;
+    env.completion_port.stall_percent = 0;
+    env.cores.ack_delay_min = 0;
+    env.cores.ack_delay_max = 0;
+  endtask
+
+  task channels_random(int stall_percent);
+    env.snoop_port.delay_min = 0;
+    env.snoop_port.delay_max = 6;
+    env.completion_port.delay_min = 0;
+    env.completion_port.delay_max = 24;
+    env.cores.ack_delay_min = 0;
+    env.cores.ack_delay_max = 12;
+    env.snoop_port.stall_percent = stall_percent;
+    env.snoop_port.stall_min = 20;
+    env.snoop_port.stall_max = 200;
+    env.completion_port.stall_percent = stall_percent;
+    env.completion_port.stall_min = 20;
+    env.completion_port.stall_max = 300;
+  endtask
+
+  // SUSTAINED WORKLOAD
+  // Every pair reads lines that the filter already tracks, one request offered each cycle, banks in turn.
+  task test_workload();
+    longint start_accepted;
+    longint start_decided;
+    longint start_retries;
+    longint rate;
+    longint retry_rate;
+    longint decided;
+
+    cycle_limit = 40000;
+    power_on();
+    channels_at_once();
+    env.traffic.sets_per_bank = 64;
+    env.traffic.lines_per_set = 4;
+    env.traffic.set_stride = 4;
+    env.traffic.unique_percent = 0;
+    env.traffic.offer_percent = 100;
+    env.traffic.pair_limit = 8;
+    env.traffic_on = 1;
+    cycles(3000);
+
+    start_accepted = env.accepted;
+    start_decided = env.scoreboard.comps + env.scoreboard.retries;
+    start_retries = env.scoreboard.retries;
+    cycles(10000);
+    rate = (env.accepted - start_accepted) / 10;
+    decided = env.scoreboard.comps + env.scoreboard.retries - start_decided;
+    retry_rate = decided > 0 ? (env.scoreboard.retries - start_retries) * 1000 / decided : 0;
+    $display("FIGURE accepted_per_kcycle %0d", rate);
+    $display("FIGURE retries_per_krequest %0d", retry_rate);
+    check(rate >= 990, $sformatf("workload sustained %0d requests in 1,000 cycles, the specification asks 990", rate));
+
+    env.traffic_on = 0;
+    settle(4000);
+    check_counters("after the workload");
+    check_retry_list_empty();
+  endtask
+
+  // LATENCY WITHOUT CONTENTION
+  task measure_round(ha_request request, string name, inout longint worst_request,
+                               inout longint worst_grant);
+    longint first_snoop;
+    longint request_latency;
+    wait_done(request, 2000);
+    settle(2000);
+    first_snoop = env.snoop_cycles.size() > 0 ? env.snoop_cycles[0] : -1;
+    check(request.response_retry, $sformatf("%s: %s got no Retry", name, request.describe()));
+    check(first_snoop >= 0, $sformatf("%s: no snoop seen", name));
+    request_latency = request.response_cycle - request.sent_cycle;
+    if (first_snoop - request.sent_cycle > request_latency)
+      request_latency = first_snoop - request.sent_cycle;
+    $display("BENCH %s: Retry after %0d cycles, first snoop after %0d, Grant %0d after the last acknowledge", name,
+             request.response_cycle - request.sent_cycle, first_snoop - request.sent_cycle,
+             env.scoreboard.worst_grant_latency);
+    if (request_latency > worst_request)
+      worst_request = request_latency;
+    if (env.scoreboard.worst_grant_latency > worst_grant)
+      worst_grant = env.scoreboard.worst_grant_latency;
+    check(request_latency <= 9, $sformatf("%s: request to Retry or first snoop took %0d cycles, bound 9", name,
+                                          request_latency));
+    check(env.scoreboard.worst_grant_latency <= 9, $sformatf("%s: last acknowledge to Grant took %0d cycles, bound 9",
+                                                            name, env.scoreboard.worst_grant_latency));
+  endtask
+
+  task start_measure();
+    settle(2000);
+    env.snoop_cycles.delete();
+    env.scoreboard.worst_grant_latency = -1;
+    env.scoreboard.worst_comp_latency = -1;
+  endtask
+
+  task test_latency();
+    ha_request request;
+    longint worst_request;
+    longint worst_grant;
+    longint worst_comp;
+    logic [LINE_BITS-1:0] line;
+
+    cycle_limit = 30000;
+    power_on();
+    channels_at_once();
+    env.log_snoops = 1;
+    env.scoreboard.measuring = 1;
+    worst_request = 0;
+    worst_grant = 0;
+
+    // Comp on a miss and on a hit
+    start_measure();
+    request = send_request(3, make_line(0, 7, 500), READ_SHARED);
+    wait_done(request, 2000);
+    request = send_request(4, make_line(0, 7, 500), READ_SHARED);
+    wait_done(request, 2000);
+    worst_comp = env.scoreboard.worst_comp_latency;
+    $display("BENCH Comp after %0d cycles", worst_comp);
+    check(worst_comp >= 0 && worst_comp <= 9, $sformatf("Comp took %0d cycles, bound 9", worst_comp));
+
+    // ReadUnique on a line that two other pairs share
+    line = make_line(1, 9, 501);
+    share_line(line, 32'h0000_0006);
+    start_measure();
+    measure_round(send_request(3, line, READ_UNIQUE), "SnpInv round", worst_request, worst_grant);
+
+    // ReadShared on a line held Unique elsewhere
+    line = make_line(2, 11, 502);
+    request = send_request(5, line, READ_UNIQUE);
+    wait_done(request, 2000);
+    start_measure();
+    measure_round(send_request(6, line, READ_SHARED), "SnpShared round", worst_request, worst_grant);
+
+    // Miss on a full set
+    fill_set(3, 13, 600, 32'h0000_0100);
+    start_measure();
+    measure_round(send_request(9, make_line(3, 13, 700), READ_UNIQUE), "eviction round", worst_request, worst_grant);
+
+    $display("FIGURE request_latency_cycles %0d", worst_request);
+    $display("FIGURE grant_latency_cycles %0d", worst_grant);
+    $display("FIGURE comp_latency_cycles %0d", worst_comp);
+    env.scoreboard.measuring = 0;
+    settle(2000);
+    check_counters("after the latency cases");
+  endtask
+
+  // BURST OF 64 REQUESTS OVER THE BANKS
+  task test_burst();
+    ha_request requests[$];
+    longint first;
+    longint last;
+
+    cycle_limit = 20000;
+    power_on();
+    channels_at_once();
+    for (int round = 0; round < 2; round++) begin
+      requests.delete();
+      for (int i = 0; i < 64; i++)
+        requests.push_back(send_request(i % PAIRS, make_line(i % NUM_BANKS, (i / NUM_BANKS) * 5 + round, 800 + round),
+                                   (i % 3 == 0) ? READ_UNIQUE : READ_SHARED));
+      foreach (requests[i])
+        wait_done(requests[i], 4000);
+      first = requests[0].sent_cycle;
+      last = requests[63].sent_cycle;
+      $display("BENCH burst %0d: 64 requests accepted in %0d cycles", round, last - first + 1);
+      if (round == 0)
+        $display("FIGURE burst_cycles %0d", last - first + 1);
+      check(last - first + 1 <= 64, $sformatf("64 requests took %0d cycles to be accepted", last - first + 1));
+      settle(2000);
+    end
+    check_counters("after the bursts");
+  endtask
+
+  // RANDOM TRAFFIC WITH EVICTIONS, CREDIT STALLS AND REORDERED CHANNELS
+  task test_random();
+    logic [31:0] value;
+
+    cycle_limit = 60000;
+    power_on();
+    channels_random(2);
+    env.traffic.sets_per_bank = 12;
+    env.traffic.lines_per_set = 11;
+    env.traffic.set_stride = 21;
+    env.traffic.unique_percent = 35;
+    env.traffic.offer_percent = 70;
+    env.traffic.pair_limit = 4;
+    env.traffic.total_limit = 160;
+    env.traffic.upgrades = 1;
+    env.traffic.drop_percent = 20;
+    env.reserved_requests = 2;
+    env.cores.reserved_acks = 2;
+    errors_sent = 4;
+    env.traffic_on = 1;
+    cycles(16000);
+    env.traffic_on = 0;
+    settle(20000);
+    check_counters("after random traffic");
+    reg_read(REG_ERROR_COUNT, value);
+    check(value == errors_sent, $sformatf("ERROR_COUNT reads %0d after %0d reserved opcodes", value, errors_sent));
+    reg_read(REG_ERROR_LOG, value);
+    check(value[31] && (value[30:28] == 1 || value[30:28] == 2), $sformatf("ERROR_LOG reads %h", value));
+    check_retry_list_empty();
+  endtask
+
+  // EVICTION-HEAVY TRAFFIC
+  task test_eviction();
+    longint start_accepted;
+    longint start_decided;
+    longint start_retries;
+    longint decided;
+
+    cycle_limit = 60000;
+    power_on();
+    channels_at_once();
+    env.traffic.sets_per_bank = 8;
+    env.traffic.lines_per_set = 16;
+    env.traffic.set_stride = 31;
+    env.traffic.unique_percent = 30;
+    env.traffic.offer_percent = 100;
+    env.traffic.pair_limit = 8;
+    env.traffic.total_limit = 250;
+    env.traffic.upgrades = 1;
+    env.traffic_on = 1;
+    cycles(3000);
+    start_accepted = env.accepted;
+    start_decided = env.scoreboard.comps + env.scoreboard.retries;
+    start_retries = env.scoreboard.retries;
+    cycles(8000);
+    decided = env.scoreboard.comps + env.scoreboard.retries - start_decided;
+    $display("FIGURE eviction_accepted_per_kcycle %0d", (env.accepted - start_accepted) / 8);
+    $display("FIGURE eviction_retries_per_krequest %0d",
+             decided > 0 ? (env.scoreboard.retries - start_retries) * 1000 / decided : 0);
+    env.traffic_on = 0;
+    settle(20000);
+    check_counters("after eviction traffic");
+    check_retry_list_empty();
+  endtask
+
+  // DIRECTED CASES OF THE DESIGN REVIEW
+
+  // DR-1: two pairs miss on one line in a full set, so the line must land in one way only
+  task review_one_line_one_way();
+    ha_request first;
+    ha_request second;
+    ha_request probe;
+    logic [LINE_BITS-1:0] line;
+
+    fill_set(1, 10, 1000, 32'h0010_0000);
+    line = make_line(1, 10, 1100);
+    wait_credits(2);
+    first = send_request(1, line, READ_SHARED);
+    second = send_request(2, line, READ_SHARED);
+    wait_done(first, 4000);
+    wait_done(second, 4000);
+    check(first.response_retry && second.response_retry, "DR-1: a miss on a full set did not get Retry");
+    check(second.sent_cycle == first.sent_cycle + 1, "DR-1: the two misses did not arrive in consecutive cycles");
+    probe = send_request(3, line, READ_UNIQUE);
+    wait_done(probe, 4000);
+    settle(4000);
+  endtask
+
+  // DR-2: same-set requests in consecutive cycles, in both orders of ReadShared and ReadUnique
+  task review_same_set();
+    ha_request first;
+    ha_request second;
+    logic [LINE_BITS-1:0] line;
+
+    // Two misses to one full set
+    fill_set(2, 20, 1200, 32'h0020_0000);
+    wait_credits(2);
+    first = send_request(4, make_line(2, 20, 1300), READ_SHARED);
+    second = send_request(5, make_line(2, 20, 1301), READ_UNIQUE);
+    wait_done(first, 4000);
+    wait_done(second, 4000);
+    check(first.response_retry && second.response_retry, "DR-2: misses on a full set did not both get Retry");
+    settle(4000);
+
+    // ReadUnique then ReadShared on one shared line
+    line = make_line(2, 21, 1302);
+    share_line(line, 32'h0000_0060);
+    wait_credits(2);
+    first = send_request(7, line, READ_UNIQUE);
+    second = send_request(8, line, READ_SHARED);
+    wait_done(first, 4000);
+    wait_done(second, 4000);
+    check(second.response_retry, "DR-2: ReadShared behind a ReadUnique of the same line got Comp");
+    settle(4000);
+
+    // ReadShared then ReadUnique on one shared line
+    line = make_line(2, 22, 1303);
+    share_line(line, 32'h0000_0060);
+    wait_credits(2);
+    first = send_request(9, line, READ_SHARED);
+    second = send_request(10, line, READ_UNIQUE);
+    wait_done(first, 4000);
+    wait_done(second, 4000);
+    settle(4000);
+
+    // Different lines of one set, both orders, with hits and allocations
+    line = make_line(0, 23, 1304);
+    share_line(line, 32'h0000_0800);
+    wait_credits(4);
+    first = send_request(12, make_line(0, 23, 1305), READ_UNIQUE);
+    second = send_request(13, line, READ_UNIQUE);
+    void'(send_request(14, make_line(0, 23, 1306), READ_SHARED));
+    void'(send_request(15, line, READ_SHARED));
+    wait_done(second, 4000);
+    settle(4000);
+  endtask
+
+  // DR-3: filter writes of hits queued behind a backlog while an install writes the same set
+  task review_write_queue();
+    ha_request evicting;
+    ha_request probes[$];
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] others[$];
+
+    fill_set(3, 30, 1400, 32'h0040_0000);
+    for (int i = 0; i < 16; i++) begin
+      line = make_line(3, 31 + i, 1500);
+      others.push_back(line);
+      share_line(line, 32'h0040_0000);
+    end
+
+    env.cores.hold_acks = 1;
+    evicting = send_request(23, make_line(3, 30, 1600), READ_SHARED);
+    cycles(30);
+    for (int round = 0; round < 3; round++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        int pair;
+        pair = round * 8 + way;
+        if (env.cores.may_request(pair, make_line(3, 30, 1400 + way), 0, 0))
+          void'(send_request(pair, make_line(3, 30, 1400 + way), READ_SHARED));
+        if (env.cores.may_request(pair, others[(round * 8 + way) % 16], 0, 0))
+          void'(send_request(pair, others[(round * 8 + way) % 16], READ_SHARED));
+      end
+      if (round == 1)
+        env.cores.hold_acks = 0;
+      cycles(3);
+    end
+    env.cores.hold_acks = 0;
+    wait_done(evicting, 4000);
+    settle(4000);
+
+    // Every line of the set must now be snooped at exactly its sharers
+    for (int way = 0; way < WAYS; way++)
+      probes.push_back(send_request(31, make_line(3, 30, 1400 + way), READ_UNIQUE));
+    probes.push_back(send_request(31, make_line(3, 30, 1600), READ_UNIQUE));
+    foreach (probes[i])
+      wait_done(probes[i], 8000);
+    settle(8000);
+  endtask
+
+  // DR-4: twelve pairs ask for one line under eviction in consecutive cycles
+  task review_twelve_waiters();
+    ha_request requests[$];
+    logic [LINE_BITS-1:0] line;
+
+    fill_set(0, 40, 1700, 32'h0100_0000);
+    line = make_line(0, 40, 1800);
+    wait_credits(8);
+    env.cores.hold_acks = 1;
+    for (int pair = 0; pair < 12; pair++)
+      requests.push_back(send_request(pair, line, (pair % 3 == 2) ? READ_UNIQUE : READ_SHARED));
+    cycles(40);
+    env.cores.hold_acks = 0;
+    foreach (requests[i])
+      wait_done(requests[i], 8000);
+    for (int i = 1; i < 12; i++)
+      check(requests[i].grant_cycle > requests[i - 1].grant_cycle,
+            $sformatf("DR-4: waiter %0d granted before waiter %0d", i, i - 1));
+    settle(4000);
+    check_retry_list_empty();
+  endtask
+
+  // DR-7: three ReadUnique wait on one shared line and a newcomer arrives after the first Grant
+  task review_grant_order();
+    ha_request waiters[$];
+    ha_request newcomer;
+    logic [LINE_BITS-1:0] line;
+
+    line = make_line(1, 50, 1900);
+    share_line(line, 32'h0000_3000);
+    wait_credits(3);
+    env.cores.ack_delay_min = 10;
+    env.cores.ack_delay_max = 10;
+    for (int pair = 14; pair < 17; pair++)
+      waiters.push_back(send_request(pair, line, READ_UNIQUE));
+    while (waiters[0].status != REQUEST_GRANTED && env.cycle < cycle_limit)
+      cycles(1);
+    newcomer = send_request(17, line, READ_UNIQUE);
+    waiters.push_back(newcomer);
+    foreach (waiters[i])
+      wait_done(waiters[i], 8000);
+    for (int i = 1; i < 4; i++)
+      check(waiters[i].grant_cycle > waiters[i - 1].grant_cycle,
+            $sformatf("DR-7: ReadUnique %0d granted before ReadUnique %0d", i, i - 1));
+    env.cores.ack_delay_min = 0;
+    env.cores.ack_delay_max = 0;
+    settle(4000);
+  endtask
+
+  // DR-10: the snoop overtakes the Comp of the same line on the way to the pair
+  task review_snoop_passes_comp();
+    ha_request first;
+    ha_request second;
+    int held;
+    logic [LINE_BITS-1:0] line;
+
+    line = make_line(2, 60, 2000);
+    held = env.cores.held_count;
+    env.completion_port.delay_min = 40;
+    env.completion_port.delay_max = 40;
+    wait_credits(2);
+    first = send_request(18, line, READ_SHARED);
+    second = send_request(19, line, READ_UNIQUE);
+    wait_done(second, 4000);
+    check(env.cores.held_count > held, "DR-10: the snoop did not reach the pair ahead of its Comp");
+    env.completion_port.delay_min = 0;
+    env.completion_port.delay_max = 0;
+    settle(4000);
+  endtask
+
+  task test_review();
+    cycle_limit = 120000;
+    power_on();
+    channels_at_once();
+    review_one_line_one_way();
+    review_same_set();
+    review_write_queue();
+    review_twelve_waiters();
+    review_grant_order();
+    review_snoop_passes_comp();
+    check_counters("after the review cases");
+  endtask
+
+  // DR-5: releases during back-to-back lookups to one bank
+  task review_release_stream();
+    ha_request evictions[$];
+    logic [LINE_BITS-1:0] hits[$];
+
+    for (int set = 0; set < 6; set++)
+      fill_set(0, 100 + set, 2100, PAIRS'(1) << (24 + set));
+    for (int i = 0; i < 64; i++) begin
+      logic [LINE_BITS-1:0] line;
+      line = make_line(0, 120 + i, 2200);
+      hits.push_back(line);
+    end
+    fill_hits : foreach (hits[i]) begin
+      ha_request request;
+      request = send_request(30, hits[i], READ_SHARED);
+      if (i % 8 == 7)
+        wait_done(request, 4000);
+    end
+    settle(4000);
+
+    env.cores.ack_delay_min = 10;
+    env.cores.ack_delay_max = 60;
+    for (int set = 0; set < 6; set++)
+      evictions.push_back(send_request(set, make_line(0, 100 + set, 2300), (set % 2) ? READ_UNIQUE : READ_SHARED));
+    for (int round = 0; round < 300; round++) begin
+      int pair;
+      pair = round % 30;
+      if (env.cores.may_request(pair, hits[round % 64], 0, 0))
+        void'(send_request(pair, hits[round % 64], READ_SHARED));
+      cycles(1);
+    end
+    foreach (evictions[i])
+      wait_done(evictions[i], 8000);
+    env.cores.ack_delay_min = 0;
+    env.cores.ack_delay_max = 0;
+    settle(8000);
+  endtask
+
+  // DR-6: completion and snoop credits withheld for long stretches, with an eviction of 32 sharers
+  task review_credit_stalls();
+    ha_request evicting;
+    int retries_before;
+
+    fill_set(2, 200, 2400, 32'hFFFF_FFFF);
+    channels_random(3);
+    env.traffic.sets_per_bank = 10;
+    env.traffic.lines_per_set = 10;
+    env.traffic.set_stride = 17;
+    env.traffic.unique_percent = 30;
+    env.traffic.offer_percent = 80;
+    env.traffic.pair_limit = 4;
+    env.traffic.total_limit = 200;
+    env.traffic_on = 1;
+    cycles(1000);
+    evicting = env.offer(0, make_line(2, 200, 2500), READ_UNIQUE);
+    cycles(5);
+    env.snoop_port.stall_until = env.cycle + 400;
+    cycles(100);
+    retries_before = env.scoreboard.retries;
+    cycles(250);
+    check(env.scoreboard.retries > retries_before, "DR-6: no Retry left while snoop credits were withheld");
+    cycles(250);
+    env.completion_port.stall_until = env.cycle + 700;
+    cycles(900);
+    env.snoop_port.stall_until = env.cycle + 300;
+    env.completion_port.stall_until = env.cycle + 500;
+    cycles(2000);
+    env.traffic_on = 0;
+    wait_done(evicting, 20000);
+    channels_at_once();
+    settle(20000);
+  endtask
+
+  // The retry list fills: requests wait on evictions whose acknowledges are held back
+  task review_retry_list_full();
+    ha_request requests[$];
+    logic [31:0] status;
+    int sent_before;
+
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int set = 0; set < 6; set++)
+        fill_set(bank, 230 + set, 2600, 32'h4000_0000);
+    env.cores.hold_acks = 1;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int set = 0; set < 6; set++)
+        requests.push_back(send_request(bank * 6 + set, make_line(bank, 230 + set, 2700), READ_SHARED));
+    cycles(40);
+    for (int round = 0; round < 12; round++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        for (int set = 0; set < 6; set++)
+          if (round * 2 + 1 < PAIRS)
+            requests.push_back(send_request((bank * 6 + set + round + 1) % 30, make_line(bank, 230 + set, 2701 + round),
+                                            READ_SHARED));
+    sent_before = 0;
+    while (env.accepted != sent_before) begin
+      sent_before = env.accepted;
+      cycles(200);
+    end
+    reg_read(REG_STATUS, status);
+    check(status[1] == 1 && status[24:16] == RETRY_ENTRIES,
+          $sformatf("STATUS reads %h with %0d requests waiting and more offered", status, env.scoreboard.outstanding()));
+    check(env.waiting_send.size() > 0, "retry list test: every request was taken");
+    env.cores.hold_acks = 0;
+    foreach (requests[i])
+      wait_done(requests[i], 40000);
+    settle(20000);
+    check_retry_list_empty();
+  endtask
+
+  task test_review_flow();
+    cycle_limit = 150000;
+    power_on();
+    channels_at_once();
+    review_release_stream();
+    review_credit_stalls();
+    review_retry_list_full();
+    check_counters("after the flow cases");
+    check_retry_list_empty();
+  endtask
+
+  // CORE RESET ALONE IN MID-TRAFFIC
+  task core_reset_in_traffic(int round);
+    ha_request first;
+    longint credit_cycle;
+    int stale_before;
+    logic [31:0] value;
+    bit read_done;
+    logic [31:0] read_data;
+
+    // Snoops outstanding and acknowledges held back when the reset hits
+    env.cores.hold_acks = 1;
+    cycles(60);
+    check(env.cores.responses.size() > 0 || env.scoreboard.unconsumed_snoops() > 0,
+          "core reset: no snoop was outstanding when the reset was applied");
+    #(period_ns / 3.0);
+    bus.rst_n = 0;
+    env.reset_begin();
+    env.traffic_on = 0;
+    $display("BENCH core reset %0d at cycle %0d with %0d acknowledges to go stale", round, env.cycle, env.stale.size());
+    stale_before = env.stale_sent;
+
+    // The AXI slave holds its ready signals low while the core domain is in reset
+    cycles(8);
+    read_done = 0;
+    fork
+      begin
+        logic [1:0] response;
+        bit ok;
+        axi.read(REG_CTRL, read_data, response, ok);
+        read_done = 1;
+      end
+      begin
+        cycles(30);
+        check(!read_done, "core reset: an AXI read finished while rst_n was asserted");
+        between_clock_edges();
+        bus.rst_n = 1;
+        env.reset_end();
+      end
+    join
+    mark_clear();
+    base_stale = stale_before;
+    check(read_data == 32'h0, $sformatf("core reset: CTRL reads %h after the reset, it was written 0", read_data));
+    reg_write(REG_CTRL, 32'h1, 4'hF, 0);
+    reg_read(REG_STATUS, value);
+    check(value[0] == 0 || env.request_port.credits_seen > 0, "core reset: STATUS.READY high count_at_start the filter is cleared");
+
+    // A request waits for the first credit and goes in that cycle
+    first = send_request(5, make_line(1, 3, 3000 + round), READ_UNIQUE);
+    while (env.request_port.credits_seen == 0 && env.cycle < cycle_limit)
+      cycles(1);
+    credit_cycle = env.request_port.first_credit_cycle;
+    wait_done(first, 4000);
+    check(first.sent_cycle == credit_cycle + 1,
+          $sformatf("core reset: first request sent in cycle %0d, the first credit came in cycle %0d",
+                    first.sent_cycle, credit_cycle));
+    check(credit_cycle - env.release_cycle >= SETS,
+          $sformatf("core reset: credits returned %0d cycles after release", credit_cycle - env.release_cycle));
+
+    reg_read(REG_STATUS, value);
+    check(value[0] == 1, "core reset: STATUS.READY low once credits are back");
+
+    env.traffic_on = 1;
+    cycles(1500);
+    env.traffic_on = 0;
+    settle(10000);
+    check(env.stale_sent > stale_before, "core reset: no stale acknowledge was sent after the reset");
+    check_counters("after the core reset");
+  endtask
+
+  task test_core_reset();
+    cycle_limit = 60000;
+    power_on();
+    channels_random(0);
+    env.traffic.sets_per_bank = 12;
+    env.traffic.lines_per_set = 10;
+    env.traffic.set_stride = 19;
+    env.traffic.unique_percent = 40;
+    env.traffic.offer_percent = 80;
+    env.traffic.pair_limit = 4;
+    env.traffic_on = 1;
+    cycles(1500);
+    for (int round = 0; round < 2; round++) begin
+      reg_write(REG_CTRL, 32'h0, 4'hF, 0);
+      env.traffic_on = 1;
+      cycles(400);
+      core_reset_in_traffic(round);
+    end
+  endtask
+
+  // AXI4-LITE REGISTERS
+  task axi_register_map();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit ok;
+    logic [11:0] unmapped[$];
+
+    reg_expect(REG_ID, 32'h5348_4101, "ID");
+    reg_expect(REG_CONFIG, 32'h0010_041C, "CONFIG");
+    reg_expect(REG_CTRL, 32'h0000_0001, "CTRL");
+    reg_expect(REG_CLEAR, 32'h0, "CLEAR");
+    reg_read(REG_STATUS, value);
+    check(value == 32'h1, $sformatf("STATUS reads %h when idle", value));
+    reg_expect(REG_ERROR_LOG, 32'h0, "ERROR_LOG");
+    reg_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT");
+
+    // Read-only registers ignore writes
+    reg_write(REG_ID, 32'hFFFF_FFFF, 4'hF, 0);
+    reg_write(REG_CONFIG, 32'h0, 4'hF, 1);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, 2);
+    reg_write(REG_REQUESTS, 32'h1234_5678, 4'hF, 0);
+    reg_expect(REG_ID, 32'h5348_4101, "ID after a write");
+    reg_expect(REG_CONFIG, 32'h0010_041C, "CONFIG after a write");
+    reg_expect(REG_REQUESTS, 32'h0, "REQUESTS after a write");
+
+    // Strobes select bytes
+    reg_write(REG_CTRL, 32'h0, 4'hE, 0);
+    reg_expect(REG_CTRL, 32'h1, "CTRL after a write without byte 0");
+    reg_write(REG_CTRL, 32'hFFFF_FF00, 4'h1, 1);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after a write of byte 0");
+    reg_write(REG_CTRL, 32'h1, 4'hF, 2);
+    reg_expect(REG_CTRL, 32'h1, "CTRL after writing 1");
+
+    // Addresses with no register
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h048, 12'h04C, 12'h100, 12'h7FC, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi.read(unmapped[i], value, response, ok);
+      check(ok && response == 2'b10 && value == 0,
+            $sformatf("read of unmapped %h answered %0d with %h", unmapped[i], response, value));
+      axi.write(unmapped[i], 32'hFFFF_FFFF, 4'hF, i % 3, response, ok);
+      check(ok && response == 2'b10, $sformatf("write of unmapped %h answered %0d", unmapped[i], response));
+    end
+  endtask
+
+  // Single requests on both phases of axi_clk, and in consecutive clk cycles
+  task axi_both_phases();
+    ha_request request;
+    clear_counters();
+    for (int i = 0; i < 12; i++) begin
+      request = send_request(i, make_line(i % NUM_BANKS, 90 + i, 3100), READ_SHARED);
+      wait_done(request, 2000);
+      cycles(7 + (i % 2));
+    end
+    for (int i = 0; i < 16; i++)
+      void'(send_request(i + 12, make_line(i % NUM_BANKS, 110 + i, 3101), READ_SHARED));
+    settle(4000);
+    check_counters("after requests on both clock phases");
+  endtask
+
+  task axi_count_enable_and_clear();
+    logic [31:0] count_at_start;
+    logic [31:0] value;
+    settle(4000);
+    reg_write(REG_CTRL, 32'h0, 4'hF, 0);
+    cycles(8);
+    reg_read(REG_REQUESTS, count_at_start);
+    env.traffic_on = 1;
+    cycles(600);
+    env.traffic_on = 0;
+    settle(8000);
+    cycles(16);
+    reg_expect(REG_REQUESTS, count_at_start, "REQUESTS with COUNT_ENABLE low");
+    reg_write(REG_CTRL, 32'h1, 4'hF, 0);
+    cycles(8);
+
+    // Clear with counts standing
+    env.traffic_on = 1;
+    cycles(300);
+    env.traffic_on = 0;
+    settle(8000);
+    cycles(16);
+    reg_read(REG_REQUESTS, value);
+    check(value > count_at_start, "REQUESTS did not count with COUNT_ENABLE high");
+    clear_counters();
+    check_counters("after CLEAR");
+    reg_expect(REG_ERROR_LOG, 32'h0, "ERROR_LOG after CLEAR");
+    reg_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after CLEAR");
+  endtask
+
+  task axi_error_log();
+    logic [31:0] value;
+    logic [95:0] flit;
+    ha_request request;
+    clear_counters();
+    request = env.offer(9, make_line(2, 140, 3200), 3);
+    wait_done(request, 2000);
+    settle(2000);
+    cycles(16);
+    reg_read(REG_ERROR_LOG, value);
+    flit = request_flit(3, 9, request.txn, request.line);
+    check(value[31] == 1 && value[30:28] == 1 && value[27:0] == flit[27:0],
+          $sformatf("ERROR_LOG reads %h after a request with opcode 3 (flit %h)", value, flit));
+    reg_expect(REG_ERROR_COUNT, 32'h1, "ERROR_COUNT after one reserved opcode");
+    check(request.response_unique, "a request with opcode 3 was not handled as ReadUnique");
+
+    // A second error keeps the first in the log
+    env.cores.reserved_acks = 1;
+    request = send_request(10, make_line(2, 140, 3200), READ_SHARED);
+    wait_done(request, 2000);
+    settle(2000);
+    cycles(16);
+    reg_read(REG_ERROR_LOG, value);
+    check(value[30:28] == 1, $sformatf("ERROR_LOG reads %h after a second error", value));
+    reg_expect(REG_ERROR_COUNT, 32'h2, "ERROR_COUNT after a reserved acknowledge");
+    clear_counters();
+    reg_expect(REG_ERROR_LOG, 32'h0, "ERROR_LOG after CLEAR");
+
+    // A GrantAck for an entry that waits for none is dropped and logged
+    flit = '0;
+    flit[1:0] = SRSP_GRANT_ACK;
+    flit[6:2] = 5'd7;
+    flit[51:45] = {5'(VICTIM_DEPTH - 1), 2'd1};
+    flit[52] = env.scoreboard.epoch_now[0];
+    env.inject_response(flit[63:0]);
+    settle(2000);
+    cycles(16);
+    reg_read(REG_ERROR_LOG, value);
+    check(value[31] == 1 && value[30:28] == 3 && value[27:0] == flit[27:0],
+          $sformatf("ERROR_LOG reads %h after a GrantAck that no entry waits for (flit %h)", value, flit[63:0]));
+    reg_expect(REG_ERROR_COUNT, 32'h1, "ERROR_COUNT after a GrantAck that no entry waits for");
+    reg_expect(REG_GRANT_ACKS, 32'h0, "GRANT_ACKS after a GrantAck that no entry waits for");
+    clear_counters();
+  endtask
+
+  // AXI reset alone in mid-traffic: registers return to reset values, counting goes on
+  task axi_reset_in_traffic();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit ok;
+    longint sent_at_assert;
+    longint sent_at_release;
+
+    clear_counters();
+    reg_write(REG_CTRL, 32'h0, 4'hF, 0);
+    env.traffic_on = 1;
+    cycles(200);
+
+    // A read in flight is dropped
+    fork
+      axi.read(REG_ID, data, response, ok);
+      begin
+        cycles(1);
+        #(period_ns / 3.0);
+        bus.axi_rst_n = 0;
+        sent_at_assert = env.scoreboard.requests_sent;
+      end
+    join_any
+    axi.drop();
+    cycles(20);
+    check(!bus.s_axi_awready && !bus.s_axi_wready && !bus.s_axi_arready, "AXI reset: a ready signal is high during the reset");
+    @(negedge bus.axi_clk);
+    @(negedge bus.clk);
+    bus.axi_rst_n = 1;
+    sent_at_release = env.scoreboard.requests_sent;
+
+    // An access in the first cycle after the reset ends
+    axi.read(REG_CTRL, data, response, ok, 1);
+    check(ok && data == 32'h1, $sformatf("AXI reset: CTRL reads %h after the reset", data));
+    cycles(400);
+    env.traffic_on = 0;
+    settle(8000);
+    cycles(16);
+
+    // Counting resumes while the reset holds CTRL at 1, some cycles after the assertion
+    reg_read(REG_REQUESTS, value);
+    check(value + 2 >= env.scoreboard.requests_sent - sent_at_release
+          && value <= env.scoreboard.requests_sent - sent_at_assert + 2,
+          $sformatf("AXI reset: REQUESTS reads %0d, %0d requests came after the assertion and %0d after the release",
+                    value, env.scoreboard.requests_sent - sent_at_assert, env.scoreboard.requests_sent - sent_at_release));
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the AXI reset");
+  endtask
+
+  // Concurrent write and read of CTRL: the read may see either value
+  task axi_read_with_write();
+    logic [31:0] data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    bit read_ok;
+    bit write_ok;
+    fork
+      axi.write(REG_CTRL, 32'h0, 4'hF, 0, write_response, write_ok);
+      axi.read(REG_CTRL, data, read_response, read_ok);
+    join
+    check(read_ok && write_ok && data <= 1, $sformatf("CTRL read beside a write gave %h", data));
+    reg_expect(REG_CTRL, 32'h0, "CTRL after a write beside a read");
+    reg_write(REG_CTRL, 32'h1, 4'hF, 0);
+  endtask
+
+  task test_axi();
+    cycle_limit = 60000;
+    power_on();
+    channels_at_once();
+    env.traffic.sets_per_bank = 16;
+    env.traffic.lines_per_set = 9;
+    env.traffic.set_stride = 13;
+    env.traffic.unique_percent = 30;
+    env.traffic.offer_percent = 50;
+    axi_register_map();
+    axi_both_phases();
+    axi_count_enable_and_clear();
+    axi_error_log();
+    axi_read_with_write();
+    axi_reset_in_traffic();
+    channels_random(0);
+    env.traffic_on = 1;
+    cycles(500);
+    env.traffic_on = 0;
+    settle(8000);
+  endtask
+
+  // COUNTEREXAMPLES OF THE PROTOCOL MODELS
+  // Each case follows one step list of the models on an 8-way set, with filler lines held by pair 31 where the
+  // step list needs a set with two ways.
+
+  // Fills six ways of a set, leaving two Invalid
+  task six_fillers(int bank, int set, int tag);
+    ha_request requests[$];
+    for (int way = 0; way < WAYS - 2; way++)
+      requests.push_back(send_request(31, make_line(bank, set, tag + way), READ_SHARED));
+    foreach (requests[i])
+      wait_done(requests[i], 4000);
+  endtask
+
+  task expect_response(ha_request request, bit retry, string name);
+    wait_done(request, 8000);
+    check(request.response_retry == retry, $sformatf("%s: %s got %s", name, request.describe(),
+                                                      request.response_retry ? "Retry" : "Comp"));
+  endtask
+
+  // messages_dr1: two pairs miss on one line in a full set
+  task model_two_misses_one_line();
+    ha_request first;
+    ha_request second;
+    logic [LINE_BITS-1:0] line;
+    six_fillers(0, 60, 5000);
+    void'(send_request(1, make_line(0, 60, 5010), READ_SHARED));
+    void'(send_request(1, make_line(0, 60, 5011), READ_SHARED));
+    settle(4000);
+    line = make_line(0, 60, 5012);
+    env.cores.hold_acks = 1;
+    first = send_request(1, line, READ_SHARED);
+    cycles(12);
+    second = send_request(0, line, READ_SHARED);
+    cycles(20);
+    env.cores.hold_acks = 0;
+    expect_response(first, 1, "messages_dr1");
+    expect_response(second, 1, "messages_dr1");
+    check(first.grant_cycle < second.grant_cycle, "messages_dr1: the Grants left out of arrival order");
+    check(!second.expected_unique, "messages_dr1: the second ReadShared was not granted Shared");
+    expect_response(send_request(2, line, READ_UNIQUE), 1, "messages_dr1 probe");
+    settle(4000);
+  endtask
+
+  // messages_dr10: a pair that is being snooped asks for the same line Unique
+  task model_upgrade_while_snooped();
+    ha_request first;
+    ha_request second;
+    logic [LINE_BITS-1:0] line;
+    line = make_line(1, 61, 5020);
+    expect_response(send_request(1, line, READ_SHARED), 0, "messages_dr10 setup");
+    settle(2000);
+    env.snoop_port.delay_min = 30;
+    env.snoop_port.delay_max = 30;
+    first = send_request(0, line, READ_UNIQUE);
+    cycles(10);
+    second = send_request(1, line, READ_UNIQUE);
+    expect_response(first, 1, "messages_dr10");
+    expect_response(second, 1, "messages_dr10");
+    check(first.grant_cycle < second.grant_cycle, "messages_dr10: the Grants left out of arrival order");
+    check(first.expected_unique && second.expected_unique, "messages_dr10: a Grant was not Unique");
+    env.snoop_port.delay_min = 0;
+    env.snoop_port.delay_max = 0;
+    settle(4000);
+  endtask
+
+  // messages_dr7: after its Grant, a pair drops the line and asks again while another pair waits on the entry
+  task model_newcomer_behind_waiter();
+    ha_request upgrading;
+    ha_request waiting;
+    ha_request again;
+    logic [LINE_BITS-1:0] line;
+    line = make_line(2, 62, 5030);
+    share_line(line, 32'h0000_0003);
+    env.cores.ack_delay_min = 12;
+    env.cores.ack_delay_max = 12;
+    upgrading = send_request(1, line, READ_UNIQUE);
+    cycles(2);
+    waiting = send_request(0, line, READ_UNIQUE);
+    while (upgrading.status != REQUEST_GRANTED && env.cycle < cycle_limit)
+      cycles(1);
+    while (env.cores.state(1, line) == CACHE_INVALID && env.cycle < cycle_limit)
+      cycles(1);
+    env.cores.cache[1].delete(line);
+    again = send_request(1, line, READ_SHARED);
+    expect_response(waiting, 1, "messages_dr7");
+    expect_response(again, 1, "messages_dr7");
+    check(waiting.grant_cycle < again.grant_cycle, "messages_dr7: the newcomer was granted before the waiter");
+    env.cores.ack_delay_min = 0;
+    env.cores.ack_delay_max = 0;
+    settle(4000);
+  endtask
+
+  // messages_stale: a Grant held in the completion channel while another miss evicts in the same set
+  task model_grant_held_in_channel();
+    ha_request first;
+    ha_request second;
+    fill_set(3, 63, 5040, 32'h0000_0002);
+    env.completion_port.delay_min = 60;
+    env.completion_port.delay_max = 60;
+    first = send_request(1, make_line(3, 63, 5050), READ_SHARED);
+    cycles(30);
+    second = send_request(0, make_line(3, 63, 5051), READ_UNIQUE);
+    wait_done(first, 8000);
+    wait_done(second, 8000);
+    env.completion_port.delay_min = 0;
+    env.completion_port.delay_max = 0;
+    settle(4000);
+    expect_response(send_request(2, make_line(3, 63, 5050), READ_UNIQUE), 1, "messages_stale probe");
+    settle(4000);
+  endtask
+
+  // messages_way_match: a ReadUnique hits the installed way between the install and the Grant
+  task model_hit_before_grant(int offset);
+    ha_request first;
+    ha_request second;
+    logic [LINE_BITS-1:0] line;
+    fill_set(0, 64 + offset + 2, 5060, 32'h0000_0001);
+    line = make_line(0, 64 + offset + 2, 5070);
+    env.cores.hold_acks = 1;
+    first = send_request(1, line, READ_SHARED);
+    cycles(20);
+    if (offset < 0)
+      second = send_request(0, line, READ_UNIQUE);
+    cycles(offset < 0 ? -offset : 0);
+    env.cores.hold_acks = 0;
+    cycles(offset > 0 ? offset : 0);
+    if (offset >= 0)
+      second = send_request(0, line, READ_UNIQUE);
+    expect_response(first, 1, "messages_way_match");
+    expect_response(second, 1, "messages_way_match");
+    check(first.grant_cycle < second.grant_cycle, "messages_way_match: the Grants left out of arrival order");
+    settle(4000);
+  endtask
+
+  // pipeline_dr2: two requests for one line of a set with Invalid ways, a few cycles apart, in both orders
+  task model_same_line_close(int gap, bit unique_first);
+    ha_request first;
+    ha_request second;
+    logic [LINE_BITS-1:0] line;
+    line = make_line(1, 70 + gap * 2 + unique_first, 5080);
+    wait_credits(2);
+    first = send_request(1, line, unique_first ? READ_UNIQUE : READ_SHARED);
+    cycles(gap);
+    second = send_request(0, line, unique_first ? READ_SHARED : READ_UNIQUE);
+    expect_response(first, 0, "pipeline_dr2");
+    expect_response(second, 1, "pipeline_dr2");
+    settle(4000);
+  endtask
+
+  // pipeline_dr3 and pipeline_install_stall: an install while lookups keep the bank busy
+  task model_install_in_traffic(int offset);
+    ha_request upgrade;
+    ha_request other;
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] neighbour;
+    line = make_line(2, 80 + offset + 2, 5090);
+    neighbour = make_line(2, 80 + offset + 2, 5091);
+    expect_response(send_request(1, line, READ_SHARED), 0, "pipeline_dr3 setup");
+    settle(2000);
+    env.cores.hold_acks = 1;
+    upgrade = send_request(0, line, READ_UNIQUE);
+    cycles(20);
+    for (int i = 0; i < 24; i++)
+      void'(send_request(8 + i, make_line(2, 150 + i, 5092 + offset + 2), READ_SHARED));
+    cycles(4);
+    if (offset < 0)
+      other = send_request(1, neighbour, READ_SHARED);
+    cycles(offset < 0 ? -offset : 0);
+    env.cores.hold_acks = 0;
+    cycles(offset > 0 ? offset : 0);
+    if (offset >= 0)
+      other = send_request(1, neighbour, READ_SHARED);
+    expect_response(upgrade, 1, "pipeline_dr3");
+    expect_response(other, 0, "pipeline_install_stall");
+    check(upgrade.expected_unique, "pipeline_dr3: the ReadUnique was not granted Unique");
+    settle(4000);
+    expect_response(send_request(2, neighbour, READ_UNIQUE), 1, "pipeline_install_stall probe");
+    expect_response(send_request(3, line, READ_SHARED), 1, "pipeline_dr3 probe");
+    settle(4000);
+  endtask
+
+  // pipeline_eviction_window: a miss for the incoming line just after the eviction's last acknowledge
+  task model_miss_after_last_ack(int offset);
+    ha_request first;
+    ha_request second;
+    logic [LINE_BITS-1:0] line;
+    fill_set(3, 90 + offset + 2, 5100, 32'h0000_0001);
+    line = make_line(3, 90 + offset + 2, 5110);
+    env.cores.hold_acks = 1;
+    first = send_request(1, line, READ_SHARED);
+    cycles(20);
+    if (offset < 0)
+      second = send_request(0, line, READ_SHARED);
+    cycles(offset < 0 ? -offset : 0);
+    env.cores.hold_acks = 0;
+    cycles(offset > 0 ? offset : 0);
+    if (offset >= 0)
+      second = send_request(0, line, READ_SHARED);
+    expect_response(first, 1, "pipeline_eviction_window");
+    wait_done(second, 8000);
+    settle(4000);
+    expect_response(send_request(3, line, READ_UNIQUE), 1, "pipeline_eviction_window probe");
+    settle(4000);
+  endtask
+
+  task test_model();
+    cycle_limit = 200000;
+    power_on();
+    channels_at_once();
+    model_two_misses_one_line();
+    model_upgrade_while_snooped();
+    model_newcomer_behind_waiter();
+    model_grant_held_in_channel();
+    for (int offset = -2; offset <= 4; offset++)
+      model_hit_before_grant(offset);
+    for (int gap = 0; gap < 4; gap++) begin
+      model_same_line_close(gap, 0);
+      model_same_line_close(gap, 1);
+    end
+    for (int offset = -2; offset <= 4; offset++)
+      model_install_in_traffic(offset);
+    for (int offset = -2; offset <= 4; offset++)
+      model_miss_after_last_ack(offset);
+    check_counters("after the model cases");
+  endtask
+
+  task run(string test);
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "burst": test_burst();
+      "review": test_review();
+      "review_flow": test_review_flow();
+      "core_reset": test_core_reset();
+      "axi": test_axi();
+      "random": test_random();
+      "eviction": test_eviction();
+      "model": test_model();
+      default: conclude($sformatf("unknown test %s", test));
+    endcase
+    conclude("");
+  endtask
+endclass
