@@ -1,0 +1,98 @@
+# OUTLINE
+# The first full synthesis gave 3,320 um2 of cells. Once the flops are swapped for scan flops and placement
+# has repaired the design, the bank holds 3,970 um2 of cells and 66 um2 of taps. We take the clock tree, the
+# hold buffers on the 645 SRAM inputs and timing repair to add 10% more, which puts the routed bank's cells at
+# 4,440 um2. With 5,690 um2 of SRAMs, 54% utilization then needs 18,760 um2 of core: 1680 sites by 768 rows
+# (90.72 x 207.36 um). The margin is 8 sites at the sides, so that four banks and three 8 um channels fit
+# the top, and 8 rows at the north and south, a multiple of both the row and the M4 track pitch.
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {1680 * $site_width}]
+set core_height [expr {768 * $row_height}]
+set side_margin [expr {8 * $site_width}]
+set end_margin [expr {8 * $row_height}]
+set die_width [expr {$core_width + 2 * $side_margin}]
+set die_height [expr {$core_height + 2 * $end_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $side_margin $end_margin [expr {$side_margin + $core_width}] [expr {$end_margin + $core_height}]]
+source $flow_platform/openRoad/make_tracks.tcl
+source $flow_block_dir/setup.tcl
+
+# SRAMS
+# Tag word k and sharer word k share a row, word 0 at the top of a stack that stands on the south edge of
+# the core. That leaves the full width north of the stack for the port registers. The tag column stands on
+# the west edge mirrored, so that its pins (all on the macro's west edge, M4) face the logic between the
+# columns; the sharer column stands unmirrored on the east edge. A word is 42 um tall, a multiple of the M4
+# pitch, so every macro pin lies on a track.
+set core [[ord::get_db_block] getCoreArea]
+set core_west [ord::dbu_to_microns [$core xMin]]
+set core_east [ord::dbu_to_microns [$core xMax]]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set words 4
+
+foreach inst [block_macros] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    if {[regexp {^u_tag_ram(\d+)\.u_macro$} $name -> word]} {
+        place_macro -macro_name $name -orientation MY \
+            -location [list $core_west [expr {$core_south + ($words - 1 - $word) * $height}]]
+    } elseif {[regexp {^u_sharer_ram(\d+)\.u_macro$} $name -> word]} {
+        place_macro -macro_name $name -orientation R0 \
+            -location [list [expr {$core_east - $width}] [expr {$core_south + ($words - 1 - $word) * $height}]]
+    }
+}
+
+# The payload macro stands on the south edge in the middle of the tracker's area, between the columns.
+foreach inst [block_macros] {
+    if {[regexp {^u_payload_ram\.u_macro$} [$inst getName]]} {
+        set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+        set middle [expr {($core_west + $core_east - $width) / 2}]
+        place_macro -macro_name [$inst getName] -orientation R0 \
+            -location [list [expr {round($middle / $site_width) * $site_width}] $core_south]
+    }
+}
+foreach inst [block_macros] {
+    $inst setPlacementStatus FIRM
+}
+check_macros
+
+# TAPS
+# Rows stop 2 um short of each macro, which keeps the macros' pin edges clear for their wires.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+
+# POWER GRID
+# Follow-pin rails on M1 and M2, and M5 straps over the whole core, which also cross the SRAMs' M4 supply
+# pins. The M5 straps are the bank's supply pins, where the top's M6 straps land. Their offset keeps every
+# pair clear of the ends of the SRAMs' supply pins, where a strap that only grazes a pin gets no via.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name bank -pins M5
+add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0 -extend_to_boundary
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
+
+define_pdn_grid -name srams -macro -cells $flow_memories -halo {2 2 2 2}
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen
+check_supplies
+
+# PINS
+# Every port is on the north edge, on M3 and M5, with the clock in the middle and each interface's pins
+# kept together and four tracks apart, so that the top can reach each from above. The placer orders the
+# groups along the edge for the least wire.
+set north [expr {$die_height}]
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $north] -pin_size {0.048 0.48}
+set_io_pin_constraint -region top:* -pin_names [get_ports *]
+foreach interface {{lookup_*} {result_*} {snoop_*} {ack_*} {release_*} {rst_n scan_* test_mode}} {
+    set_io_pin_constraint -group -pin_names [get_ports $interface]
+}
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 4 -min_distance_in_tracks

@@ -1,0 +1,54 @@
+set flow_platform $::env(FLOW_PLATFORM)
+set flow_corners {slow SS typical TT fast FF}
+
+# The two SRAM shapes of the new release, and nothing else of the kit's memories
+set flow_memories {fakeram_256x64 fakeram_32x46}
+
+# Cells without a scan twin, with an asynchronous control or a falling edge, and the kit's slow and
+# crowded sizes, are never placed by a repair. SLVT is freed only where timing repair needs it.
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
+
+proc read_platform_layout {} {
+    global flow_platform flow_memories
+    read_lef $flow_platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L SL} {
+        read_lef $flow_platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach memory $flow_memories {
+        read_lef $flow_platform/lef/$memory.lef
+    }
+    if {[info exists ::env(FLOW_BLOCKS)]} {
+        foreach block $::env(FLOW_BLOCKS) {
+            read_lef $::env(FLOW_BLOCK_VIEWS)/$block.lef
+        }
+    }
+}
+
+proc read_platform_timing {corner} {
+    global flow_platform flow_corners flow_memories
+    set process [dict get $flow_corners $corner]
+    set lib $flow_platform/lib/NLDM
+    foreach vt {LVT SLVT} {
+        read_liberty $lib/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty $lib/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        read_liberty $lib/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty $lib/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    }
+
+    # The SRAM views are typical only and serve every corner; the SDC derates them twice as much.
+    foreach memory $flow_memories {
+        read_liberty $lib/$memory.lib
+    }
+
+    if {[info exists ::env(FLOW_BLOCKS)]} {
+        foreach block $::env(FLOW_BLOCKS) {
+            read_liberty $::env(FLOW_BLOCK_VIEWS)/${block}_$corner.lib
+        }
+    }
+}
+
+proc read_parasitic_settings {} {
+    global flow_platform
+    source $flow_platform/setRC.tcl
+}

@@ -1,0 +1,35 @@
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/reports.tcl
+
+set flow_block $::env(FLOW_BLOCK)
+set flow_block_dir [file normalize [file dirname [info script]]/../$flow_block]
+set flow_reports $::env(FLOW_REPORTS)
+file mkdir $flow_reports
+
+# Each stage opens the last one's database, or the netlist for the first, and saves both forms.
+proc open_stage {{corner slow}} {
+    global flow_block flow_block_dir
+    set_thread_count $::env(FLOW_THREADS)
+    if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
+        read_platform_timing $corner
+        read_db $::env(FLOW_INPUT)
+    } else {
+        read_platform_layout
+        read_platform_timing $corner
+        read_verilog $::env(FLOW_INPUT)
+        link_design $flow_block
+    }
+    read_constraints $::env(FLOW_SDC)
+    read_parasitic_settings
+
+    # A netlist has no floorplan yet: its floorplan script reads the block's settings once the tracks exist.
+    if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
+        uplevel #0 [list source $flow_block_dir/setup.tcl]
+    }
+}
+
+proc save_stage {} {
+    write_db $::env(FLOW_OUTPUT).odb
+    write_def $::env(FLOW_OUTPUT).def
+}

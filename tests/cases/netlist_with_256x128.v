@@ -1,0 +1,7 @@
+module retry_store (clk, address, read_data);
+  input clk;
+  input [7:0] address;
+  output [127:0] read_data;
+
+  fakeram_256x128 u_macro (.clk(clk), .ce_in(1'b1), .we_in(1'b0), .addr_in(address), .wd_in(128'b0), .rd_out(read_data));
+endmodule
