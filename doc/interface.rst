@@ -31,11 +31,11 @@ All mesh ports and the test ports are on ``clk``. The AXI4-Lite ports are on ``a
    * - ``rst_n``
      - in
      - 1
-     - Core-domain reset, active low, asynchronous assertion, synchronized release
+     - Core-domain reset, active low, synchronized to ``clk``
    * - ``axi_rst_n``
      - in
      - 1
-     - AXI-domain reset, active low, asynchronous assertion, synchronized release
+     - AXI-domain reset, active low, synchronized to ``axi_clk``
    * - ``scan_en``
      - in
      - 1
@@ -135,9 +135,13 @@ Completion (``mesh_cmp_flit``, 64 bits)
         - Transaction identifier of the request
       * - 20
         - Granted state for Comp and Grant: 0 Shared, 1 Unique; 0 for Retry
-      * - 58:21
-        - Line address ``line[37:0]``
-      * - 63:59
+      * - 22:21
+        - Grant only: bank of the tracker entry that sent it
+      * - 27:23
+        - Grant only: that tracker entry
+      * - 28
+        - Grant only: epoch
+      * - 63:29
         - Reserved
 
 Snoop (``mesh_snp_flit``, 96 bits)
@@ -162,7 +166,9 @@ Snoop (``mesh_snp_flit``, 96 bits)
         - Reserved
 
 Snoop response (``mesh_srsp_flit``, 64 bits)
-   The pair that took a snoop answers it with exactly one acknowledge, which copies bits 52:2 of the snoop.
+   The pair that took a snoop answers it with exactly one acknowledge, which copies bits 52:2 of the snoop. The core
+   that took a Grant answers it with exactly one GrantAck, which carries its pair and copies the Grant's bank, entry and
+   epoch.
 
    .. list-table::
       :header-rows: 1
@@ -170,9 +176,17 @@ Snoop response (``mesh_srsp_flit``, 64 bits)
       * - Bits
         - Field
       * - 1:0
-        - Opcode: 0 acknowledge; 1 to 3 reserved (logged, then taken as an acknowledge)
-      * - 52:2
-        - Copied from the snoop: pair, line, bank, entry and epoch
+        - Opcode: 0 acknowledge, 1 GrantAck; 2 and 3 reserved (logged, then taken as an acknowledge)
+      * - 6:2
+        - Pair
+      * - 44:7
+        - Acknowledge: the snoop's line; GrantAck: zero
+      * - 46:45
+        - Bank
+      * - 51:47
+        - Tracker entry
+      * - 52
+        - Epoch
       * - 63:53
         - Reserved
 
@@ -191,8 +205,10 @@ that it has taken out of its buffer. Every sender starts with no credits after a
   credits a channel; pulses beyond that are a protocol error of the mesh stop.
 - The home takes a request out of its buffer only when it holds a free retry-list entry for it, so when all 256 entries
   are in use the home stops returning request credits.
-- Snoop responses are always taken. A snoop response buffer slot is freed within a few cycles whatever the other
-  channels do.
+- Snoop responses (acknowledges and GrantAcks) are always taken. A snoop response buffer slot is freed within a few
+  cycles whatever the other channels do.
+- The completion channel delivers the flits from the home to one core in the order in which they were sent, so a Retry
+  always arrives before its Grant. The four channels are not ordered against each other.
 
 Requests and their outcomes
 ---------------------------
@@ -202,7 +218,9 @@ bit for each pair of cores. Every request gets exactly one Comp, or exactly one 
 Grant. A Grant is sent only once the last acknowledge of the snoops that the request waits for has arrived and the
 filter holds the request's new state.
 
-A request from pair ``p`` for line ``L`` is looked up in the bank of ``L`` and has one of these outcomes.
+A request from pair ``p`` for line ``L`` is looked up in the bank of ``L`` and has one of these outcomes. A line is
+"of a tracker entry" while the entry works on it, and also while a Grant that the entry sent for it waits for its
+GrantAck.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +236,7 @@ A request from pair ``p`` for line ``L`` is looked up in the bank of ``L`` and h
      - Retry; joins that entry's list
      - unchanged
    * - ReadShared hits, state Shared, or state Unique held by ``p`` alone
-     - Comp, with the line's state after the request
+     - Comp, with the line's state after the request (Unique in the second case)
      - ``p`` added to the vector
    * - ReadShared hits, state Unique held by another pair
      - Retry; SnpShared to that pair
@@ -238,7 +256,8 @@ A request from pair ``p`` for line ``L`` is looked up in the bank of ``L`` and h
 
 A victim is chosen by tree pseudo-LRU among the ways with no tracker entry on them. A request that needs a new tracker
 entry while all entries of its bank are in use, or that misses on a full set whose ways all have entries, gets Retry
-and joins the list of the bank's oldest entry. The home has 32 tracker entries in each bank.
+and joins the list of the bank's oldest entry, leaving out an entry that is installing or closing its list in that
+cycle. Each bank has 28 tracker entries.
 
 Waiting lists and Grants
 ------------------------
@@ -247,9 +266,14 @@ A Retry parks the request in the retry list, on the waiting list of one tracker 
 that made the entry is the head of its list. When the last acknowledge of the entry returns, the bank writes the filter
 and the home sends Grant to the head, with the state the filter now holds for it.
 
+Every Grant carries the bank and entry that sent it, and the core answers it with a GrantAck once it holds the line.
+Until that GrantAck arrives the entry keeps matching the granted line and holds its way, so that no snoop for the line
+can reach the core ahead of its Grant, and the entry serves nobody else. When a waiter of another line is granted, the
+entry moves to that line and way. A core that is slow to send its GrantAck therefore holds up the waiters behind it.
+
 The entry keeps matching its line until its list is empty, so a new request for the line joins the tail and never
-overtakes a waiter. After the head's Grant, the next waiter is evaluated against the filter as it now stands, and so on
-one at a time:
+overtakes a waiter. After the head's GrantAck, the next waiter is evaluated against the filter as it now stands, and so
+on one at a time:
 
 - If it can complete, it gets Grant, with the outcome that a new request would have had as Comp.
 - If it needs snoops, the same entry starts another snoop round for it, with a new victim if it misses on a full set.
@@ -267,9 +291,18 @@ Snoops and acknowledges
   outstanding to each pair, so up to 32 at once.
 - Snoops of one entry leave in increasing pair order. Snoops of different entries and banks, and completions, may
   interleave in any order.
-- A snoop and a completion travel on different channels and can pass each other. A pair that has a request outstanding
-  for a line applies a snoop for that line only after the request's Comp or Grant has arrived. It acknowledges a
-  SnpInv by giving up its copy and a SnpShared by keeping a Shared copy.
+- A snoop and a completion travel on different channels and can pass each other. A pair acknowledges a SnpInv by
+  giving up its copy and a SnpShared by keeping a Shared copy, and it must apply snoops by these rules:
+
+  - A pair that has a request outstanding for a line, with no response to it yet, holds every snoop for that line
+    until the response arrives.
+  - After a Comp it takes the line, then applies the held snoops.
+  - After a Retry it applies the held snoops at once, and every later snoop for the line at once, until its Grant.
+  - After a Grant it takes the line and sends the GrantAck.
+
+  The first rule keeps a snoop that passed a Comp from being applied before the line arrives. The third keeps a pair
+  whose request waits on an entry from holding up that entry's own snoop round, which would deadlock. No snoop can
+  pass a Grant, because the entry holds the line until the GrantAck.
 - Each pair has at most one request outstanding for any one line.
 
 Latency and throughput
@@ -281,6 +314,7 @@ Cycle 0 is the cycle in which a flit is valid at the input pins. Without content
   A request that completes has its Comp valid by cycle 7.
 - After the last acknowledge of an entry is valid at the input pins, the Grant to the head is valid at the output pins
   by cycle 8 (bound 9).
+- The next waiter on an entry is looked up again a few cycles after the previous one's GrantAck arrives.
 
 The home accepts one request a cycle spread over the banks. Retry and Grant share the completion channel, so with a
 fraction ``r`` of requests retried it sustains at most ``1/(1+r)`` requests a cycle. On traffic that hits in the filter
@@ -296,9 +330,13 @@ Order where requests meet
    * - Case
      - Outcome
    * - Two requests for one line
-     - Decided in arrival order. A later one never gets Comp or Grant before an earlier one that waits on the same entry.
+     - Decided in arrival order. While an entry holds the line, a later request joins its list and is granted after
+       every earlier waiter on it.
+   * - A waiter for line A is on the list of an entry that has since started a round for, or granted, another line B
+     - The entry now holds B, so a new request for A is decided against the filter and may complete before that
+       waiter. The waiter is still granted exactly once, when its turn on the list comes.
    * - Requests for different lines of one set in consecutive cycles
-     - Decided as if one after the other in arrival order; the later one may lose a cycle.
+     - Decided as if one after the other in arrival order; the later one may lose up to three cycles.
    * - A request meets the last acknowledge of the entry for its line
      - Order free: it either joins the list and is granted after the waiters ahead of it, or sees the filter after the
        install and gets Comp, Retry or a place on a new entry as the table says.
@@ -316,15 +354,17 @@ Order where requests meet
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through synchronizers in each domain. No port
-accepts a transfer while the logic behind it is in reset.
+``rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer in their own clock domain, and every register resets
+synchronously, so a clock must run while its reset is asserted. A reset reaches every register by the fourth rising edge of
+its clock after the pin is asserted, and every register is out of reset by the fourth rising edge after the pin is
+released. No port accepts a transfer while the logic behind it is in reset.
 
 Core-domain reset alone (``rst_n``)
    The whole mesh stop's core domain restarts: filter, tracker, retry list, credits and counters. Every mesh channel
    restarts with no credits at either end, and no flit is taken while ``rst_n`` is asserted. After release, each bank
    clears every tag and sharer word (256 cycles); only then does the home return its request and snoop response
-   credits and set STATUS.READY. Each core-domain reset toggles the epoch that snoops carry. An acknowledge whose epoch
-   differs from the current one is from before the reset: it is dropped and counted in STALE_ACKS. While ``rst_n`` is
+   credits and set STATUS.READY. Each core-domain reset toggles the epoch that snoops carry. An acknowledge or GrantAck
+   whose epoch differs from the current one is from before the reset: it is dropped and counted in STALE_ACKS. While ``rst_n`` is
    asserted the AXI4-Lite slave holds AWREADY, WREADY and ARREADY low; the AXI registers keep their values.
 
 AXI-domain reset alone (``axi_rst_n``)
@@ -359,8 +399,8 @@ register answer SLVERR, and reads of them return 0. Write strobes select bytes.
    * - 0x004
      - CONFIG
      - RO
-     - 0x00100420
-     - [7:0] tracker entries a bank (32), [11:8] banks (4), [23:12] retry-list entries (256)
+     - 0x0010041C
+     - [7:0] tracker entries a bank (28), [11:8] banks (4), [23:12] retry-list entries (256)
    * - 0x008
      - CTRL
      - RW
@@ -411,7 +451,12 @@ register answer SLVERR, and reads of them return 0. Write strobes select bytes.
      - STALE_ACKS
      - RO
      - 0
-     - Acknowledges dropped for an old epoch
+     - Acknowledges and GrantAcks dropped for an old epoch
+   * - 0x03C
+     - GRANT_ACKS
+     - RO
+     - 0
+     - GrantAcks taken with the current epoch
    * - 0x040
      - ERROR_LOG
      - RO
@@ -426,5 +471,19 @@ register answer SLVERR, and reads of them return 0. Write strobes select bytes.
 The counters are 32 bits, wrap, and count in the ``clk`` domain, so an event that lasts one ``clk`` cycle is never
 missed. A CLEAR write and the COUNT_ENABLE level reach the ``clk`` domain as a toggle and a level.
 
-Error codes: 1, a request with a reserved opcode, which is then handled by its opcode bit 0; 2, a snoop response with a
-reserved opcode, which is then taken as an acknowledge.
+Error codes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Code
+     - Error and what the home does
+   * - 1
+     - A request with a reserved opcode; it is handled by its opcode bit 0
+   * - 2
+     - A snoop response with a reserved opcode; it is taken as an acknowledge
+   * - 3
+     - A GrantAck of the current epoch for an entry that waits for none; it is dropped
+   * - 4
+     - A retry-list word read for a Grant or a replay holds another bank or an old epoch; the word is used as read

@@ -119,23 +119,32 @@ Ports
    * - ``ack_valid``, ``ack_entry``
      - in
      - 1, 5
-     - An acknowledge of the current epoch for one of the bank's entries; always taken
+     - An acknowledge or GrantAck of the current epoch for one of the bank's entries; always taken
+   * - ``ack_grant``
+     - in
+     - 1
+     - 1 for a GrantAck, 0 for a snoop's acknowledge
    * - ``release_valid``
      - out
      - 1
-     - Grant token: the entry's last acknowledge is in and its install has started
+     - A token: a Grant token or a follow token
+   * - ``release_follow``
+     - out
+     - 1
+     - 0 Grant token: the entry's last acknowledge is in and its install has started. 1 follow token: the GrantAck
+       of the entry's last Grant is in
    * - ``release_entry``, ``release_index``
      - out
      - 5, 8
-     - The entry and its head waiter's retry-list entry
+     - The entry, and the retry-list entry of its head (Grant token) or of the waiter it last granted (follow token)
    * - ``release_unique``
      - out
      - 1
-     - State granted to the head
+     - Grant token: state granted to the head
    * - ``release_last``
      - out
      - 1
-     - No waiter follows the head
+     - Follow token: no waiter follows, and the entry is free
    * - ``release_done``
      - out
      - 1
@@ -179,8 +188,8 @@ The top reserves a completion slot before it sends a lookup, so every result is 
        the new entry ``result_entry``
    * - GRANT
      - replay
-     - Sends Grant with ``result_unique`` and frees the retry-list entry. Unless ``result_last``, it then replays
-       ``link[result_index]`` on ``result_source``
+     - Sends Grant with ``result_unique``, bank and entry ``result_source``. The retry-list entry stays allocated until
+       the follow token that the GrantAck brings
    * - HOLD
      - replay
      - Sends nothing. With ``result_join`` the waiter moved to another entry's list: the top reads
@@ -191,14 +200,21 @@ The top reserves a completion slot before it sends a lookup, so every result is 
 The top reads a link only when it processes the result that makes it needed, because results arrive in lookup order
 and the join that writes a link always comes before the result that reads it.
 
-Releases
---------
+Releases and GrantAcks
+----------------------
 
-The bank starts an install only while it holds a release credit. It sends the token (``release_valid``) as the install
-takes the pipeline, so that the top can read the head's parked request from the retry list in parallel, and pulses
-``release_done`` once the install's tag and sharer words are queued. Tokens and done pulses come in the same order.
-The top sends the Grant after ``release_done`` and not before. Unless ``release_last``, it then replays
-``link[release_index]`` on ``release_entry``.
+The bank starts an install only while it holds a release credit. It sends the Grant token as the install takes the
+pipeline, so that the top can read the head's parked request from the retry list in parallel, and pulses
+``release_done`` once the install's tag and sharer words are queued. Grant tokens and done pulses come in the same
+order. The top sends the Grant, with the bank and entry, after ``release_done`` and not before.
 
-An entry is freed when its list ends: at the release of a head with no waiter behind it, or at the result of a replay
-with ``result_last`` that started no new round.
+After any Grant of an entry, from a Grant token or a GRANT result, the entry waits for the core's GrantAck. Meanwhile it
+keeps matching the granted line, joins are taken as usual, and it serves nobody else. The top passes each GrantAck of
+the current epoch to the bank with ``ack_grant``. The bank then sends a follow token with the granted waiter's
+retry-list entry. With ``release_last`` the list has ended and the entry is free. Otherwise the top reads
+``link[release_index]`` and replays that waiter on the entry. Either way the top frees the granted waiter's retry-list
+entry after reading its link.
+
+Every token, Grant or follow, spends one release credit, and the top returns the credit once it has finished with the
+token. An entry is freed at a follow token with ``release_last``, or at the result of a replay with ``result_last``
+that neither completed nor started a new round (a HOLD that moved the waiter away).

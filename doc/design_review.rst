@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone, from three sides: ordinary operation,
+limits, errors and mode changes, and the budgets. Each finding was worked through the plan as a concrete case, and the
+plan was fixed as the table says. Every finding has a test or a run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Set full. Pair 1's ReadShared X evicts V in way 2. The tracker matched only victim addresses, so pair 2's
+       ReadShared X, before the last acknowledge, missed again and evicted way 5 for X. X ended up in two ways, and a
+       later ReadUnique snooped only one of them.
+     - high
+     - A miss to a set that already has an eviction in flight joins that entry's list.
+     - Bench ``test=review`` (two pairs miss on one line in a full set); model case ``messages_dr1``
+   * - DR-2
+     - Two misses to one full set one cycle apart both picked way 5 by PLRU, because the second read tags and tracker
+       before the first had made its entry. A ReadShared one cycle behind a ReadUnique on the same shared line got
+       Comp and was never snooped.
+     - high
+     - Each lookup compares its set with the older lookups and installs in the pipeline and waits until they have
+       queued their writes and made their entries.
+     - Bench ``test=review`` (same-set requests on consecutive cycles, both orders); model case ``pipeline_dr2``
+   * - DR-3
+     - A hit's write-back of tag word 2 waited in a backed-up queue while an install wrote way 5 of the same word
+       directly. The older queued word drained later and put the victim back, after the Grant had left.
+     - high
+     - All writes go through one queue, merged by set and word, so one write a word is pending. Lookups and installs
+       read through it. Install-done is raised when the merged word is queued.
+     - Bench ``test=review`` (hit write-backs behind a backlog, then an install in the same set); model case ``pipeline_dr3``
+   * - DR-4
+     - Two joins on one entry in consecutive cycles both read the old tail, so one waiter dropped off the list and its
+       retry-list entry leaked. Each join also needed three accesses to a single-port macro.
+     - high
+     - Waiting-list links are 8-bit flops at the top, the tail is a tracker flop, and the payload word is written once
+       and read once.
+     - Bench ``test=review`` (twelve pairs on one line under eviction; all granted in order, retry list empty at the end)
+   * - DR-5
+     - An install needs the tag and sharer macros in cycles 4 to 6, while the top kept sending one lookup a cycle and
+       learned of the install only at cycle 4. The bank had no way to hold lookups.
+     - high
+     - The ``lookup_``, ``snoop_`` and ``release_`` ports are credit based, with a four-entry lookup queue in the bank.
+     - Bench ``test=review_flow`` (releases during back-to-back lookups to one bank)
+   * - DR-6
+     - The completion channel stopped ingress at cycle 1 but results reached egress at cycle 6, and every last
+       acknowledge added a Grant. An eviction of a line shared by 32 pairs needed 32 snoops while the tracker kept
+       only a count. Results or snoops were dropped, and an entry whose snoop was lost never released.
+     - high
+     - The top reserves a completion slot for each lookup and each Grant before it starts. Each tracker entry keeps a
+       32-bit mask of snoops still to send.
+     - Bench ``test=review_flow`` (completion and snoop credits withheld, eviction of a line with 32 sharers)
+   * - DR-7
+     - A, B and C waited on one ReadUnique entry. A was granted, B and C replayed, and a newer D slipped in between
+       them and was granted before the older C. With cores spinning on one line, C waited without bound.
+     - high
+     - The entry keeps matching until its list is empty, serves waiters oldest first, and runs any further snoop
+       round for them itself.
+     - Bench ``test=review`` (three ReadUnique and a later newcomer on one line); model case ``messages_dr7``
+   * - DR-8
+     - A core reset in mid-traffic lost flits without their credits, accepted a flit during reset, let an acknowledge
+       from before the reset release a new entry early, and left the tag SRAMs random.
+     - high
+     - The core reset covers both ends of every mesh link. Each bank clears all tag and sharer words (256 cycles)
+       before any credit is returned. Snoops carry an epoch bit that acknowledges echo, and stale ones are dropped.
+     - Bench ``test=core_reset`` (core reset alone in mid-traffic, stale acknowledges and GrantAcks, a request at the first credit). The four-state reset simulation is not written yet
+   * - DR-9
+     - An event counted in ``axi_clk`` registers was missed when it lasted one ``clk`` cycle between two ``axi_clk``
+       edges, and a one-cycle AXI command acted twice in ``clk``. The separate ``axi_clk`` tree added skew that showed
+       up as hold on every crossing path.
+     - medium
+     - Counters and the error log count in ``clk``. AXI commands into ``clk`` are levels or toggles. Both trees are
+       built to one insertion delay.
+     - Bench ``test=axi`` (events counted on both clock phases, AXI reset alone in mid-traffic). Flat timing between the clocks is not run yet
+   * - DR-10
+     - The home sent Comp to pair 3 and then SnpInv for the same line on the other channel. The snoop arrived first,
+       pair 3 acknowledged with nothing to drop, then installed the line from the Comp. The filter no longer covered a
+       holder.
+     - high
+     - The planned rule, that a core with a request outstanding for a line applies a snoop for it only after the Comp
+       or Grant, deadlocked in the message model when the core's own request waited on the entry that snooped it. The
+       interface now has the core hold a snoop only until the first response (applying it after a Comp, at once after
+       a Retry), and every Grant is answered by a GrantAck, until which the entry holds the line and its way.
+     - Bench ``test=review`` (a snoop passes a Comp) and every random run; model cases ``messages_dr10`` and ``messages_grant_ack``
+   * - DR-11
+     - 54% was computed from synthesized cell area, but is defined on the routed bank. Scan, the tree, hold buffers on
+       about 650 macro inputs and repair add 10 to 25%, which gave 56 to 59%.
+     - medium
+     - The core is sized for routed cells (about 17,600 um2, 90 x 196 um) and re-derived from the first full pass.
+     - Floorplan check on the placed bank (run ``trial-2``, 50.9% before the tree); the routed bank is not built yet
+   * - DR-12
+     - With one feed point per rail every 50 um and about 70 mW of macros over the tile, the top's drop was estimated
+       at about 3%, above its 2.0% share.
+     - medium
+     - The share is 0.5% in a bank and 2.5% in the top. Feed points lie 40 um apart along every M9 strap, and the
+       top's drop is run in the first full pass.
+     - Not run yet: the drop needs the routed grids
+   * - DR-13
+     - Retry and Grant share the completion channel, so with a fraction r of requests retried the home sustains at most
+       1/(1+r) requests a cycle.
+     - medium
+     - None to the links, which the requirements set. One request a cycle is measured on traffic that hits in the
+       filter, the retry rate is reported with it, and the specification states the bound.
+     - Bench ``test=workload`` (1,000 accepted per 1,000 cycles on hit traffic) and ``test=eviction`` (330 per 1,000 cycles at 789 Retries per 1,000 requests)

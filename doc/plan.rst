@@ -1,0 +1,256 @@
+Soapstone-HA plan
+=================
+
+Soapstone-HA is the snoop-filter home agent of one mesh stop of a 64-core server processor, built on ASAP7 at
+900 MHz. It tracks which pairs of cores may hold each line homed at the stop, answers their read requests, and
+back-invalidates a tracked line when its set is full. The chip carries 32 of these, one per mesh stop. The block is a
+top level, ``home_agent``, over four copies of one hardened partition, ``filter_bank``. This note is the specification:
+function, pipeline, memories, floorplan, clocking, power and the derivation of the main sizes and margins. What is seen
+at the ports and registers is in the interface note, and the bank's contract with the top in the partition note.
+
+The filter follows the operand cache of "The iCORE 520-MHz Synthesizable CPU Core" (IEEE Micro, section "Cache
+subsystem"): the tags are read and compared in one stage, and only the hit way's data RAM, here the sharer vector, is
+read in the next.
+
+Function
+--------
+
+Requests are ReadShared and ReadUnique from one core. Each way of the filter is Invalid, Shared or Unique, with a 28-bit
+tag and a 32-bit sharer vector that has one bit for each pair of cores. The filter is deliberately smaller than the
+cores' private caches, so a request that finds its set full must evict a tracked line. The home doesn't stall: it
+answers with a distinct Retry response, parks the request on the waiting list of a victim tracker entry, back-invalidates
+the sharers, and grants the oldest waiter once the last acknowledge is back and the freed way is visible in the filter.
+
+- A request that needs no snoop completes at once with Comp.
+- A request that needs snoops gets Retry and waits on a tracker entry. Its Grant leaves only once the entry's last
+  acknowledge has arrived and the filter write is visible to every later lookup.
+- An entry keeps matching its line until its waiting list is empty, so no new request overtakes a waiter. Waiters are
+  served oldest first, each evaluated against the filter as it then stands, and none gets a second Retry.
+- Acknowledges are always taken. The top reserves a completion slot for each lookup before it sends it and for each
+  Grant before the install starts, so no result is ever dropped.
+
+The outcome of every request, the order rules and the register map are in the interface note.
+
+Protocol models
+---------------
+
+We model-checked the protocol in Murphi before writing the RTL of the filter pipeline and the victim tracker, with one
+model of the messages over unordered channels and one of the bank pipeline cycle by cycle. Both hold one set of two
+ways, three lines and two or three pairs, the smallest filter in which a miss finds its set full and requests collide.
+The model notes give their sizes, what they leave out, and a step list for every counterexample, each of which is also
+a directed test of the bench. ``make model`` runs them outside CI.
+
+What they found:
+
+- The review's snoop rule for DR-10, that a pair with a request outstanding for a line applies a snoop for it only
+  after its Comp or Grant, deadlocks. A pair that holds a line Shared asks for it Unique while another pair's
+  ReadUnique snoops it, its request joins that entry's list, and the entry waits for the pair's acknowledge while the
+  pair waits for its Grant.
+- A pair that applies such snoops at once instead can lose a line to a snoop that passes its Grant.
+- We now have every Grant answered by a GrantAck. Until it arrives the entry holds the granted line and its way and
+  serves nobody else, so no snoop for the line can pass the Grant. A pair holds a snoop only until the first response
+  to its request: after a Comp it takes the line and then applies the snoop, after a Retry it applies snoops at once.
+  The message model passes with this rule and deadlocks with the old one.
+- A waiter granted on its replay must move its entry to the granted line and way, and an entry must also match a hit
+  on its own way, or a Grant is in flight for a line the filter no longer covers.
+- An install must wait for older same-set lookups as a lookup does, or it overwrites a newer tag word. An eviction
+  counts as in flight until its install has queued its words.
+- The order guarantee holds for the line an entry matches. A waiter parked on an entry for another line can be passed
+  by a newer request for its own line, and the interface note says so.
+
+Decisions the writer of the models had to take, and which the interface note now states: a ReadShared miss installs
+Shared and a ReadUnique miss Unique; a ReadShared on a line its own pair holds Unique gets Comp Unique; an eviction
+snoops every sharer of the victim, the requester included; a waiter moves without a message to the entry that now
+matches its line; the completion channel keeps order from the home to one core, so a Retry arrives before its Grant.
+
+Pipeline
+--------
+
+The home accepts one request a cycle. Each bank takes one lookup a cycle. Cycle 0 is the cycle in which the flit is
+valid at the input pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Request to Retry or first snoop
+     - Last acknowledge to Grant
+   * - 1
+     - Ingress registers the flit, picks the bank, allocates a retry-list entry
+     - Snoop response ingress registers the acknowledge and picks the bank
+   * - 2
+     - Bank registers the lookup, checks hazards, addresses the tag macros
+     - Bank registers the acknowledge, decrements the count, addresses the payload macro
+   * - 3
+     - Tag read, 8-way compare, hit-way encode, victim choice, tracker match
+     - Last acknowledge seen, payload read, the install takes the pipeline
+   * - 4
+     - Hit or victim way addresses its sharer macro
+     - Install reads the set's tag words, grant token to the top
+   * - 5
+     - Sharer read, decision, first snoop built
+     - Install reads the sharer word, top reads the retry list
+   * - 6
+     - Top egress arbitrates and parks the request
+     - Install queues its tag and sharer words, top builds the Grant
+   * - 7
+     - Retry and first snoop valid at the output pins
+     - Install-done reaches the top
+   * - 8
+     -
+     - Grant valid at the output pins
+
+Both bounds are 9 cycles, so one cycle is spare on the grant path and two on the request path.
+
+Every write, from a lookup or an install, goes through one queue inside the bank, merged by set and word so that at most
+one write to a word is pending, and uses a macro only in a cycle in which it isn't read. A lookup or install to a set
+with a queued write takes the queued word. A lookup compares its set with the lookups and installs ahead of it and waits
+until the older one has queued its writes and made its entry, so only same-set traffic loses cycles: lookups to one
+set issue four cycles apart. An install waits for older same-set lookups in the same way. A ready install that has a
+release credit starts within 9 cycles even under back-to-back lookups, because after seven cycles held back it takes
+one lookup slot.
+
+Memories
+--------
+
+All macros are the kit's fakeram shapes of the new memory release, which withdraws ``fakeram_256x128``. Each former
+256x128 became two ``fakeram_256x64``; the memory map note lists every replacement by instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 8 8 44
+
+   * - Memory
+     - Macro
+     - Bank
+     - Top
+     - Word
+   * - Tags and replacement
+     - ``fakeram_256x64``
+     - 4
+     -
+     - two ways of 28-bit tag and 2-bit state, and 4 bits of the set's 7 PLRU bits
+   * - Sharer vectors
+     - ``fakeram_256x64``
+     - 4
+     -
+     - two ways of 32-bit vector
+   * - Victim tracker payload
+     - ``fakeram_32x46``
+     - 1
+     -
+     - incoming tag (28), waiting-list head (8), head requester (6), head opcode (1), 3 spare
+   * - Retry list
+     - ``fakeram_256x64``
+     - 
+     - 2
+     - parked 96-bit request, bank (2), entry (5), epoch and flags
+
+That is 36 macros in the banks and 2 at the top. Word k of the tag and sharer groups holds ways 2k and 2k+1. A macro has
+no write mask, so every update of a word is a read, modify and write. The tracker's matched fields (victim set and tag,
+way, kind, pending acknowledge count, the 32-bit mask of snoops still to send, and the waiting-list tail) are flops. The
+256 waiting-list links are 8-bit flops at the top, which also thread the free list. Every SRAM, clock gate and
+synchronizer is behind a wrapper module.
+
+The fakeram views have a typical corner only. Timing that rests on them carries a 10% derate on the macros and is an
+estimate.
+
+Sizes
+-----
+
+The requirements estimate a bank at about 22,000 cells and the top at about 14,000 of its own. The victim tracker depth
+drives the bank's area most, and the architects accept 24 to 32 entries. At the first synthesis of the bank (SS, LVT,
+1.111 ns) we counted each depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tracker entries
+     - Bank cells
+     - Registers
+   * - 32
+     - 23,853
+     - 5,195
+   * - 28
+     - 22,024
+     - 4,815
+   * - 24
+     - 20,080
+     - 4,435
+
+We chose 28 entries, the nearest to 22,000 cells, which gives 112 back-invalidations in flight per home. After the
+GrantAck was added the bank synthesizes to 22,002 cells with 5,094 registers (run ``trial-2`` in the run records).
+
+The top's own logic synthesizes to 18,570 cells with 7,843 registers, about a third over the estimate. Most of the
+difference is in two stores that the plan fixes: the 256 waiting-list links of 8 bits (2,048 flops) and the completion
+slots that the top reserves for each bank's lookups (8 slots a bank, 2,816 flops in all). We take 18,500 cells as the
+top's planned size. Neither level was padded or cut to reach a count.
+
+The locked limits give planned sizes of 44,000 cells for the bank and 28,000 for the top, twice the requirements'
+estimates. The sign-off size check allows 1.5 times the planned size, so against those figures it can't catch a
+level that has grown to twice its estimate. We keep that as an open item until the limits are corrected.
+
+Bank area. The first synthesis gave 3,320 um2 of cells. Once the flops are swapped for scan flops and placement has
+repaired the design the bank holds 3,970 um2 of cells and 66 um2 of taps. We take the clock tree, the hold buffers on
+the 645 SRAM inputs and timing repair to add 10% more, which puts the routed bank's cells at 4,440 um2. The macros take
+8 x (16.72 x 42.0) + 6.08 x 11.2 = 5,686 um2. At 54% utilization, counted as cells, taps and macros over the core area of
+the routed bank, the core must be about 18,760 um2. The four tag macros stacked make a column 168 um tall, and two
+columns are 33.4 um wide. We take a core of 1680 sites by 768 rows, 90.72 x 207.36 um (18,812 um2), inside a die of
+91.58 x 211.68 um. This is 7% more than the plan's first estimate of 90 x 196 um, which would have started at 55%
+before the clock tree and hold buffers. The figure is re-derived from the first routed bank and fixed at RTL freeze.
+
+Top area. The four banks in a row with 8 um channels take 4 x 91.58 + 3 x 8.2 = 391 um, and the top is 396.14 um wide
+with 2.16 um margins. The banks are 211.68 um tall and the band for the top's logic about 60 um, so the top is
+274.05 um tall, a ratio of 1.45, close to 3:2. The top's own logic, about 18,500 cells or 3,400 um2, and the two
+retry-list macros (1,400 um2) fill about a fifth of the band.
+
+Floorplan
+---------
+
+Bank
+   The four tag macros stand in a column on the west edge with pins facing east, the four sharer macros in a column on
+   the east edge with pins facing west. Tag word k and sharer word k share a row. The compare, hit encode, victim tracker
+   and control sit between the columns, with the hit-way logic at mid-height so that no macro is more than half the
+   column away. The payload macro sits beside the tracker's flops. The bank's ports and clock pin are on the north edge
+   on M5 and M3, and signals route on M1 to M5.
+
+Top
+   The banks stand in a row along the south edge, ``u_bank0`` in the west to ``u_bank3`` in the east, 8 um apart. A
+   30 x 30 um keep-out at the south-east corner holds the tile's process monitor and thermal diode on every layer, so
+   ``u_bank3`` is raised 32 um to clear it. A band about 60 um tall along the north edge holds the top's logic and the
+   two retry-list macros: the AXI4-Lite registers and the clock, reset and scan entry at the west end, then ingress and
+   bank steering, the retry list and grant arbiter in the middle, and the snoop and completion egress beside their
+   pins. Above ``u_bank3`` the band is only about 28 um tall, so the logic for that bank sits west of it. The mesh ports
+   lie on the north edge over the middle of the band, and AXI4-Lite, clocks, resets and scan on the west edge. Top
+   signals use M2 to M7 and cross the banks on M6 and M7.
+
+Clocking
+--------
+
+``clk`` is the 900 MHz core clock. ``axi_clk`` is made by the chip's clock generator from the same source at half the
+rate, so each of its rising edges coincides with every other rising edge of ``clk``. Both enter on the west edge. The
+top's ``clk`` tree runs along the band to each bank's clock pin and the top's registers, balanced against the insertion
+delay of the bank's timing view. ``axi_clk`` gets its own small tree to the AXI4-Lite registers, built to the same
+insertion delay as the ``clk`` tree, and paths between the two clocks are timed as synchronous. Commands from the AXI
+domain into the ``clk`` domain are levels or toggles, because an ``axi_clk`` cycle lasts two ``clk`` cycles, and the
+counters count in the ``clk`` domain.
+
+In scan shift both clock pins are driven at 100 MHz. Every flop is a mux-D scan flop, the clock gates take ``scan_en``
+on their test enable, and the reset synchronizers are bypassed by ``test_mode``. There are 20 chains at the top: 4 in
+each bank and 4 in the top's own logic, one of which holds every ``axi_clk`` register, so no chain mixes clocks and no
+lockup latch is needed. Chains are stitched by placement and balanced to within 10% inside each level.
+
+Power
+-----
+
+Each bank has M1 and M2 follow-pin rails and M5 straps over the core and across the macros' M4 power pins, and its
+power pins are on M5. The top has rails and M5 straps in the band, M6 straps over the whole die that land on the banks'
+M5 pins, coarse M7 straps, and an M8 and M9 mesh. We take the chip grid to land on every M9 strap of each rail at points
+40 um apart along the strap.
+
+The 3% static drop is shared between the levels, since their drops add: 0.5% inside a bank and 2.5% in the top. Each
+256x64 is taken at 2.0 mW and each 32x46 at 0.5 mW, so a bank's macros draw 16.5 mW and the tile's 70 mW, which is
+why the top's drop is run in the first full pass.
+
+Cells are LVT, with SLVT only where timing repair needs it and at most 35% of cells at each level.
