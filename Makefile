@@ -1,0 +1,57 @@
+# SETTINGS
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+THREADS ?= 8
+BUILD := build
+
+include tools/tools.mk
+include flow.mk
+include tb/bench.mk
+include model/model.mk
+
+.PHONY: all check check-function signoff signoff-filter_bank signoff-home_agent ci clean
+
+all: place-home_agent
+
+# CHECKS
+# What CI runs on every landing. Each step runs whatever the others gave, and the last line counts them.
+CHECK_STEPS := check-function ci-flow check-equivalence test-check-equivalence check-early
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The bench on the RTL at both levels, and the bench's own checks, from the sources alone
+check-function:
+	@status=0; \
+	for block in filter_bank home_agent; do \
+		log=$(BUILD)/signoff/$$block.function.log; \
+		mkdir -p $(BUILD)/signoff; \
+		signoff run signoff/$$block.toml --only $(FUNCTION_CHECKS) -j $(THREADS) \
+			--out $(BUILD)/signoff/$$block.function >$$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF) ' $$log || tail -n 20 $$log; \
+	done; \
+	exit $$status
+
+# SIGN-OFF
+signoff: signoff-filter_bank signoff-home_agent
+
+signoff-filter_bank:
+	signoff run signoff/filter_bank.toml
+
+signoff-home_agent: signoff-filter_bank
+	signoff run signoff/home_agent.toml
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/*
