@@ -1,0 +1,63 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+the setup uncertainty, with ideal clocks and wires estimated from placement, so they are estimates until the clock
+tree and routing exist. The SRAM views are typical only and carry a 10% derate, which makes every figure that
+crosses an SRAM an estimate too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - ``trial-1``
+     - filter_bank
+     - placement
+     - +96.2
+     - 0
+     - -0.8
+     - not routed
+     - not routed
+     - 22,856
+     - 50.2%
+   * - ``trial-1``
+     - home_agent
+     - placement
+     - +40.3
+     - 0
+     - -7.7
+     - not routed
+     - not routed
+     - 19,099
+     - 77.9%
+   * - ``trial-2``
+     - filter_bank
+     - placement
+     - +57.9
+     - 0
+     - -0.4
+     - not routed
+     - not routed
+     - 23,524
+     - 50.9%
+   * - ``trial-2``
+     - home_agent
+     - placement
+     - +5.9
+     - 0
+     - -7.5
+     - not routed
+     - not routed
+     - 20,754
+     - 78.8%
+
+Hold is before the clock tree and before hold repair. The top's utilization counts the banks as macros.
