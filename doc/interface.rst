@@ -259,6 +259,21 @@ entry while all entries of its bank are in use, or that misses on a full set who
 and joins the list of the bank's oldest entry, leaving out an entry that is installing or closing its list in that
 cycle. Each bank has 28 tracker entries.
 
+Replacement
+-----------
+
+Each set keeps a binary tree of seven pseudo-LRU bits over its eight ways: a root over ways 0-3 and 4-7, two middle
+nodes over pairs of pairs, and four leaves over pairs of ways. A node at 1 points at its upper subtree (the ways with
+higher numbers), at 0 at its lower one. After a reset every node is 0.
+
+- The victim is found by walking from the root to a leaf, taking at each node the subtree it points at, unless that
+  subtree holds no eligible way, in which case the other one. A way is eligible when it is valid and no tracker entry
+  holds it (as victim, as the line of its round, or as a granted line waiting for its GrantAck).
+- Every Comp, every Grant to a waiter whose replay completes, and every install touches its way: each node on the
+  way's path is set to point away from it. A Retry, a join and a move touch nothing.
+
+A miss on a set with an Invalid way takes the lowest-numbered Invalid way and uses no pseudo-LRU bit.
+
 Waiting lists and Grants
 ------------------------
 
