@@ -76,7 +76,7 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.key | $(FLOW_BUILD)/platfor
 endef
 
 BANK_MACRO_LIBS := $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram_32x46.lib
-TOP_MACRO_LIBS := $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(FLOW_BUILD)/filter_bank/views/filter_bank_slow.lib
+TOP_MACRO_LIBS := $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(FLOW_BUILD)/filter_bank/placed_views/filter_bank_slow.lib
 
 $(eval $(call synthesis,filter_bank,$(BANK_RTL),$(BANK_MACRO_LIBS),rst_n))
 $(eval $(call synthesis,home_agent,$(TOP_RTL),$(TOP_MACRO_LIBS),rst_n axi_rst_n))
@@ -86,12 +86,22 @@ synth-home_agent: $(FLOW_BUILD)/home_agent/synth.v
 
 # LAYOUT
 # Stages in order: floorplan (outline, macros, taps, power grid, pins), scan (flops swapped for their scan
-# twins), place (global placement), repair (design rules, legal placement, slow-corner timing). Each
-# saves a database and a DEF.
+# twins), place (global placement), stitch (scan chains by location), repair (design rules, legal placement),
+# clock_tree (trees, setup and hold repair), global_route (routes, repair on their parasitics), detail_route,
+# final (fill, extraction, final reports). Each saves a database and a DEF. A stage's key chains on its input's
+# key and holds only the files that the stage reads, so a change restarts the flow at the first stage that
+# reads the changed file.
+FLOW_LIB := flow/lib/stage.tcl flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/reports.tcl
+stage_files_floorplan = flow/$(1)/floorplan.tcl
+stage_files_scan = flow/lib/scan.tcl
+stage_files_stitch = flow/lib/scan.tcl
+stage_files_clock_tree = flow/lib/clock.tcl flow/$(1)/clock.tcl
+stage_files_final = flow/lib/scan.tcl
+
 # $(call layout_stage,BLOCK,STAGE,INPUT,INPUT_KEY,SETTINGS)
 define layout_stage
-$(FLOW_BUILD)/$(1)/$(2).key: $(4) $(FLOW_TCL) flow/stages/$(2).tcl $(wildcard flow/$(1)/*.tcl) \
-		constraints/$(1).sdc tools/tools.mk FORCE
+$(FLOW_BUILD)/$(1)/$(2).key: $(4) $(FLOW_LIB) flow/stages/$(2).tcl flow/$(1)/setup.tcl \
+		$(call stage_files_$(2),$(1)) constraints/$(1).sdc tools/tools.mk FORCE
 	$$(call write_key,$(FLOW_THREADS) $(5))
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).key | $(3)
@@ -100,45 +110,114 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).key | $(3)
 		FLOW_REPORTS=$(FLOW_BUILD)/$(1)/reports $(5) $(PNR) flow/stages/$(2).tcl,$(FLOW_BUILD)/$(1)/logs/$(2).log)
 endef
 
-# $(call layout,BLOCK,SETTINGS,EXTRA_KEY)
+# $(call layout,BLOCK,PLACE_SETTINGS,PLACE_KEY,ROUTE_SETTINGS,ROUTE_KEY): the stages up to repair take the
+# first settings and key, the later ones the second.
 define layout
 $(call layout_stage,$(1),floorplan,$(FLOW_BUILD)/$(1)/synth.v,$(FLOW_BUILD)/$(1)/synth.key $(3),$(2))
 $(call layout_stage,$(1),scan,$(FLOW_BUILD)/$(1)/floorplan.odb,$(FLOW_BUILD)/$(1)/floorplan.key,$(2))
 $(call layout_stage,$(1),place,$(FLOW_BUILD)/$(1)/scan.odb,$(FLOW_BUILD)/$(1)/scan.key,$(2))
-$(call layout_stage,$(1),repair,$(FLOW_BUILD)/$(1)/place.odb,$(FLOW_BUILD)/$(1)/place.key,$(2))
+$(call layout_stage,$(1),stitch,$(FLOW_BUILD)/$(1)/place.odb,$(FLOW_BUILD)/$(1)/place.key,$(2))
+$(call layout_stage,$(1),repair,$(FLOW_BUILD)/$(1)/stitch.odb,$(FLOW_BUILD)/$(1)/stitch.key,$(2))
+$(call layout_stage,$(1),clock_tree,$(FLOW_BUILD)/$(1)/repair.odb,$(FLOW_BUILD)/$(1)/repair.key $(5),$(4))
+$(call layout_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/clock_tree.odb,$(FLOW_BUILD)/$(1)/clock_tree.key,$(4))
+$(call layout_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(FLOW_BUILD)/$(1)/global_route.key,$(4))
+$(call layout_stage,$(1),final,$(FLOW_BUILD)/$(1)/detail_route.odb,$(FLOW_BUILD)/$(1)/detail_route.key,$(4))
 endef
 
+# The top is placed on the views of the placed bank, so that CI places it without routing the bank. From the
+# clock tree on it is timed by the routed bank's views. Both abstracts block M1 to M5 over the whole bank and
+# have the same pins, which the routed views' step checks.
 BANK_VIEWS := $(FLOW_BUILD)/filter_bank/views
-TOP_SETTINGS := FLOW_BLOCKS=filter_bank FLOW_BLOCK_VIEWS=$(BANK_VIEWS)
+BANK_PLACED_VIEWS := $(FLOW_BUILD)/filter_bank/placed_views
+TOP_SETTINGS := FLOW_BLOCKS=filter_bank FLOW_BLOCK_VIEWS=$(BANK_PLACED_VIEWS)
+TOP_ROUTE_SETTINGS := FLOW_BLOCKS=filter_bank FLOW_BLOCK_VIEWS=$(BANK_VIEWS)
 
-$(eval $(call layout,filter_bank,,))
-$(eval $(call layout,home_agent,$(TOP_SETTINGS),$(BANK_VIEWS)/views.key))
+$(eval $(call layout,filter_bank,,,,))
+$(eval $(call layout,home_agent,$(TOP_SETTINGS),$(BANK_PLACED_VIEWS)/views.key,$(TOP_ROUTE_SETTINGS),$(BANK_VIEWS)/views.key))
 
 place-filter_bank: $(FLOW_BUILD)/filter_bank/repair.odb
 place-home_agent: $(FLOW_BUILD)/home_agent/repair.odb
 
+# One target for each stage after placement, such as clock_tree-filter_bank
+ROUTE_STAGES := clock_tree global_route detail_route
+.PHONY: $(foreach block,filter_bank home_agent,$(foreach stage,$(ROUTE_STAGES),$(stage)-$(block))) \
+	route-filter_bank route-home_agent
+
+$(foreach block,filter_bank home_agent,$(foreach stage,$(ROUTE_STAGES),\
+	$(eval $(stage)-$(block): $(FLOW_BUILD)/$(block)/$(stage).odb)))
+
+route-filter_bank: $(FLOW_BUILD)/filter_bank/final.odb
+route-home_agent: $(FLOW_BUILD)/home_agent/final.odb
+
 # BANK VIEWS
 # The top places the bank as a block: its abstract LEF, and a Liberty view of each corner written in a
 # session of its own. The views' constraints leave out set_driving_cell, which would otherwise count the
-# clock port's driver into every arc.
-$(BANK_VIEWS)/views.key: $(FLOW_BUILD)/filter_bank/repair.key flow/stages/abstract.tcl $(FLOW_TCL) FORCE
-	$(call write_key,$(FLOW_THREADS))
+# clock port's driver into every arc. The placed views come from the repair stage with ideal clocks and
+# estimated wires; the routed views, which are handed off, from the final stage with the tree and extracted
+# wires.
+# $(call bank_views,FOLDER,STAGE)
+define bank_views
+$(1)/views.key: $(FLOW_BUILD)/filter_bank/$(2).key flow/stages/abstract.tcl $(FLOW_LIB) FORCE
+	$$(call write_key,$(FLOW_THREADS))
 
-$(BANK_VIEWS)/filter_bank.sdc: $(BANK_VIEWS)/views.key
-	grep -v '^set_driving_cell' constraints/filter_bank.sdc >$@
+$(1)/filter_bank.sdc: $(1)/views.key
+	grep -v '^set_driving_cell' constraints/filter_bank.sdc >$$@
 
-$(BANK_VIEWS)/filter_bank_%.lib: $(BANK_VIEWS)/views.key $(BANK_VIEWS)/filter_bank.sdc | $(FLOW_BUILD)/filter_bank/repair.odb
-	$(call run_logged,env FLOW_BLOCK=filter_bank FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
-		FLOW_SDC=$(BANK_VIEWS)/filter_bank.sdc FLOW_INPUT=$(FLOW_BUILD)/filter_bank/repair.odb \
-		FLOW_OUTPUT=$(BANK_VIEWS)/filter_bank FLOW_CORNER=$* FLOW_REPORTS=$(FLOW_BUILD)/filter_bank/reports \
-		$(PNR) flow/stages/abstract.tcl,$(FLOW_BUILD)/filter_bank/logs/abstract_$*.log)
+$(1)/filter_bank_%.lib: $(1)/views.key $(1)/filter_bank.sdc | $(FLOW_BUILD)/filter_bank/$(2).odb
+	$$(call run_logged,env FLOW_BLOCK=filter_bank FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
+		FLOW_SDC=$(1)/filter_bank.sdc FLOW_INPUT=$(FLOW_BUILD)/filter_bank/$(2).odb FLOW_VIEW_STAGE=$(2) \
+		FLOW_OUTPUT=$(1)/filter_bank FLOW_CORNER=$$* FLOW_REPORTS=$(FLOW_BUILD)/filter_bank/reports \
+		$(PNR) flow/stages/abstract.tcl,$(FLOW_BUILD)/filter_bank/logs/abstract_$(2)_$$*.log)
 
-$(BANK_VIEWS)/filter_bank.lef: $(BANK_VIEWS)/filter_bank_slow.lib
+$(1)/filter_bank.lef: $(1)/filter_bank_slow.lib
+endef
 
-abstract-filter_bank: $(BANK_VIEWS)/filter_bank.lef $(BANK_VIEWS)/filter_bank_typical.lib $(BANK_VIEWS)/filter_bank_fast.lib
+$(eval $(call bank_views,$(BANK_PLACED_VIEWS),repair))
+$(eval $(call bank_views,$(BANK_VIEWS),final))
 
-$(FLOW_BUILD)/home_agent/floorplan.odb: | abstract-filter_bank
-$(FLOW_BUILD)/home_agent/synth.v: | abstract-filter_bank
+# The routed abstract must match the placed one that the top's floorplan took.
+$(BANK_VIEWS)/abstract.checked: $(BANK_VIEWS)/filter_bank.lef $(BANK_PLACED_VIEWS)/filter_bank.lef
+	diff $(BANK_PLACED_VIEWS)/filter_bank.lef $(BANK_VIEWS)/filter_bank.lef
+	touch $@
+
+.PHONY: placed-abstract-filter_bank abstract-filter_bank
+
+placed-abstract-filter_bank: $(BANK_PLACED_VIEWS)/filter_bank.lef $(BANK_PLACED_VIEWS)/filter_bank_typical.lib \
+	$(BANK_PLACED_VIEWS)/filter_bank_fast.lib
+abstract-filter_bank: $(BANK_VIEWS)/filter_bank.lef $(BANK_VIEWS)/filter_bank_typical.lib \
+	$(BANK_VIEWS)/filter_bank_fast.lib $(BANK_VIEWS)/abstract.checked
+
+$(FLOW_BUILD)/home_agent/floorplan.odb: | placed-abstract-filter_bank
+$(FLOW_BUILD)/home_agent/synth.v: | placed-abstract-filter_bank
+$(FLOW_BUILD)/home_agent/clock_tree.odb: | abstract-filter_bank
+
+# GDS
+# Our own merge reads each level's final DEF through the platform's layer map and puts the cells' own
+# layouts in place of their LEF views: the standard cells', and at the top the routed bank's. The SRAMs have
+# no layout and stay black boxes.
+MERGE_GDS := python3 scripts/merge_gds.py
+GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
+	$(FLOW_PLATFORM)/lef/fakeram_32x46.lef
+GDS_CELLS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# $(call merge_gds,BLOCK,LEFS,GDS)
+merge_gds = $(MERGE_GDS) --def $(FLOW_BUILD)/$(1)/final.def --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt --top $(1) \
+	$(foreach lef,$(GDS_LEFS) $(2),--lef $(abspath $(lef))) $(foreach gds,$(GDS_CELLS) $(3),--gds $(gds)) \
+	--black_box '^fakeram_' --output $(FLOW_BUILD)/$(1)/final.gds
+
+$(FLOW_BUILD)/filter_bank/final.gds: $(FLOW_BUILD)/filter_bank/final.odb scripts/merge_gds.py
+	$(call run_logged,$(call merge_gds,filter_bank),$(FLOW_BUILD)/filter_bank/logs/gds.log)
+
+$(FLOW_BUILD)/home_agent/final.gds: $(FLOW_BUILD)/home_agent/final.odb $(FLOW_BUILD)/filter_bank/final.gds \
+		scripts/merge_gds.py
+	$(call run_logged,$(call merge_gds,home_agent,$(BANK_VIEWS)/filter_bank.lef,$(FLOW_BUILD)/filter_bank/final.gds),\
+		$(FLOW_BUILD)/home_agent/logs/gds.log)
+
+.PHONY: gds-filter_bank gds-home_agent
+
+gds-filter_bank: $(FLOW_BUILD)/filter_bank/final.gds
+gds-home_agent: $(FLOW_BUILD)/home_agent/final.gds
 
 # CHECKS
 # $(call check_floorplan,BLOCK,LAYOUT,STAGE,SETTINGS)

@@ -59,5 +59,16 @@ crosses an SRAM an estimate too.
      - not routed
      - 20,754
      - 78.8%
+   * - ``route-1``
+     - filter_bank
+     - routed, GDS
+     - +108.6
+     - 0
+     - +9.2
+     - 1 edge, with free tracks
+     - 0 (router), decks not run
+     - 27,053
+     - 52.6%
 
-Hold is before the clock tree and before hold repair. The top's utilization counts the banks as macros.
+In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
+with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.

@@ -24,12 +24,14 @@ source $flow_block_dir/setup.tcl
 # the core. That leaves the full width north of the stack for the port registers. The tag column stands on
 # the west edge mirrored, so that its pins (all on the macro's west edge, M4) face the logic between the
 # columns; the sharer column stands unmirrored on the east edge. A word is 42 um tall, a multiple of the M4
-# pitch, so every macro pin lies on a track.
+# pitch, so every macro pin lies on a track. Words stand 0.96 um apart (20 M4 tracks): abutted, a pin at the
+# end of one macro's edge lies too close to the next macro's obstruction for its wire to pass the spacing rule.
 set core [[ord::get_db_block] getCoreArea]
 set core_west [ord::dbu_to_microns [$core xMin]]
 set core_east [ord::dbu_to_microns [$core xMax]]
 set core_south [ord::dbu_to_microns [$core yMin]]
 set words 4
+set word_gap 0.96
 
 foreach inst [block_macros] {
     set name [$inst getName]
@@ -38,10 +40,10 @@ foreach inst [block_macros] {
     set height [ord::dbu_to_microns [$master getHeight]]
     if {[regexp {^u_tag_ram(\d+)\.u_macro$} $name -> word]} {
         place_macro -macro_name $name -orientation MY \
-            -location [list $core_west [expr {$core_south + ($words - 1 - $word) * $height}]]
+            -location [list $core_west [expr {$core_south + ($words - 1 - $word) * ($height + $word_gap)}]]
     } elseif {[regexp {^u_sharer_ram(\d+)\.u_macro$} $name -> word]} {
         place_macro -macro_name $name -orientation R0 \
-            -location [list [expr {$core_east - $width}] [expr {$core_south + ($words - 1 - $word) * $height}]]
+            -location [list [expr {$core_east - $width}] [expr {$core_south + ($words - 1 - $word) * ($height + $word_gap)}]]
     }
 }
 
@@ -89,8 +91,11 @@ check_supplies
 # Every port is on the north edge, on M3 and M5, with the clock in the middle and each interface's pins
 # kept together and four tracks apart, so that the top can reach each from above. The placer orders the
 # groups along the edge for the least wire.
+# place_pin takes the pin's centre, which lies half the pin's length inside the edge. The clock pin has the
+# least width that M5's width table allows, on the M5 track nearest the middle.
 set north [expr {$die_height}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $north] -pin_size {0.048 0.48}
+set clock_x [expr {round(($die_width / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$north - 0.24}]] -pin_size {0.024 0.48}
 set_io_pin_constraint -region top:* -pin_names [get_ports *]
 foreach interface {{lookup_*} {result_*} {snoop_*} {ack_*} {release_*} {rst_n scan_* test_mode}} {
     set_io_pin_constraint -group -pin_names [get_ports $interface]

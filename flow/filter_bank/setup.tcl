@@ -7,3 +7,14 @@ set_routing_layers -signal M2-M5 -clock M3-M5
 # Cells take 30 to 35% of the room that rows leave between the SRAMs; placing them at 65% keeps the
 # tracker's flops close to the compare and payload logic.
 set placement_density 0.65
+
+# Four chains of equal length on scan_in[3:0] and scan_out[3:0]. The bank has no synchronizer.
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
+set scan_chain_tail_exclude {}
+
+# Hold repair aims 10 ps past each check: flat timing across the hierarchy reads hold inside a bank 4 to 6 ps
+# worse than the bank alone.
+set hold_margin 10
+
+# The platform's adjustment: a quarter of each layer's tracks is kept from the global routes.
+set_global_routing_layer_adjustment M2-M5 0.25

@@ -120,8 +120,11 @@ check_supplies
 # Mesh ports on the north edge over the middle of the band. AXI4-Lite, clocks, resets and scan on the west
 # edge of the band, the clocks in its middle.
 set west_middle [expr {($bank_north + $die_height) / 2}]
-place_pin -pin_name clk -layer M6 -location [list 0 [expr {$west_middle - 1}]] -pin_size {0.64 0.064}
-place_pin -pin_name axi_clk -layer M6 -location [list 0 [expr {$west_middle + 1}]] -pin_size {0.64 0.064}
+# place_pin takes the pin's centre, which lies half the pin's length inside the edge. The clock pins have the
+# least width that M6's width table allows, each on an M6 track.
+set clock_y [expr {round(($west_middle - 0.016) / 0.064) * 0.064 + 0.016}]
+place_pin -pin_name clk -layer M6 -location [list 0.32 [expr {$clock_y - 0.96}]] -pin_size {0.64 0.032}
+place_pin -pin_name axi_clk -layer M6 -location [list 0.32 [expr {$clock_y + 0.96}]] -pin_size {0.64 0.032}
 set_io_pin_constraint -region top:[expr {$middle - 100}]-[expr {$middle + 100}] -pin_names [get_ports mesh_*]
 set_io_pin_constraint -region left:[expr {$bank_north + 2}]-[expr {$die_height - 2}] \
     -pin_names [get_ports {s_axi_* rst_n axi_rst_n scan_* test_mode}]

@@ -15,3 +15,15 @@ set placement_density 0.65
 # The banks tie their scan outputs low until the chains are stitched, so the top's scan_out[0] to [15],
 # which the banks drive, have no timed path until then.
 set expected_gaps {{scan_out\[[0-9]\]} {scan_out\[1[0-5]\]}}
+
+# The top's own four chains, on scan_in[19:16] and scan_out[19:16]; scan_in[15:0] pass through the banks.
+# Every axi_clk register stands on chain 19, so no chain mixes clocks. No chain may end on a reset
+# synchronizer's stage, whose output would then reach a port.
+set scan_chains {16 clk 17 clk 18 clk 19 axi_clk}
+set scan_chain_tail_exclude {*_sync.stage*}
+
+# Hold repair aims 10 ps past each check, as in the bank.
+set hold_margin 10
+
+# The platform's adjustment: a quarter of each layer's tracks is kept from the global routes.
+set_global_routing_layer_adjustment M2-M7 0.25

@@ -24,28 +24,43 @@ proc read_platform_layout {} {
     }
 }
 
-proc read_platform_timing {corner} {
+# One corner, or several in one session (slow and fast, for hold repair at both)
+proc read_platform_timing {corners} {
     global flow_platform flow_corners flow_memories
-    set process [dict get $flow_corners $corner]
-    set lib $flow_platform/lib/NLDM
-    foreach vt {LVT SLVT} {
-        read_liberty $lib/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-        read_liberty $lib/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-        read_liberty $lib/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-        read_liberty $lib/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-        read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    set several [expr {[llength $corners] > 1}]
+    if {$several} {
+        define_corners {*}$corners
     }
+    foreach corner $corners {
+        set option [expr {$several ? [list -corner $corner] : {}}]
+        set process [dict get $flow_corners $corner]
+        set lib $flow_platform/lib/NLDM
+        foreach vt {LVT SLVT} {
+            read_liberty {*}$option $lib/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+            read_liberty {*}$option $lib/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+            read_liberty {*}$option $lib/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+            read_liberty {*}$option $lib/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+            read_liberty {*}$option $lib/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        }
 
-    # The SRAM views are typical only and serve every corner; the SDC derates them twice as much.
-    foreach memory $flow_memories {
-        read_liberty $lib/$memory.lib
-    }
+        # The SRAM views are typical only and serve every corner; the SDC derates them twice as much.
+        foreach memory $flow_memories {
+            read_liberty {*}$option $lib/$memory.lib
+        }
 
-    if {[info exists ::env(FLOW_BLOCKS)]} {
-        foreach block $::env(FLOW_BLOCKS) {
-            read_liberty $::env(FLOW_BLOCK_VIEWS)/${block}_$corner.lib
+        if {[info exists ::env(FLOW_BLOCKS)]} {
+            foreach block $::env(FLOW_BLOCKS) {
+                read_liberty {*}$option $::env(FLOW_BLOCK_VIEWS)/${block}_$corner.lib
+            }
         }
     }
+}
+
+# Timing repair may use SLVT cells once the clock tree stands.
+proc allow_slvt {} {
+    global flow_dont_use
+    unset_dont_use *_ASAP7_75t_SL
+    set_dont_use [lsearch -all -inline -not -exact $flow_dont_use *_ASAP7_75t_SL]
 }
 
 proc read_parasitic_settings {} {

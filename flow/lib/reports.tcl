@@ -1,4 +1,4 @@
-# Utilization counts cells, taps and macros over the core, as sign-off does.
+# Utilization counts cells, taps and macros over the core, as sign-off does; filler cells count in neither.
 proc stage_figures {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -10,6 +10,7 @@ proc stage_figures {} {
     set flops 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
         if {[$master isBlock]} continue
         set name [$master getName]

@@ -7,16 +7,17 @@ set flow_block_dir [file normalize [file dirname [info script]]/../$flow_block]
 set flow_reports $::env(FLOW_REPORTS)
 file mkdir $flow_reports
 
-# Each stage opens the last one's database, or the netlist for the first, and saves both forms.
-proc open_stage {{corner slow}} {
+# Each stage opens the last one's database, or the netlist for the first, and saves both forms. Stages
+# after the clock tree set ::clock_tree_built first, so that the constraints time the built tree.
+proc open_stage {{corners slow}} {
     global flow_block flow_block_dir
     set_thread_count $::env(FLOW_THREADS)
     if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
-        read_platform_timing $corner
+        read_platform_timing $corners
         read_db $::env(FLOW_INPUT)
     } else {
         read_platform_layout
-        read_platform_timing $corner
+        read_platform_timing $corners
         read_verilog $::env(FLOW_INPUT)
         link_design $flow_block
     }

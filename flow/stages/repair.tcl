@@ -1,6 +1,9 @@
 source [file dirname [info script]]/../lib/stage.tcl
 
 open_stage
+
+# Every port that switches meets a buffer first, as sign-off asks.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,0 +1,110 @@
+# SRAM CLOCKS
+# The tree builder puts SRAMs and blocks on a tree of their own, clocked well apart from the registers.
+# Each SRAM's clock pin leaves its net while the tree is built. Afterwards it gets a buffer of its own, a
+# copy of the nearest leaf buffer on the same parent net, so that it is clocked with the registers around
+# it without loading their leaf.
+proc detach_sram_clocks {} {
+    global flow_memories
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $flow_memories} continue
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        $pin disconnect
+        lappend detached [list $pin $net]
+    }
+    return $detached
+}
+
+proc is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    expr {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}
+}
+
+# Nets below a clock root, through buffers and inverters, that clock registers with the root's polarity
+proc register_leaf_nets {root} {
+    set leaves {}
+    set nets [list [list $root 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net inverted
+        set clocks_registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[is_register_clock $iterm]} {
+                set clocks_registers 1
+                continue
+            }
+            set name [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^(BUF|INV|CKINV)} $name]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $name]}]]
+                }
+            }
+        }
+        if {$clocks_registers && !$inverted} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "clock: [$net getName] has no driving cell"
+}
+
+proc attach_sram_clocks {detached} {
+    set block [ord::get_db_block]
+    foreach entry $detached {
+        lassign $entry pin root
+        set sram [$pin getInst]
+        set leaves [register_leaf_nets $root]
+        if {![llength $leaves]} {
+            error "clock: no leaf net below [$root getName] for [$sram getName]"
+        }
+        lassign [$pin getAvgXY] found x y
+        set best ""
+        foreach net $leaves {
+            lassign [[net_driver $net] getAvgXY] found driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+
+        set leaf_buffer [[net_driver $best] getInst]
+        set input ""
+        foreach iterm [$leaf_buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set name "clock_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect [$input getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            }
+        }
+        $pin connect $net
+
+        # Beside the leaf buffer, so that both take the parent net at the same time and the parent carries no
+        # long branch. The new buffer drives the wire to the SRAM alone.
+        $buffer setLocation {*}[$leaf_buffer getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "clock: [$sram getName] on ${name}_buffer, beside [$leaf_buffer getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from it"
+    }
+    global_connect
+}
