@@ -239,7 +239,11 @@ counters count in the ``clk`` domain.
 In scan shift both clock pins are driven at 100 MHz. Every flop is a mux-D scan flop, the clock gates take ``scan_en``
 on their test enable, and the reset synchronizers are bypassed by ``test_mode``. There are 20 chains at the top: 4 in
 each bank and 4 in the top's own logic, one of which holds every ``axi_clk`` register, so no chain mixes clocks and no
-lockup latch is needed. Chains are stitched by placement and balanced to within 10% inside each level.
+lockup latch is needed. Chains are stitched by placement and balanced to within 10% among the chains of one clock inside each level. The
+bank's four chains hold 1,273 or 1,274 flops each. The top's three ``clk`` chains hold about 2,590 flops each and its
+``axi_clk`` chain the 73 registers of that clock, because no chain mixes clocks. Balancing all four top chains would
+need lockup latches between the clocks, which the plan rules out, so the short ``axi_clk`` chain is accepted and the
+tester's shift time is set by the ``clk`` chains.
 
 Power
 -----

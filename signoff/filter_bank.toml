@@ -47,3 +47,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank's reset comes synchronized from the top, so the bank has no reset synchronizer for test mode to bypass; the port keeps the partition's test interface whole"
