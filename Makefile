@@ -16,7 +16,7 @@ all: place-home_agent
 # CHECKS
 # What CI runs on every landing. Each step runs whatever the others gave, and the last line counts them.
 CHECK_STEPS := check-function ci-flow check-equivalence test-check-equivalence check-early
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 check:
 	@passed=0; failed=0; \

@@ -87,3 +87,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "top_replay_slot"
+text = ["if (load)"]
+reason = "load is registered from the same pick that raises reserve, so in LINK it always arrives the next cycle and the arm that waits is never taken"
+
+[[coverage.exclude]]
+module = "top_replay_slot"
+text = ["default:"]
+reason = "no input leads to an unused state code"

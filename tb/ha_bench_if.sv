@@ -4,6 +4,7 @@ interface ha_bench_if;
   logic        axi_clk;
   logic        rst_n;
   logic        axi_rst_n;
+  logic        test_mode;
   logic        s_axi_awvalid;
   logic        s_axi_awready;
   logic [11:0] s_axi_awaddr;

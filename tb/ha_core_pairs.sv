@@ -16,6 +16,7 @@ class ha_core_pairs;
   int ack_delay_max = 0;
   int reserved_acks = 0;             // acknowledges still to send with a reserved opcode
   bit hold_acks = 0;
+  bit held_lines[logic [LINE_BITS-1:0]];   // acknowledges for these lines wait until the line is let go
   int held_count = 0;                // snoops held until the first response
   int retried_snoops = 0;            // snoops applied while the pair's own request waited after Retry
   ha_reference scoreboard;
@@ -37,6 +38,7 @@ class ha_core_pairs;
     by_txn.delete();
     responses.delete();
     hold_acks = 0;
+    held_lines.delete();
   endfunction
 
   // QUERIES
@@ -180,6 +182,8 @@ class ha_core_pairs;
     if (hold_acks)
       return 0;
     foreach (responses[i]) begin
+      if (responses[i].flit[1:0] != SRSP_GRANT_ACK && held_lines.exists(responses[i].flit[44:7]))
+        continue;
       if (responses[i].due <= cycle) begin
         flit = responses[i].flit;
         responses.delete(i);

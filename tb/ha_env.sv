@@ -26,6 +26,7 @@ class ha_env;
   // MEASUREMENT
   longint accepted = 0;
   longint snoop_cycles[$];
+  logic [95:0] snoop_flits[$];
   bit log_snoops = 0;
   longint last_progress = 0;
 
@@ -142,8 +143,10 @@ class ha_env;
     if (snoop_valid) begin
       snoop_port.receive(snoop_flit, cycle - 1);
       scoreboard.snoop(snoop_flit);
-      if (log_snoops)
+      if (log_snoops) begin
         snoop_cycles.push_back(cycle - 1);
+        snoop_flits.push_back(snoop_flit);
+      end
       last_progress = cycle;
     end
     if (completion_valid) begin

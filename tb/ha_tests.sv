@@ -330,10 +330,14 @@ class ha_tests;
       worst_request = request_latency;
     if (env.scoreboard.worst_grant_latency > worst_grant)
       worst_grant = env.scoreboard.worst_grant_latency;
-    check(request_latency <= 9, $sformatf("%s: request to Retry or first snoop took %0d cycles, bound 9", name,
-                                          request_latency));
-    check(env.scoreboard.worst_grant_latency <= 9, $sformatf("%s: last acknowledge to Grant took %0d cycles, bound 9",
-                                                            name, env.scoreboard.worst_grant_latency));
+
+    // The specification gives cycles 7 and 8 without contention, inside the bounds of 9
+    check(request_latency <= 7,
+          $sformatf("%s: request to Retry or first snoop took %0d cycles, the specification gives 7", name,
+                    request_latency));
+    check(env.scoreboard.worst_grant_latency <= 8,
+          $sformatf("%s: last acknowledge to Grant took %0d cycles, the specification gives 8", name,
+                    env.scoreboard.worst_grant_latency));
   endtask
 
   task start_measure();
@@ -366,7 +370,7 @@ class ha_tests;
     wait_done(request, 2000);
     worst_comp = env.scoreboard.worst_comp_latency;
     $display("BENCH Comp after %0d cycles", worst_comp);
-    check(worst_comp >= 0 && worst_comp <= 9, $sformatf("Comp took %0d cycles, bound 9", worst_comp));
+    check(worst_comp >= 0 && worst_comp <= 7, $sformatf("Comp took %0d cycles, the specification gives 7", worst_comp));
 
     // ReadUnique on a line that two other pairs share
     line = make_line(1, 9, 501);
@@ -682,6 +686,7 @@ class ha_tests;
     review_grant_order();
     review_snoop_passes_comp();
     check_counters("after the review cases");
+    tracker_cases();
   endtask
 
   // DR-5: releases during back-to-back lookups to one bank
@@ -836,7 +841,11 @@ class ha_tests;
         read_done = 1;
       end
       begin
-        cycles(30);
+        // Test mode bypasses the reset synchronizers; raised only while rst_n is held, it changes nothing
+        bus.test_mode = 1;
+        cycles(10);
+        bus.test_mode = 0;
+        cycles(20);
         check(!read_done, "core reset: an AXI read finished while rst_n was asserted");
         between_clock_edges();
         bus.rst_n = 1;
@@ -1338,6 +1347,490 @@ class ha_tests;
     for (int offset = -2; offset <= 4; offset++)
       model_miss_after_last_ack(offset);
     check_counters("after the model cases");
+  endtask
+
+  // REPLACEMENT, TRACKER DEPTH AND WAITERS THAT MOVE
+
+  // Replacement state of one set in each bank, kept by the Replacement section of the interface
+  logic [LINE_BITS-1:0] way_line[NUM_BANKS][WAYS];
+  bit way_unique[NUM_BANKS][WAYS];
+  bit plru_node[NUM_BANKS][7];       // root, two middle nodes, four leaves
+  int next_pair = 0;
+
+  // Rounds that hold tracker entries, oldest first, and lines ready for more
+  logic [LINE_BITS-1:0] spare_lines[NUM_BANKS][$];
+  logic [LINE_BITS-1:0] age_line[NUM_BANKS][$];
+  int age_entry[NUM_BANKS][$];
+  ha_request age_head[NUM_BANKS][$];
+
+  function void plru_clear(int bank);
+    foreach (plru_node[bank][i])
+      plru_node[bank][i] = 0;
+    foreach (way_unique[bank][way])
+      way_unique[bank][way] = 0;
+  endfunction
+
+  // Every node on the way's path points away from it
+  function void plru_touch(int bank, int way);
+    plru_node[bank][0] = (way < 4);
+    plru_node[bank][1 + way / 4] = ((way / 2) % 2 == 0);
+    plru_node[bank][3 + way / 2] = (way % 2 == 0);
+  endfunction
+
+  function int plru_victim(int bank, bit [WAYS-1:0] eligible);
+    int half;
+    int pair;
+    int way;
+    bit [3:0] pair_eligible;
+    for (int k = 0; k < 4; k++)
+      pair_eligible[k] = eligible[2 * k] | eligible[2 * k + 1];
+    half = plru_node[bank][0];
+    if (!pair_eligible[2 * half] && !pair_eligible[2 * half + 1])
+      half = 1 - half;
+    pair = 2 * half + plru_node[bank][1 + half];
+    if (!pair_eligible[pair])
+      pair = pair ^ 1;
+    way = 2 * pair + plru_node[bank][3 + pair];
+    if (!eligible[way])
+      way = way ^ 1;
+    return way;
+  endfunction
+
+  // Pairs 2 to 29 in turn, skipping those that the filter lists for the line or that wait for it
+  function int take_pair(logic [LINE_BITS-1:0] line);
+    for (int attempt = 0; attempt < 28; attempt++) begin
+      next_pair = (next_pair + 1) % 28;
+      if (!env.scoreboard.vector_of(line)[next_pair + 2] && !env.cores.busy(next_pair + 2, line))
+        break;
+    end
+    return next_pair + 2;
+  endfunction
+
+  task wait_response(ha_request request, int limit);
+    int waited;
+    waited = 0;
+    while (!request.response_seen && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (!request.response_seen)
+      conclude($sformatf("%s got no response after %0d cycles", request.describe(), limit));
+  endtask
+
+  // The first snoop logged from position start on for a line, or for any line of the set when line is zero
+  function bit find_snoop(int start, int bank, int set, logic [LINE_BITS-1:0] line, output logic [95:0] flit);
+    flit = '0;
+    for (int i = start; i < env.snoop_flits.size(); i++) begin
+      logic [LINE_BITS-1:0] seen;
+      seen = env.snoop_flits[i][44:7];
+      if (line_bank(seen) == bank && line_set(seen) == set && (line == 0 || seen == line)) begin
+        flit = env.snoop_flits[i];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task wait_snoop(int start, int bank, int set, logic [LINE_BITS-1:0] line, int limit, output logic [95:0] flit,
+                  output bit found);
+    int waited;
+    waited = 0;
+    found = find_snoop(start, bank, set, line, flit);
+    while (!found && waited < limit) begin
+      cycles(1);
+      waited++;
+      found = find_snoop(start, bank, set, line, flit);
+    end
+  endtask
+
+  // A miss on the full set, whose snoops must name the way that the tree gives
+  task evict_predicted(int bank, int set, int tag, bit [WAYS-1:0] held, output ha_request miss, output int victim);
+    logic [95:0] flit;
+    bit found;
+    int start;
+
+    victim = plru_victim(bank, ~held);
+    start = env.snoop_flits.size();
+    miss = send_request(take_pair(make_line(bank, set, tag)), make_line(bank, set, tag),
+                        tag % 3 == 0 ? READ_UNIQUE : READ_SHARED);
+    wait_response(miss, 2000);
+    check(miss.response_retry, $sformatf("replacement: %s, a miss on a full set, got Comp", miss.describe()));
+    // Snoops of the rounds that hold ways may still be leaving
+    found = 0;
+    for (int waited = 0; waited < 2000 && !found; waited++) begin
+      for (int i = start; i < env.snoop_flits.size() && !found; i++) begin
+        logic [LINE_BITS-1:0] line;
+        line = env.snoop_flits[i][44:7];
+        found = line_bank(line) == bank && line_set(line) == set;
+        for (int way = 0; way < WAYS; way++)
+          if (held[way] && line == way_line[bank][way])
+            found = 0;
+        flit = env.snoop_flits[i];
+      end
+      if (!found)
+        cycles(1);
+    end
+    check(found && flit[1:0] == SNP_INVALIDATE && flit[44:7] == way_line[bank][victim],
+          $sformatf("replacement: eviction in set %0d of bank %0d snoops line %h, the tree gives way %0d (line %h)",
+                    set, bank, flit[44:7], victim, way_line[bank][victim]));
+  endtask
+
+  task finish_eviction(int bank, ha_request miss, int victim);
+    wait_done(miss, 4000);
+    way_line[bank][victim] = miss.line;
+    way_unique[bank][victim] = miss.unique_request;
+    plru_touch(bank, victim);
+  endtask
+
+  task hit_way(int bank, int way);
+    ha_request hit;
+    hit = send_request(take_pair(way_line[bank][way]), way_line[bank][way], READ_SHARED);
+    wait_done(hit, 2000);
+    check(hit.response_retry == way_unique[bank][way],
+          $sformatf("replacement: a ReadShared hit on way %0d got %s", way, hit.response_retry ? "Retry" : "Comp"));
+    way_unique[bank][way] = 0;
+    plru_touch(bank, way);
+  endtask
+
+  // Fills one set in way order, then hits and evicts in a seeded order
+  task replacement_set(int bank, int set, int steps);
+    int tag;
+    tag = 9000 + set * 64;
+    plru_clear(bank);
+    for (int way = 0; way < WAYS; way++) begin
+      ha_request request;
+      way_line[bank][way] = make_line(bank, set, tag);
+      tag++;
+      request = send_request(31, way_line[bank][way], READ_SHARED);
+      wait_done(request, 2000);
+      plru_touch(bank, way);
+    end
+
+    for (int step = 0; step < steps; step++) begin
+      if ($urandom_range(9) < 5) begin
+        hit_way(bank, $urandom_range(WAYS - 1));
+      end
+      else begin
+        ha_request miss;
+        int victim;
+        evict_predicted(bank, set, tag, '0, miss, victim);
+        finish_eviction(bank, miss, victim);
+        tag++;
+      end
+    end
+  endtask
+
+  // Ways under ReadUnique rounds are passed over; each install touches its way when its acknowledges are let go
+  task replacement_held(int bank, int set, int tag, bit [WAYS-1:0] held);
+    ha_request upgrades[$];
+    int ways[$];
+    ha_request miss;
+    int victim;
+
+    for (int way = 0; way < WAYS; way++) begin
+      if (held[way]) begin
+        logic [95:0] flit;
+        bit found;
+        int start;
+        env.cores.held_lines[way_line[bank][way]] = 1;
+        start = env.snoop_flits.size();
+        upgrades.push_back(send_request(take_pair(way_line[bank][way]), way_line[bank][way], READ_UNIQUE));
+        ways.push_back(way);
+        wait_snoop(start, bank, set, way_line[bank][way], 2000, flit, found);
+        check(found, $sformatf("replacement: a ReadUnique on way %0d sent no snoop", way));
+      end
+    end
+    evict_predicted(bank, set, tag, held, miss, victim);
+    finish_eviction(bank, miss, victim);
+    foreach (upgrades[i]) begin
+      env.cores.held_lines.delete(way_line[bank][ways[i]]);
+      wait_done(upgrades[i], 2000);
+      way_unique[bank][ways[i]] = 1;
+      plru_touch(bank, ways[i]);
+    end
+  endtask
+
+  // A waiter whose replay completes touches its way with its Grant, after a hit elsewhere in the set
+  task replacement_waiter(int bank, int way, int other);
+    ha_request owner;
+    ha_request head;
+    ha_request waiter;
+
+    if (way_unique[bank][other])
+      hit_way(bank, other);
+    owner = send_request(take_pair(way_line[bank][way]), way_line[bank][way], READ_UNIQUE);
+    wait_done(owner, 2000);
+    plru_touch(bank, way);
+    settle(2000);
+
+    env.cores.held_lines[way_line[bank][way]] = 1;
+    head = send_request(take_pair(way_line[bank][way]), way_line[bank][way], READ_SHARED);
+    wait_response(head, 2000);
+    waiter = send_request(take_pair(way_line[bank][way]), way_line[bank][way], READ_SHARED);
+    wait_response(waiter, 2000);
+    check(head.response_retry && waiter.response_retry, "replacement: ReadShared on a Unique line got Comp");
+    env.cores.ack_delay_min = 40;
+    env.cores.ack_delay_max = 40;
+    env.cores.held_lines.delete(way_line[bank][way]);
+    wait_done(head, 2000);
+    plru_touch(bank, way);
+    hit_way(bank, other);
+    check(waiter.status != REQUEST_GRANTED, "replacement: the waiter was granted before its head's GrantAck");
+    wait_done(waiter, 2000);
+    way_unique[bank][way] = 0;
+    plru_touch(bank, way);
+    env.cores.ack_delay_min = 0;
+    env.cores.ack_delay_max = 0;
+  endtask
+
+  task replacement_bank(int bank);
+    for (int set = 0; set < 3; set++)
+      replacement_set(bank, 220 + set, 24);
+    replacement_held(bank, 222, 9100, 8'b0000_1111);
+    replacement_held(bank, 222, 9101, 8'b1100_0000);
+    replacement_held(bank, 222, 9102, 8'b0101_0010);
+    replacement_held(bank, 222, 9103, 8'b0011_1100);
+  endtask
+
+  task test_replacement();
+    ha_request miss;
+    int victim;
+    fork
+      replacement_bank(0);
+      replacement_bank(1);
+      replacement_bank(2);
+      replacement_bank(3);
+    join
+    settle(2000);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      replacement_waiter(bank, 2 + bank, 7 - bank);
+      evict_predicted(bank, 222, 9104, '0, miss, victim);
+      finish_eviction(bank, miss, victim);
+      replacement_waiter(bank, 5, bank);
+      evict_predicted(bank, 222, 9105, '0, miss, victim);
+      finish_eviction(bank, miss, victim);
+    end
+    settle(2000);
+  endtask
+
+  // Opens a ReadUnique round on a line that others share and returns the entry its first snoop names
+  task open_round(int pair, logic [LINE_BITS-1:0] line, output ha_request request, output int entry);
+    logic [95:0] flit;
+    bit found;
+    int start;
+    start = env.snoop_flits.size();
+    request = send_request(pair, line, READ_UNIQUE);
+    wait_snoop(start, line_bank(line), line_set(line), line, 4000, flit, found);
+    entry = int'(flit[51:47]);
+    wait_response(request, 2000);
+    check(found, $sformatf("tracker: %s started no snoop round", request.describe()));
+    check(request.response_retry, $sformatf("tracker: %s got no Retry", request.describe()));
+  endtask
+
+  // Lines shared by pairs 0, 1 and 14, one in each set from set 100 on, whose acknowledges are held
+  task share_lines(int bank, int count);
+    ha_request sharers[$];
+    int sharing_pairs[3] = '{0, 1, 14};
+    for (int k = 0; k < count; k++) begin
+      spare_lines[bank].push_back(make_line(bank, 100 + k, 7000));
+      env.cores.held_lines[spare_lines[bank][k]] = 1;
+    end
+    foreach (sharing_pairs[i])
+      for (int k = 0; k < count; k++)
+        sharers.push_back(send_request(sharing_pairs[i], spare_lines[bank][k], READ_SHARED));
+    foreach (sharers[i])
+      wait_done(sharers[i], 4000);
+  endtask
+
+  // A new round becomes the youngest; its entry must not be one in use
+  task open_next(int bank);
+    ha_request head;
+    int entry;
+    logic [LINE_BITS-1:0] line;
+    line = spare_lines[bank].pop_front();
+    open_round(31, line, head, entry);
+    foreach (age_entry[bank][i])
+      check(age_entry[bank][i] != entry, $sformatf("tracker: a round in bank %0d took entry %0d, which is in use", bank,
+                                                   entry));
+    age_line[bank].push_back(line);
+    age_entry[bank].push_back(entry);
+    age_head[bank].push_back(head);
+  endtask
+
+  // The round at one place in age order ends, and its entry frees after the GrantAck
+  task close_round(int bank, int position);
+    env.cores.held_lines.delete(age_line[bank][position]);
+    wait_done(age_head[bank][position], 2000);
+    cycles(20);
+    age_line[bank].delete(position);
+    age_entry[bank].delete(position);
+    age_head[bank].delete(position);
+  endtask
+
+  // Fills every entry of a bank; then entries close out of age order while requests on the full tracker must wait
+  // on the oldest entry, which starts their rounds
+  task tracker_age(int bank, int rounds);
+    share_lines(bank, VICTIM_DEPTH + 3 * rounds + 2);
+    for (int k = 0; k < VICTIM_DEPTH; k++)
+      open_next(bank);
+
+    for (int round = 0; round < rounds; round++) begin
+      ha_request waiter;
+      logic [LINE_BITS-1:0] line;
+      logic [95:0] flit;
+      bit found;
+      int oldest;
+      int start;
+
+      close_round(bank, 1 + (round * 11 + bank * 5) % (VICTIM_DEPTH - 1));
+      open_next(bank);
+
+      line = spare_lines[bank].pop_front();
+      env.cores.held_lines.delete(line);
+      start = env.snoop_flits.size();
+      waiter = send_request(30, line, READ_UNIQUE);
+      wait_response(waiter, 2000);
+      cycles(10);
+      check(waiter.response_retry && !find_snoop(start, bank, line_set(line), line, flit),
+            $sformatf("tracker: %s on a full tracker was not parked", waiter.describe()));
+
+      oldest = age_entry[bank][0];
+      env.cores.held_lines.delete(age_line[bank][0]);
+      wait_done(age_head[bank][0], 2000);
+      wait_snoop(start, bank, line_set(line), line, 2000, flit, found);
+      check(found && int'(flit[51:47]) == oldest,
+            $sformatf("tracker: %s on a full tracker had its round from entry %0d, the oldest is entry %0d",
+                      waiter.describe(), flit[51:47], oldest));
+      wait_done(waiter, 2000);
+      check(waiter.grant_key % ENTRY_SLOTS == oldest,
+            $sformatf("tracker: %s was granted by entry %0d, the oldest is entry %0d", waiter.describe(),
+                      waiter.grant_key % ENTRY_SLOTS, oldest));
+      cycles(20);
+      age_line[bank].delete(0);
+      age_entry[bank].delete(0);
+      age_head[bank].delete(0);
+      open_next(bank);
+    end
+  endtask
+
+  // On a full tracker, two requests wait on the oldest entry. The second moves to a rival's entry when replayed,
+  // while requests for the line that the oldest entry last granted keep joining that entry.
+  task tracker_moves(int bank);
+    ha_request oldest_waiter;
+    ha_request moving;
+    ha_request rival;
+    ha_request stream[$];
+    logic [LINE_BITS-1:0] first_line;
+    logic [LINE_BITS-1:0] second_line;
+    int rival_entry;
+    int oldest;
+
+    first_line = spare_lines[bank].pop_front();
+    second_line = spare_lines[bank].pop_front();
+    oldest = age_entry[bank][0];
+    oldest_waiter = send_request(30, first_line, READ_UNIQUE);
+    moving = send_request(29, second_line, READ_UNIQUE);
+    wait_response(oldest_waiter, 2000);
+    wait_response(moving, 2000);
+    check(oldest_waiter.response_retry && moving.response_retry, "tracker: a request on a full tracker got Comp");
+
+    for (int k = 0; k < 8; k++)
+      close_round(bank, 5);
+    spare_lines[bank].push_front(second_line);
+    open_next(bank);
+    rival = age_head[bank][age_head[bank].size() - 1];
+    rival_entry = age_entry[bank][age_entry[bank].size() - 1];
+
+    // The oldest entry grants its head, then runs a round for its first waiter
+    env.cores.held_lines.delete(age_line[bank][0]);
+    wait_done(age_head[bank][0], 2000);
+    begin
+      logic [95:0] flit;
+      bit found;
+      wait_snoop(0, bank, line_set(first_line), first_line, 2000, flit, found);
+      check(found && int'(flit[51:47]) == oldest,
+            $sformatf("tracker: the full-tracker request's round came from entry %0d, the oldest is entry %0d",
+                      flit[51:47], oldest));
+    end
+
+    // Requests for the first line join while its Grant waits for the GrantAck and after the second waiter moves
+    env.cores.ack_delay_min = 30;
+    env.cores.ack_delay_max = 30;
+    env.cores.held_lines.delete(first_line);
+    wait_done(oldest_waiter, 2000);
+    cycles(8);
+    for (int i = 0; i < 26; i++) begin
+      stream.push_back(send_request(i < 12 ? 2 + i : 3 + i, first_line, READ_SHARED));
+      cycles(2);
+      if (i == 12) begin
+        env.cores.ack_delay_min = 0;
+        env.cores.ack_delay_max = 0;
+      end
+    end
+
+    foreach (age_line[bank][i])
+      env.cores.held_lines.delete(age_line[bank][i]);
+    foreach (stream[i])
+      wait_done(stream[i], 8000);
+    wait_done(moving, 8000);
+    check(oldest_waiter.grant_key % ENTRY_SLOTS == oldest,
+          $sformatf("tracker: the full-tracker request was granted by entry %0d, the oldest is entry %0d",
+                    oldest_waiter.grant_key % ENTRY_SLOTS, oldest));
+    foreach (stream[i]) begin
+      check(stream[i].response_retry && stream[i].grant_key % ENTRY_SLOTS == oldest,
+            $sformatf("tracker: %s was served by entry %0d while entry %0d held its line with waiters",
+                      stream[i].describe(), stream[i].grant_key % ENTRY_SLOTS, oldest));
+      if (i > 0)
+        check(stream[i].grant_cycle > stream[i - 1].grant_cycle,
+              $sformatf("tracker: %s granted before an earlier waiter", stream[i].describe()));
+    end
+    check(moving.grant_key % ENTRY_SLOTS == rival_entry && moving.grant_cycle > rival.grant_cycle,
+          $sformatf("tracker: the waiter that moved was granted by entry %0d, the rival's entry is %0d",
+                    moving.grant_key % ENTRY_SLOTS, rival_entry));
+  endtask
+
+  task test_tracker_depth();
+    fork
+      tracker_age(0, VICTIM_DEPTH);
+      tracker_age(1, VICTIM_DEPTH);
+      tracker_age(2, VICTIM_DEPTH);
+      tracker_age(3, VICTIM_DEPTH);
+    join
+    tracker_moves(2);
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      foreach (age_line[bank][i])
+        env.cores.held_lines.delete(age_line[bank][i]);
+    settle(8000);
+  endtask
+
+  // Hits and upgrades to one bank at a time, so that the filter writes queue up behind the lookups
+  task write_backlog();
+    env.traffic.sets_per_bank = 32;
+    env.traffic.lines_per_set = 8;
+    env.traffic.set_stride = 3;
+    env.traffic.tag_base = 11000;
+    env.traffic.unique_percent = 25;
+    env.traffic.offer_percent = 100;
+    env.traffic.pair_limit = 8;
+    env.traffic.total_limit = 64;
+    env.traffic.upgrades = 1;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      env.traffic.only_bank = bank;
+      env.traffic_on = 1;
+      cycles(1500);
+    end
+    env.traffic_on = 0;
+    env.traffic.only_bank = -1;
+    settle(8000);
+  endtask
+
+  task tracker_cases();
+    env.log_snoops = 1;
+    test_replacement();
+    test_tracker_depth();
+    write_backlog();
+    check_counters("after the tracker cases");
+    check_retry_list_empty();
   endtask
 
   task run(string test);

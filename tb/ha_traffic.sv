@@ -15,6 +15,7 @@ class ha_traffic;
   int drop_percent = 0;          // chance per thousand cycles that a pair drops a line silently
   int bank_turn = 0;
   int pair_turn = 0;
+  int only_bank = -1;                // all requests to one bank, or -1 for every bank in turn
 
   function new();
     sets_per_bank = 64;
@@ -50,7 +51,7 @@ class ha_traffic;
       return 0;
     if (cores.requests_outstanding() >= total_limit)
       return 0;
-    bank_turn = (bank_turn + 1) % NUM_BANKS;
+    bank_turn = (only_bank >= 0) ? only_bank : (bank_turn + 1) % NUM_BANKS;
     for (int attempt = 0; attempt < 16; attempt++) begin
       int pair;
       pair_turn = (pair_turn + 1 + $urandom_range(2)) % PAIRS;

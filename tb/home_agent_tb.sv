@@ -29,7 +29,7 @@ module home_agent_tb;
     .rst_n(bus.rst_n),
     .axi_rst_n(bus.axi_rst_n),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(bus.test_mode),
     .scan_in(20'd0),
     .scan_out,
     .mesh_req_valid,
@@ -109,6 +109,16 @@ module home_agent_tb;
     mesh_cmp_credit <= completion_credit;
   end
 
+  // DESIGN ASSERTIONS
+  // The design's own assertions stay off from time 0 until the first reset has reached every register, because
+  // a random start state, as in the netlist runs, can break an invariant before any reset has acted.
+  initial begin
+    $assertoff(0, dut);
+    wait (bus.rst_n === 1'b0 && bus.axi_rst_n === 1'b0);
+    repeat (8) @(posedge bus.axi_clk);
+    $asserton(0, dut);
+  end
+
   // WATCHDOG
   always @(posedge bus.clk) begin
     if (tests != null && env.cycle > tests.cycle_limit)
@@ -126,6 +136,7 @@ module home_agent_tb;
     mesh_cmp_credit = 0;
     bus.rst_n = 0;
     bus.axi_rst_n = 0;
+    bus.test_mode = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     seed = 0;
