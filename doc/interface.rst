@@ -319,6 +319,7 @@ Snoops and acknowledges
   whose request waits on an entry from holding up that entry's own snoop round, which would deadlock. No snoop can
   pass a Grant, because the entry holds the line until the GrantAck.
 - Each pair has at most one request outstanding for any one line.
+- An acknowledge that names a tracker entry past the bank's 28 is dropped.
 
 Latency and throughput
 ----------------------

@@ -69,13 +69,15 @@ module filter_bank
   logic                  snoop_credit_q;
   logic                  release_credit_q;
 
+  // An acknowledge that names an entry past the tracker's depth is dropped, so that no tracker array is read
+  // past its end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_valid_q <= 1'b0;
       snoop_credit_q <= 1'b0;
       release_credit_q <= 1'b0;
     end else begin
-      ack_valid_q <= ack_valid;
+      ack_valid_q <= ack_valid && (ack_entry < ENTRY_BITS'(VICTIM_DEPTH));
       snoop_credit_q <= snoop_credit;
       release_credit_q <= release_credit;
     end
