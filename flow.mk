@@ -219,6 +219,16 @@ $(FLOW_BUILD)/home_agent/final.gds: $(FLOW_BUILD)/home_agent/final.odb $(FLOW_BU
 gds-filter_bank: $(FLOW_BUILD)/filter_bank/final.gds
 gds-home_agent: $(FLOW_BUILD)/home_agent/final.gds
 
+# POWER SOURCES
+# The points where the chip's grid lands on the top's M9 straps, written as sign-off's [power] sources
+$(FLOW_BUILD)/home_agent/power_sources.toml: $(FLOW_BUILD)/home_agent/final.odb flow/home_agent/power_sources.tcl
+	$(call run_logged,env FLOW_INPUT=$< FLOW_OUTPUT=$@ $(PNR) flow/home_agent/power_sources.tcl,\
+		$(FLOW_BUILD)/home_agent/logs/power_sources.log)
+
+.PHONY: power-sources-home_agent
+
+power-sources-home_agent: $(FLOW_BUILD)/home_agent/power_sources.toml
+
 # CHECKS
 # $(call check_floorplan,BLOCK,LAYOUT,STAGE,SETTINGS)
 check_floorplan = env CHECK_BLOCK=$(1) CHECK_LAYOUT=$(2) CHECK_STAGE=$(3) FLOW_PLATFORM=$(FLOW_PLATFORM) $(4) \
@@ -229,6 +239,16 @@ check-floorplan-filter_bank: $(FLOW_BUILD)/filter_bank/repair.odb
 
 check-floorplan-home_agent: $(FLOW_BUILD)/home_agent/repair.odb
 	$(call check_floorplan,home_agent,$(FLOW_BUILD)/home_agent/repair.odb,placed,$(TOP_SETTINGS))
+
+# The routed levels, with their chains stitched: the bank is held to its routed utilization window. The top
+# counts its own four chains, since the other sixteen start in the banks.
+.PHONY: check-routed-filter_bank check-routed-home_agent
+
+check-routed-filter_bank: $(FLOW_BUILD)/filter_bank/final.odb
+	$(call check_floorplan,filter_bank,$(FLOW_BUILD)/filter_bank/final.odb,routed,CHECK_CHAINS=4)
+
+check-routed-home_agent: $(FLOW_BUILD)/home_agent/final.odb
+	$(call check_floorplan,home_agent,$(FLOW_BUILD)/home_agent/final.odb,routed,CHECK_CHAINS=4 $(TOP_ROUTE_SETTINGS))
 
 # The floorplan check must fail on a bank whose tag macro is not mirrored.
 test-check-floorplan: $(FLOW_BUILD)/platform.done

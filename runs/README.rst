@@ -69,6 +69,26 @@ crosses an SRAM an estimate too.
      - 0 (router), decks not run
      - 27,053
      - 52.6%
+   * - ``route-2``
+     - filter_bank
+     - routed, GDS
+     - +98.6
+     - 0
+     - +9.3
+     - 1 edge, with free tracks
+     - 0 (router), 0 (drc on 42 of 210 windows)
+     - 26,642
+     - 53.8%
+   * - ``route-2``
+     - home_agent
+     - routed, GDS with the bank's
+     - +114.5
+     - 0
+     - +8.7
+     - 3 edges, with free tracks
+     - 0 (router), decks not run
+     - 27,239
+     - 79.1%
 
 In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
 with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.

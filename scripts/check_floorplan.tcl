@@ -59,6 +59,8 @@ set scan_flops 0
 set unscannable {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Filler cells count in no utilization.
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -120,16 +122,31 @@ proc signal_layer_setting {} {
     return $highest
 }
 
+# Shapes of a net's routed wire, each as {via layer west south east north}
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set shapes {}
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        set layer [expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}]
+        lappend shapes [list [$shape isVia] $layer {*}[box_microns [$shape getBox]]]
+    }
+    return $shapes
+}
+
 proc wire_layers {} {
     global block
     set layers {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia]} {
-                dict set layers [[$shape getTechLayer] getName] 1
+        foreach shape [wire_shapes $net] {
+            if {![lindex $shape 0]} {
+                dict set layers [lindex $shape 1] 1
             }
         }
     }
@@ -164,16 +181,32 @@ rule "scan flops: every flop with a scan twin is a scan flop" \
 if {[llength $unscannable]} {
     puts "note scan flops: [llength $unscannable] flops with an asynchronous control stay off the chains: [join [lsort $unscannable] {, }]"
 }
+# Whether a net reaches a scan input, through the buffers and inverters that repair puts on ports
+proc reaches_scan_input {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return 1
+            }
+            if {![regexp {^(BUF|INV|HB\d)} [[[$iterm getInst] getMaster] getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return 0
+}
+
 if {[info exists ::env(CHECK_CHAINS)]} {
     set chains 0
     foreach term [$block getBTerms] {
         if {![string match {scan_in*} [$term getName]] || [$term getNet] eq "NULL"} continue
-        foreach iterm [[$term getNet] getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                incr chains
-                break
-            }
-        }
+        incr chains [reaches_scan_input [$term getNet]]
     }
     rule "scan chains: $::env(CHECK_CHAINS) stitched" \
         [fault_if {$chains != $::env(CHECK_CHAINS)} "$chains chains start at a scan_in port"]
@@ -334,10 +367,10 @@ if {$block_name eq "filter_bank"} {
                 }
             }
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {[in_keepout {*}[box_microns $shape]]} { lappend inside "wire of [$net getName]" }
+        foreach shape [wire_shapes $net] {
+            if {[in_keepout {*}[lrange $shape 2 5]]} {
+                lappend inside "wire of [$net getName]"
+                break
             }
         }
     }

@@ -1,14 +1,13 @@
 # OUTLINE
-# The first full synthesis gave 3,320 um2 of cells. Once the flops are swapped for scan flops and placement
-# has repaired the design, the bank holds 3,970 um2 of cells and 66 um2 of taps. We take the clock tree, the
-# hold buffers on the 645 SRAM inputs and timing repair to add 10% more, which puts the routed bank's cells at
-# 4,440 um2. With 5,690 um2 of SRAMs, 54% utilization then needs 18,760 um2 of core: 1680 sites by 768 rows
-# (90.72 x 207.36 um). The margin is 8 sites at the sides, so that four banks and three 8 um channels fit
-# the top, and 8 rows at the north and south, a multiple of both the row and the M4 track pitch.
+# The first routed bank held 4,137 um2 of cells and 71 um2 of taps: the clock tree, hold buffers and repair
+# added 8% to the 3,822 um2 of cells that placement left. With 5,686 um2 of SRAMs that is 9,893 um2, so 54%
+# utilization needs 18,321 um2 of core: 1680 sites by 748 rows (90.72 x 201.96 um). The margin is 8 sites at
+# the sides, so that four banks and three 8 um channels fit the top, and 8 rows at the north and south, a
+# multiple of both the row and the M4 track pitch.
 set site_width 0.054
 set row_height 0.27
 set core_width [expr {1680 * $site_width}]
-set core_height [expr {768 * $row_height}]
+set core_height [expr {748 * $row_height}]
 set side_margin [expr {8 * $site_width}]
 set end_margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $side_margin}]

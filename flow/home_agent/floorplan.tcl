@@ -1,7 +1,7 @@
 # OUTLINE
 # The die is about 396 um wide: a core of 7256 sites inside a margin of 2.16 um, a multiple of the row, site
 # and M3 to M5 track pitches. Its height holds a bank, the band of about 60 um along the north edge and the
-# margins, in whole rows; with the banks of the first full pass that is 274 um, about 3:2.
+# margins, in whole rows; with banks sized from the first routed bank that is 268.65 um, about 3:2.
 set site_width 0.054
 set row_height 0.27
 set margin 2.16
@@ -113,7 +113,21 @@ add_pdn_connect -grid banks -layers {M5 M6}
 
 define_pdn_grid -name srams -macro -cells $flow_memories -halo {2 2 2 2}
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# The band's M5 straps stop 2 um short of each bank's north edge. The wires to the banks' pins come down on
+# M5 there, and a strap ending right at the edge left them too little room beside its end.
+set block [ord::get_db_block]
+set strips {}
+foreach inst [block_macros] {
+    if {![regexp {^u_bank\d+$} [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend strips [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]]
+}
 pdngen
+foreach strip $strips {
+    odb::dbObstruction_destroy $strip
+}
 check_supplies
 
 # PINS

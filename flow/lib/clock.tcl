@@ -108,3 +108,51 @@ proc attach_sram_clocks {detached} {
     }
     global_connect
 }
+
+# CLOCK BALANCE
+# Buffers between a clock's pin and its tree delay the whole tree. They are added until the clock's mean
+# latency at the registers comes within half a buffer's delay of the reference clock's, at the given corner.
+proc delay_clock_tree {clock reference corner cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set port [$block findBTerm $clock]
+    lassign [$port getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set x [expr {max($x, [$core xMin])}]
+
+    set added 0
+    set step 0.0
+    while 1 {
+        estimate_parasitics -placement
+        set gap [expr {[mean_clock_arrival $reference $corner] - [mean_clock_arrival $clock $corner]}]
+        if {$added} {
+            set step [expr {($first_gap - $gap) / $added}]
+        }
+        if {$gap < $step / 2 || ($added && $step <= 0) || $added >= 64} break
+        if {!$added} {
+            set first_gap $gap
+        }
+
+        # The new buffer takes the pin's net and drives the rest of the clock on a net of its own.
+        set input [$port getNet]
+        set buffer [odb::dbInst_create $block $master "clock_${clock}_delay_$added"]
+        set output [odb::dbNet_create $block "clock_${clock}_delayed_$added"]
+        $output setSigType CLOCK
+        foreach iterm [$input getITerms] {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $input
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $output
+            }
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    global_connect
+    puts "clock: $clock delayed by $added $cell, [format %.1f $gap] ps short of $reference at the $corner corner"
+}

@@ -28,6 +28,10 @@ proc open_stage {{corners slow}} {
     if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
         uplevel #0 [list source $flow_block_dir/setup.tcl]
     }
+
+    # Estimates foretell extraction from the kit's rules. A later set_layer_rc or set_wire_rc would replace
+    # them with the platform's values, whose clock nets came out 10% slower than extracted at the top.
+    set_extraction_rules_file $::flow_platform/rcx_patterns.rules
 }
 
 proc save_stage {} {

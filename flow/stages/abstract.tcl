@@ -16,4 +16,29 @@ if {$::env(FLOW_VIEW_STAGE) eq "final"} {
 write_timing_model -library_name ${flow_block}_$corner $::env(FLOW_OUTPUT)_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT).lef
+
+    # The abstract keeps obstructions on routing layers alone. The implant layers follow the threshold
+    # voltages that repair picked, so they would differ between the placed and the routed bank, and the
+    # top's router never reads them.
+    set file [open $::env(FLOW_OUTPUT).lef]
+    set lines [split [read $file] \n]
+    close $file
+    set kept {}
+    set in_obstructions 0
+    set dropped 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstructions 1
+        } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+            set in_obstructions 0
+        } elseif {$in_obstructions && [regexp {^\s*LAYER (\S+) ;} $line -> name]} {
+            set layer [[ord::get_db_tech] findLayer $name]
+            set dropped [expr {$layer eq "NULL" || [$layer getType] ne "ROUTING"}]
+        }
+        if {$in_obstructions && $dropped && ![regexp {^\s*OBS\s*$} $line]} continue
+        lappend kept $line
+    }
+    set file [open $::env(FLOW_OUTPUT).lef w]
+    puts -nonewline $file [join $kept \n]
+    close $file
 }
