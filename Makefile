@@ -7,6 +7,7 @@ BUILD := build
 include tools/tools.mk
 include flow.mk
 include tb/bench.mk
+include checks.mk
 include model/model.mk
 
 .PHONY: all check check-function signoff signoff-filter_bank signoff-home_agent ci clean
@@ -15,7 +16,8 @@ all: place-home_agent
 
 # CHECKS
 # What CI runs on every landing. Each step runs whatever the others gave, and the last line counts them.
-CHECK_STEPS := check-function ci-flow check-equivalence test-check-equivalence check-early
+CHECK_STEPS := check-function ci-flow check-equivalence test-check-equivalence check-early \
+	test-check-scan-shift test-check-reset-x test-check-flat-timing test-check-targets
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 check:
@@ -41,13 +43,15 @@ check-function:
 	exit $$status
 
 # SIGN-OFF
-signoff: signoff-filter_bank signoff-home_agent
+# Every level from its sources to GDS, the sign-off command on each, then the project's own checks.
+signoff: signoff-home_agent
+	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-flat-timing check-targets
 
-signoff-filter_bank:
-	signoff run signoff/filter_bank.toml
+signoff-filter_bank: gds-filter_bank
+	signoff run signoff/filter_bank.toml -j $(THREADS)
 
-signoff-home_agent: signoff-filter_bank
-	signoff run signoff/home_agent.toml
+signoff-home_agent: gds-home_agent signoff-filter_bank
+	signoff run signoff/home_agent.toml -j $(THREADS)
 
 # CONTINUOUS INTEGRATION
 ci:

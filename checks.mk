@@ -1,0 +1,208 @@
+# SETTINGS
+# The project's own checks of what sign-off doesn't judge. Each judges the results that exist and fails
+# when one is missing; none builds a layout. This file uses tb/bench.mk's SRAM models, so it is included
+# after it.
+CHECK_BUILD := build/checks
+CHECK_THREADS ?= 3
+
+include tools/checks.mk
+
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets \
+	test-check-scan-shift test-check-reset-x test-check-flat-timing test-check-targets \
+	$(foreach check,scan-shift reset-x targets,$(check)-filter_bank $(check)-home_agent)
+
+# Each level is judged, and the target fails if any level fails.
+# $(call each_level,TARGET_PREFIX)
+define each_level
+	@status=0; \
+	for block in filter_bank home_agent; do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1)-$$block || status=1; \
+		echo "$(1)-$$block: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+endef
+
+# A missing input is a failure, with the file named.
+# $(call require,CHECK,FILES)
+require = for input in $(2); do \
+		test -r $$input || { echo "FAIL $(1): $$input is missing"; exit 1; }; \
+	done
+
+# MODELS
+# The kit's cell models under the names of the netlists' cells, and the SRAM models of the bench
+CHECK_CELLS := $(CHECK_BUILD)/cells/kit_cells.v
+CHECK_MODELS := $(CHECK_CELLS) $(BENCH_RAMS)
+
+$(CHECK_CELLS): scripts/kit_cell_models.sh | $(FLOW_BUILD)/platform.done
+	scripts/kit_cell_models.sh $(FLOW_PLATFORM)/verilog/stdcell $@
+
+# SCAN SHIFT
+# A random pattern goes through every chain in shift mode at 100 MHz, and each scan_out must give it back
+# after as many shifts as the chain has flops, inverted where the chain's record says. At the top, the
+# banks' chains count inside the top's chains that pass through them.
+# $(call scan_shift,FOLDER,TOP,NETLISTS,CHAINS,BENCH_OPTIONS): the top's netlist is the last one.
+define scan_shift
+	$(call require,scan shift $(2),$(3) $(4)) && \
+	mkdir -p $(1) && \
+	python3 scripts/scan_bench.py --netlist $(lastword $(3)) --top $(2) --chains $(4) $(5) \
+		--output $(1)/scan_shift_tb.sv && \
+	status=0 && \
+	{ $(call check_simulate,scan_shift_tb,$(CHECK_MODELS) $(3) $(1)/scan_shift_tb.sv) >$(1)/simulation.log 2>&1 \
+		|| status=$$?; } && \
+	{ grep -E '^(pass|FAIL|ERROR|SCAN SHIFT)' $(1)/simulation.log || tail -n 20 $(1)/simulation.log; } && \
+	test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(1)/simulation.log
+endef
+
+check-scan-shift:
+	$(call each_level,scan-shift)
+
+scan-shift-filter_bank: $(CHECK_MODELS)
+	@$(call scan_shift,$(CHECK_BUILD)/scan/filter_bank,filter_bank,$(FLOW_BUILD)/filter_bank/final.v,\
+		$(FLOW_BUILD)/filter_bank/scan_chains.txt)
+
+scan-shift-home_agent: $(CHECK_MODELS)
+	@$(call scan_shift,$(CHECK_BUILD)/scan/home_agent,home_agent,\
+		$(FLOW_BUILD)/filter_bank/final.v $(FLOW_BUILD)/home_agent/final.v,$(FLOW_BUILD)/home_agent/scan_chains.txt,\
+		--block-chains $(FLOW_BUILD)/filter_bank/scan_chains.txt --clocks clk$(comma)axi_clk)
+
+# The check must fail on a netlist whose second chain skips a flop that its record lists.
+test-check-scan-shift: $(CHECK_MODELS)
+	@if ( $(call scan_shift,$(CHECK_BUILD)/test_scan_shift,scan_case,tests/cases/scan_shift_short_chain.v,\
+		tests/cases/scan_shift_short_chain.txt) ) >$(CHECK_BUILD)/test_scan_shift.log 2>&1; then \
+		cat $(CHECK_BUILD)/test_scan_shift.log; echo "the scan shift check passed a broken chain"; exit 1; fi
+	@grep '^FAIL scan_in\[1\] to scan_out\[1\]' $(CHECK_BUILD)/test_scan_shift.log
+	@echo "the scan shift check fails as it must on tests/cases/scan_shift_short_chain.v"
+
+# RESET
+# The RTL of the top, and the routed bank's netlist, start with every register unknown. Both resets are
+# applied, then each alone in mid-run, with idle inputs, and no valid, ready, credit or AXI response output
+# may be unknown once a reset has acted.
+# $(call reset_x,FOLDER,TOP,PORTS,FILES,CLOCKS)
+define reset_x
+	$(call require,reset $(2),$(3) $(4)) && \
+	mkdir -p $(1) && \
+	python3 scripts/reset_bench.py --ports $(3) --top $(2) --clocks $(5) --output $(1)/reset_x_tb.sv && \
+	status=0 && \
+	{ $(call check_simulate,reset_x_tb,$(4) $(1)/reset_x_tb.sv) >$(1)/simulation.log 2>&1 || status=$$?; } && \
+	{ grep -E '^(FAIL|ERROR|RESET X)' $(1)/simulation.log || tail -n 20 $(1)/simulation.log; } && \
+	test $$status -eq 0 && grep -q '^RESET X PASS' $(1)/simulation.log
+endef
+
+TOP_RTL_FILES = $(call design_files,design.json)
+
+check-reset-x:
+	$(call each_level,reset-x)
+
+reset-x-home_agent: $(CHECK_MODELS)
+	@$(call reset_x,$(CHECK_BUILD)/reset/home_agent,home_agent,rtl/home_agent.sv,\
+		$(CHECK_MODELS) $(TOP_RTL_FILES),clk$(comma)axi_clk)
+
+reset-x-filter_bank: $(CHECK_MODELS)
+	@$(call reset_x,$(CHECK_BUILD)/reset/filter_bank,filter_bank,$(FLOW_BUILD)/filter_bank/final.v,\
+		$(CHECK_MODELS) $(FLOW_BUILD)/filter_bank/final.v,clk)
+
+# The check must fail on a block whose write response valid has no reset.
+test-check-reset-x:
+	@if ( $(call reset_x,$(CHECK_BUILD)/test_reset_x,reset_case,tests/cases/reset_x_unreset_valid.sv,\
+		tests/cases/reset_x_unreset_valid.sv,clk$(comma)axi_clk) ) >$(CHECK_BUILD)/test_reset_x.log 2>&1; then \
+		cat $(CHECK_BUILD)/test_reset_x.log; echo "the reset check passed an output without reset"; exit 1; fi
+	@grep -m 1 '^FAIL s_axi_bvalid is x' $(CHECK_BUILD)/test_reset_x.log
+	@echo "the reset check fails as it must on tests/cases/reset_x_unreset_valid.sv"
+
+# FLAT TIMING
+# The top's netlist with every bank linked in as the bank's own netlist, each level's extracted parasitics
+# (the bank's once for each instance), and the top's constraints, in each mode at the slow and the fast
+# corner. Setup and hold slack must not be negative, and every driver must have parasitics. The netlists
+# and parasitics are those of each level's last sign-off run, whose copy of the layout must be the flow's.
+FLAT_BANK_RUN ?= build/signoff/filter_bank
+FLAT_TOP_RUN ?= build/signoff/home_agent
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+flat_libs = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,\
+	$(SYNTH_LIB_DIR)/asap7sc7p5t_$(group))) $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram_32x46.lib
+
+# $(call flat_timing,FOLDER,TOP,TOP_NETLIST,TOP_SPEF,BLOCK,BLOCK_NETLIST,BLOCK_SPEF,SDC): every mode and corner,
+# each in a session of its own, and all are judged before the result. The word CORNER in a SPEF's path
+# stands for the corner's name in sign-off (SS, FF).
+define flat_timing
+	mkdir -p $(strip $(1)) && \
+	status=0 && \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			spef=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+			libs=$$( [ $$corner = slow ] && echo "$(call flat_libs,SS)" || echo "$(call flat_libs,FF)" ); \
+			report=$(strip $(1))/$${mode}_$$corner; \
+			env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$$report FLAT_TOP=$(strip $(2)) FLAT_BLOCK=$(strip $(5)) \
+				FLAT_TOP_NETLIST=$(strip $(3)) FLAT_TOP_SPEF=$$(echo $(strip $(4)) | sed s/CORNER/$$spef/) FLAT_BLOCK_NETLIST=$(strip $(6)) \
+				FLAT_BLOCK_SPEF=$$(echo $(strip $(7)) | sed s/CORNER/$$spef/) FLAT_SDC=$(strip $(8)) FLAT_LIBS="$$libs" \
+				$(call check_timing,scripts/flat_timing.tcl) >$$report.log 2>&1 || { status=1; grep -E '^(FAIL|Error)' $$report.log \
+				|| tail -n 5 $$report.log; continue; }; \
+			setup=$$(awk '$$1 == "setup_slack" { print $$2 }' $$report.figures); \
+			hold=$$(awk '$$1 == "hold_slack" { print $$2 }' $$report.figures); \
+			open=$$(awk '$$1 == "unannotated_drivers" { print $$2 }' $$report.figures); \
+			verdict=pass; \
+			if awk -v setup=$$setup -v hold=$$hold -v open=$$open \
+				'BEGIN { exit !(setup == "" || hold == "" || open == "" || setup < 0 || hold < 0 || open > 0) }'; \
+			then verdict=FAIL; status=1; fi; \
+			echo "$$verdict flat timing $$mode $$corner: setup $$setup ps, hold $$hold ps, $$open drivers without parasitics" \
+				"(paths in $$report.setup.txt, $$report.hold.txt)"; \
+		done; \
+	done && \
+	test $$status -eq 0
+endef
+
+check-flat-timing:
+	@$(call require,flat timing,$(FLAT_TOP_RUN)/layout/final.v $(FLAT_BANK_RUN)/layout/final.v \
+		$(FLOW_BUILD)/home_agent/final.def $(FLOW_BUILD)/filter_bank/final.def)
+	@for level in "$(FLAT_TOP_RUN) home_agent" "$(FLAT_BANK_RUN) filter_bank"; do \
+		set -- $$level; \
+		if ! cmp -s $(FLOW_BUILD)/$$2/final.def $$1/layout/final.def; then \
+			echo "FAIL flat timing: $$1 holds another layout than the flow's $$2; run sign-off on it first"; exit 1; fi; \
+	done
+	@$(call flat_timing,$(CHECK_BUILD)/flat_timing,home_agent,$(FLAT_TOP_RUN)/layout/final.v,\
+		$(FLAT_TOP_RUN)/parasitics/CORNER.spef,filter_bank,$(FLAT_BANK_RUN)/layout/final.v,\
+		$(FLAT_BANK_RUN)/parasitics/CORNER.spef,constraints/home_agent.sdc)
+
+# The check must fail on two copies of a block whose registers are three inverters apart, under a 40 ps clock.
+test-check-flat-timing:
+	@if ( $(call flat_timing,$(CHECK_BUILD)/test_flat_timing,case_top,tests/cases/flat_timing_top.v,\
+		tests/cases/flat_timing_top.spef,case_block,tests/cases/flat_timing_block.v,tests/cases/flat_timing_block.spef,\
+		tests/cases/flat_timing_short_period.sdc) ) \
+		>$(CHECK_BUILD)/test_flat_timing.log 2>&1; then \
+		cat $(CHECK_BUILD)/test_flat_timing.log; echo "the flat timing check passed a negative slack"; exit 1; fi
+	@grep '^FAIL flat timing func slow: setup -' $(CHECK_BUILD)/test_flat_timing.log
+	@echo "the flat timing check fails as it must on tests/cases/flat_timing_top.v"
+
+# TARGETS
+# Per level, on the routed layout: SLVT share and no 256x128; the bank's utilization; the top's channels,
+# keep-out and clock arrivals (from flat timing at the slow corner). Every netlist and layout of both levels
+# must be free of the withdrawn 256x128.
+# $(call targets,BLOCK,LAYOUT,SETTINGS)
+targets = $(call require,targets $(1),$(2)) && \
+	env CHECK_BLOCK=$(1) CHECK_LAYOUT=$(2) CHECK_CLOCKS=$(CHECK_BUILD)/flat_timing/func_slow.figures \
+	FLOW_PLATFORM=$(FLOW_PLATFORM) $(3) $(call check_layout,scripts/check_targets.tcl)
+
+check-targets:
+	$(call each_level,targets)
+
+targets-filter_bank: | $(FLOW_BUILD)/platform.done
+	@$(call targets,filter_bank,$(FLOW_BUILD)/filter_bank/final.odb)
+	@scripts/check_no_256x128.sh $(foreach file,synth.v final.v final.def final.gds,$(FLOW_BUILD)/filter_bank/$(file))
+
+targets-home_agent: | $(FLOW_BUILD)/platform.done
+	@$(call targets,home_agent,$(FLOW_BUILD)/home_agent/final.odb)
+	@scripts/check_no_256x128.sh $(foreach file,synth.v final.v final.def final.gds,$(FLOW_BUILD)/home_agent/$(file))
+
+# The check must fail on a top whose second bank stands 28 um from the first, with an SLVT buffer in the
+# keep-out.
+test-check-targets: | $(FLOW_BUILD)/platform.done
+	@test -r $(BANK_PLACED_VIEWS)/filter_bank.lef || { echo "test-check-targets: no bank abstract to place"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)
+	@if $(call targets,home_agent,tests/cases/targets_wide_channel.def,$(TOP_SETTINGS)) \
+		>$(CHECK_BUILD)/test_targets.log 2>&1; then \
+		cat $(CHECK_BUILD)/test_targets.log; echo "the targets check passed a wide channel"; exit 1; fi
+	@grep '^FAIL channels: .* um between u_bank0 and u_bank1' $(CHECK_BUILD)/test_targets.log
+	@grep '^FAIL keep-out: .*instance u_keepout_buffer' $(CHECK_BUILD)/test_targets.log
+	@echo "the targets check fails as it must on tests/cases/targets_wide_channel.def"
