@@ -70,7 +70,7 @@ plan was fixed as the table says. Every finding has a test or a run that covers 
      - high
      - The core reset covers both ends of every mesh link. Each bank clears all tag and sharer words (256 cycles)
        before any credit is returned. Snoops carry an epoch bit that acknowledges echo, and stale ones are dropped.
-     - Bench ``test=core_reset`` (core reset alone in mid-traffic, stale acknowledges and GrantAcks, a request at the first credit). The four-state reset simulation is not written yet
+     - Bench ``test=core_reset`` (core reset alone in mid-traffic, stale acknowledges and GrantAcks, a request at the first credit). The four-state reset simulation (``make check-reset-x``) passes on the top's RTL and the routed bank
    * - DR-9
      - An event counted in ``axi_clk`` registers was missed when it lasted one ``clk`` cycle between two ``axi_clk``
        edges, and a one-cycle AXI command acted twice in ``clk``. The separate ``axi_clk`` tree added skew that showed
@@ -78,7 +78,7 @@ plan was fixed as the table says. Every finding has a test or a run that covers 
      - medium
      - Counters and the error log count in ``clk``. AXI commands into ``clk`` are levels or toggles. Both trees are
        built to one insertion delay.
-     - Bench ``test=axi`` (events counted on both clock phases, AXI reset alone in mid-traffic). Flat timing between the clocks is not run yet
+     - Bench ``test=axi`` (events counted on both clock phases, AXI reset alone in mid-traffic). Flat timing across both levels passed in functional mode at both corners; the two trees' latencies are 420.6 and 423.7 ps at SS (run ``route-2``)
    * - DR-10
      - The home sent Comp to pair 3 and then SnpInv for the same line on the other channel. The snoop arrived first,
        pair 3 acknowledged with nothing to drop, then installed the line from the Comp. The filter no longer covered a
@@ -94,14 +94,14 @@ plan was fixed as the table says. Every finding has a test or a run that covers 
        about 650 macro inputs and repair add 10 to 25%, which gave 56 to 59%.
      - medium
      - The core is sized for routed cells (about 17,600 um2, 90 x 196 um) and re-derived from the first full pass.
-     - Floorplan check on the placed bank (run ``trial-2``, 50.9% before the tree); the routed bank is not built yet
+     - Routed-stage floorplan check and the targets check: the routed bank is at 53.8% (run ``route-2``)
    * - DR-12
      - With one feed point per rail every 50 um and about 70 mW of macros over the tile, the top's drop was estimated
        at about 3%, above its 2.0% share.
      - medium
      - The share is 0.5% in a bank and 2.5% in the top. Feed points lie 40 um apart along every M9 strap, and the
        top's drop is run in the first full pass.
-     - Not run yet: the drop needs the routed grids
+     - Bank: 0.492% of its 0.5% share (run ``route-2``). Top: not measured, because the sign-off drop can't run at the top while the locked macro power names a macro inside the banks (pending)
    * - DR-13
      - Retry and Grant share the completion channel, so with a fraction r of requests retried the home sustains at most
        1/(1+r) requests a cycle.

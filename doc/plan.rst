@@ -191,18 +191,18 @@ The locked limits give planned sizes of 44,000 cells for the bank and 28,000 for
 estimates. The sign-off size check allows 1.5 times the planned size, so against those figures it can't catch a
 level that has grown to twice its estimate. We keep that as an open item until the limits are corrected.
 
-Bank area. The first synthesis gave 3,320 um2 of cells. Once the flops are swapped for scan flops and placement has
-repaired the design the bank holds 3,970 um2 of cells and 66 um2 of taps. We take the clock tree, the hold buffers on
-the 645 SRAM inputs and timing repair to add 10% more, which puts the routed bank's cells at 4,440 um2. The macros take
-8 x (16.72 x 42.0) + 6.08 x 11.2 = 5,686 um2. At 54% utilization, counted as cells, taps and macros over the core area of
-the routed bank, the core must be about 18,760 um2. The four tag macros stacked make a column 168 um tall, and two
-columns are 33.4 um wide. We take a core of 1680 sites by 768 rows, 90.72 x 207.36 um (18,812 um2), inside a die of
-91.58 x 211.68 um. This is 7% more than the plan's first estimate of 90 x 196 um, which would have started at 55%
-before the clock tree and hold buffers. The figure is re-derived from the first routed bank and fixed at RTL freeze.
+Bank area. The first synthesis gave 3,320 um2 of cells, and we first sized the core for 10% growth by the routed
+layout (90.72 x 207.36 um, against the plan's first 90 x 196 um). The first routed bank (run ``route-1``) held
+4,137 um2 of cells and 71 um2 of taps: scan, the clock tree, 3,256 hold buffers and repair had added 15% over the
+scan netlist. With the macros' 8 x (16.72 x 42.0) + 6.08 x 11.2 = 5,686 um2, that is 9,894 um2, and 54% utilization,
+counted as cells, taps and macros over the core area of the routed bank, needs 18,322 um2. The four tag macros stacked
+make a column 168 um tall, two columns are 33.4 um wide, and the width of four banks in the top's row fixes the
+bank's width, so we kept 1680 sites and took 748 rows: a core of 90.72 x 201.96 um (18,322 um2) inside a die of
+91.58 x 206.28 um. The second routed bank (``route-2``) came out at 53.8%. This outline is fixed at RTL freeze.
 
 Top area. The four banks in a row with 8 um channels take 4 x 91.58 + 3 x 8.2 = 391 um, and the top is 396.14 um wide
-with 2.16 um margins. The banks are 211.68 um tall and the band for the top's logic about 60 um, so the top is
-274.05 um tall, a ratio of 1.45, close to 3:2. The top's own logic, about 18,500 cells or 3,400 um2, and the two
+with 2.16 um margins. The banks are 206.28 um tall and the band for the top's logic about 60 um, so the top is
+268.65 um tall, a ratio of 1.47, close to 3:2. The top's own logic, about 18,500 cells or 3,400 um2, and the two
 retry-list macros (1,400 um2) fill about a fifth of the band.
 
 Floorplan
@@ -258,3 +258,12 @@ The 3% static drop is shared between the levels, since their drops add: 0.5% ins
 why the top's drop is run in the first full pass.
 
 Cells are LVT, with SLVT only where timing repair needs it and at most 35% of cells at each level.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``244d3af``, after the first full pass of both levels to GDS (runs ``route-1`` and
+``route-2``) and the sign-off runs on them. The last changes before the freeze came from those runs and the protocol
+models: the GrantAck protocol, both retry-list macros read, plain reset synchronizers, and an acknowledge past the
+tracker's depth dropped at the bank's edge. From here an RTL change needs a reason from a report, a review or a
+failing test, and the bank's outline (90.72 x 201.96 um core) and the top's (396.14 x 268.65 um) are fixed with it.
