@@ -92,3 +92,6 @@ crosses an SRAM an estimate too.
 
 In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
 with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.
+
+The bank of ``signoff-1`` (``route-2`` rebuilt on the frozen RTL) is signed off: setup +94.7 ps, hold +7.1 ps at the
+fast corner, 53.7% utilization, 0 router and DRC markers, 0.492% drop. Its figures are in ``signoff.csv``.
