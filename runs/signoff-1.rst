@@ -35,10 +35,26 @@ through the sign-off groups one at a time on its ``route-2`` layout, rebuilt on 
      - drc
      - still running when this record was written
 
-The top's gatesim failure: in the core reset run an AXI read that the bench offers 8 cycles into the reset, while it
-raises and lowers ``test_mode`` with ``rst_n`` held, completes at cycle 2296, before the reset ends. The RTL passes the
-same run, and the proofs of the netlists against the RTL (rtl and equiv) pass. Moving the bench's ``test_mode`` edges
-away from the clock edge changed nothing. The cause is not found yet, and the item is on the pending list.
+The top's gatesim failure: in the core reset run the bench offers an AXI read 8 cycles into the reset and raises
+``test_mode`` for 10 cycles while ``rst_n`` is held. A trace of the final netlist's ports shows AWREADY and ARREADY
+falling at cycle 2265, as the reset reaches the AXI domain, and rising again at 2269, two cycles after ``test_mode``
+rose, so the read completes inside the reset:
+
+.. code-block:: text
+
+   DBG 2265 rst_n=0 tm=0 arvalid=0 arready=0 rvalid=0 awready=0
+   DBG 2267 rst_n=0 tm=1 arvalid=0 arready=0 rvalid=0 awready=0
+   DBG 2269 rst_n=0 tm=1 arvalid=0 arready=1 rvalid=0 awready=1
+   DBG 2273 rst_n=0 tm=1 arvalid=0 arready=0 rvalid=1 awready=1
+
+The RTL keeps both low, since the bypass hands the held ``rst_n`` straight on. The proofs of the netlists against the
+RTL (rtl and equiv) pass, but they hold ``test_mode`` at 0 by the functional mode's case analysis, so they don't cover
+this. Read by hand, the gates before ARREADY in both netlists take the bypassed reset as the RTL does, and hold it low
+for these inputs (the AO221 ``_29596_`` gives 1 from ``~rst_n & test_mode``). A waveform of sign-off's own netlist run
+shows that gate's output at 0 with ``rst_n`` at 0 and ``test_mode`` at 1, so the simulation and the netlist as read
+disagree. A run of the same netlist in the four-state simulator stopped on bank assertions before it reached the
+reset, and a first attempt that seemed to pass had the top's RTL in its file list, so neither settles it. Moving the
+bench's ``test_mode`` edges away from the clock edge changed nothing. The item is on the pending list, unsettled.
 
 The top's drop can't be judged by the sign-off command as the limits stand: the locked power table names the 32x46,
 which the top's own layout doesn't hold, since it lives inside the banks. A diagnostic run without that entry read
