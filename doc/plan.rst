@@ -267,3 +267,20 @@ The RTL is frozen as of commit ``244d3af``, after the first full pass of both le
 models: the GrantAck protocol, both retry-list macros read, plain reset synchronizers, and an acknowledge past the
 tracker's depth dropped at the bank's edge. From here an RTL change needs a reason from a report, a review or a
 failing test, and the bank's outline (90.72 x 201.96 um core) and the top's (396.14 x 268.65 um) are fixed with it.
+
+Known weaknesses
+----------------
+
+These were found by the models, the bench or by reading the RTL, and stay as they are.
+
+- A waiter parked on an entry for another line, because the tracker was full or its set had an eviction in flight,
+  can be passed by a newer request for its own line. The interface note states the narrower order.
+- A core that is slow to send its GrantAck holds up every waiter behind it on that entry.
+- The oldest-entry choice leaves out entries that are installing or closing, so a request on a full tracker can join
+  the second or third oldest; the bench can't see from the ports when an install holds an entry.
+- In the bank the eligible-way mask ANDs in the valid bits, which are all ones whenever a victim is chosen, so a
+  mutant there can't be caught.
+- The replay slot's wait for its link in state LINK never waits, because the link always arrives the cycle after the
+  reservation; its arm is excluded from coverage with that reason.
+- Internal reads of the 28-entry tracker arrays use 5-bit indexes, which synthesis reports as able to pass the end.
+  Only the acknowledge's index comes from outside, and it is now range-checked at the bank's edge.
