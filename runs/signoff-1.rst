@@ -33,7 +33,7 @@ through the sign-off groups one at a time on its ``route-2`` layout, rebuilt on 
      - 20 of 22: ``test=core_reset`` fails on both netlists from every start
    * - home_agent
      - drc
-     - still running when this record was written
+     - pass, no marker beyond the stock ones (66 minutes on 4 threads)
 
 The top's gatesim failure: in the core reset run the bench offers an AXI read 8 cycles into the reset and raises
 ``test_mode`` for 10 cycles while ``rst_n`` is held. A trace of the final netlist's ports shows AWREADY and ARREADY

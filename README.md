@@ -34,7 +34,7 @@ the runs named; the run records are in [runs/](runs/README.rst).
 | Channels between banks | at most 12 um | 8.2 um | `make check-targets` |
 | Keep-out | 30 x 30 um at the south-east corner | empty | `make check-targets` |
 | Static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.492%; top not measured (pending) | bank `signoff` |
-| DRC, LVS | no class of error beyond a stock block's | bank clean; top LVS clean, DRC pending | bank `signoff`, `top-decks` |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels | bank `signoff`, top `signoff-1` |
 | Macros | 38, no 256x128 | 38, none in any netlist, DEF or GDS | `make check-targets` |
 | Cells | bank about 22,000, top about 14,000 | bank 22,002, top 18,570 at synthesis; 26,348 placed in the routed bank | `trial-2`, bank `signoff` |
 
@@ -42,10 +42,10 @@ The SRAM views are typical only, so every slack that crosses an SRAM is an estim
 
 Closed: the specification and its protocol models, the RTL of both levels (frozen), the bench with every run passing
 on the RTL, coverage (bank 100% of lines and branches, top 99.8% and 99.6%), mutants (bank 27 of 30 and 19 of 20, top
-27 of 30 and 20 of 20), constraints for both modes, both levels routed with no router violation, the bank's whole sign-off, the
-scan shift and four-state reset checks at both levels, and the target checks on the bank. Open, each with its figure in the pending
+27 of 30 and 20 of 20), constraints for both modes, both levels routed with no router violation, DRC and LVS clean at both levels, the bank's
+whole sign-off, the scan shift and four-state reset checks at both levels, and the target checks on the bank. Open, each with its figure in the pending
 list: the top's netlist simulation of the core reset run, the top's drop (the sign-off command can't apply the locked
-macro power of a macro that sits inside the banks), the top's DRC, flat timing in shift mode and on the latest
+macro power of a macro that sits inside the banks), flat timing in shift mode and on the latest
 layouts, the banks' clock arrival against the top's registers, and the locked planned sizes, which are twice the
 requirements' estimates.
 
