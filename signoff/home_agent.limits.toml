@@ -53,7 +53,6 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram_32x46 = 0.5
 
 [[goal]]
 figure = "bench_accepted_per_kcycle"
@@ -66,3 +65,7 @@ max = 9
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 106500
