@@ -88,14 +88,15 @@ synth-home_agent: $(FLOW_BUILD)/home_agent/synth.v
 # Stages in order: floorplan (outline, macros, taps, power grid, pins), scan (flops swapped for their scan
 # twins), place (global placement), stitch (scan chains by location), repair (design rules, legal placement),
 # clock_tree (trees, setup and hold repair), global_route (routes, repair on their parasitics), detail_route,
-# final (fill, extraction, final reports). Each saves a database and a DEF. A stage's key chains on its input's
-# key and holds only the files that the stage reads, so a change restarts the flow at the first stage that
-# reads the changed file.
+# eco (repair on extracted parasitics, changed nets routed again), final (fill, extraction, final reports).
+# Each saves a database and a DEF. A stage's key chains on its input's key and holds only the files that the
+# stage reads, so a change restarts the flow at the first stage that reads the changed file.
 FLOW_LIB := flow/lib/stage.tcl flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/reports.tcl
 stage_files_floorplan = flow/$(1)/floorplan.tcl
 stage_files_scan = flow/lib/scan.tcl
 stage_files_stitch = flow/lib/scan.tcl
 stage_files_clock_tree = flow/lib/clock.tcl flow/$(1)/clock.tcl
+stage_files_eco = flow/$(1)/eco.tcl
 stage_files_final = flow/lib/scan.tcl
 
 # $(call layout_stage,BLOCK,STAGE,INPUT,INPUT_KEY,SETTINGS)
@@ -121,7 +122,8 @@ $(call layout_stage,$(1),repair,$(FLOW_BUILD)/$(1)/stitch.odb,$(FLOW_BUILD)/$(1)
 $(call layout_stage,$(1),clock_tree,$(FLOW_BUILD)/$(1)/repair.odb,$(FLOW_BUILD)/$(1)/repair.key $(5),$(4))
 $(call layout_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/clock_tree.odb,$(FLOW_BUILD)/$(1)/clock_tree.key,$(4))
 $(call layout_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(FLOW_BUILD)/$(1)/global_route.key,$(4))
-$(call layout_stage,$(1),final,$(FLOW_BUILD)/$(1)/detail_route.odb,$(FLOW_BUILD)/$(1)/detail_route.key,$(4))
+$(call layout_stage,$(1),eco,$(FLOW_BUILD)/$(1)/detail_route.odb,$(FLOW_BUILD)/$(1)/detail_route.key,$(4))
+$(call layout_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(FLOW_BUILD)/$(1)/eco.key,$(4))
 endef
 
 # The top is placed on the views of the placed bank, so that CI places it without routing the bank. From the

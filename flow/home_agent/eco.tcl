@@ -1,0 +1,22 @@
+# KEPT CELLS
+# The banks and every cell that drives a clock net keep their masters and places; the stage stops if repair
+# changes one. Repair may still buffer the nets at the banks' pins.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FLOW_BLOCKS)} {
+        lappend eco_kept_cells [$inst getName]
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend eco_kept_cells [[$iterm getInst] getName]
+        }
+    }
+}
+
+# REPAIR
+# As in the bank: hold buffers only where an end misses the margin, and no cell moves that repair keeps.
+eco_repair design repair_design
+eco_repair setup repair_timing -setup -skip_cell_moves
+eco_repair hold repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
