@@ -9,6 +9,7 @@ include flow.mk
 include tb/bench.mk
 include checks.mk
 include model/model.mk
+include views.mk
 
 .PHONY: all check check-function signoff signoff-filter_bank signoff-home_agent ci clean
 
@@ -43,8 +44,9 @@ check-function:
 	exit $$status
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, then the project's own checks.
+# Every level from its sources to GDS, the sign-off command on each, the hand-off views, then the project's own checks.
 signoff: signoff-home_agent
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-flat-timing check-targets \
 		check-gatesim-core-reset check-top-ir-drop
 
