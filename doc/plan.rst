@@ -310,8 +310,10 @@ These were found by the models, the bench or by reading the RTL, and stay as the
   one cycle sooner under a write backlog, changes no outcome or order that the interface fixes, so no test catches it.
 - The replay slot's wait for its link in state LINK never waits, because the link always arrives the cycle after the
   reservation; its arm is excluded from coverage with that reason.
-- The bench's ``test=review_flow`` fails from its seed 35 (not one of its listed runs): the random stall of the
-  completion port covers the whole window in which the DR-6 case expects a Retry to leave while snoop credits are
-  withheld. The test, not the design, needs the stall switched off in that window.
+- The DR-6 case of ``test=review_flow`` failed for a few seeds (the simulator's 35 and 60 and the bench's 319 and 339,
+  out of 1 to 400 of each) because the bench's random stall of the completion port could last the whole window in
+  which a Retry must leave while snoop credits are withheld. The test now holds that stall off for the window and
+  fails if the stall is in force in it, and all 800 of those runs pass. The simulator's seed 35 and the bench's seed
+  319 are listed runs of ``make bench``.
 - Internal reads of the 28-entry tracker arrays use 5-bit indexes, which synthesis reports as able to pass the end.
   Only the acknowledge's index comes from outside, and it is now range-checked at the bank's edge.

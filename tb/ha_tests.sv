@@ -755,6 +755,8 @@ class ha_tests;
   task review_credit_stalls();
     ha_request evicting;
     int retries_before;
+    int stall_percent;
+    int stalled;
 
     fill_set(2, 200, 2400, 32'hFFFF_FFFF);
     channels_random(3);
@@ -772,8 +774,22 @@ class ha_tests;
     env.snoop_port.stall_until = env.cycle + 400;
     cycles(100);
     retries_before = env.scoreboard.retries;
-    cycles(250);
+
+    // Hold the random completion stall off for the Retry window. A stall drawn just before it can last the whole
+    // window, and then no Retry can leave whatever the home does.
+    stall_percent = env.completion_port.stall_percent;
+    env.completion_port.stall_percent = 0;
+    env.completion_port.stall_until = 0;
+    stalled = 0;
+    repeat (250) begin
+      cycles(1);
+      if (env.cycle < env.completion_port.stall_until)
+        stalled++;
+    end
+    check(stalled == 0, $sformatf("DR-6: the bench withheld completion credits for %0d cycles of the Retry window",
+                                  stalled));
     check(env.scoreboard.retries > retries_before, "DR-6: no Retry left while snoop credits were withheld");
+    env.completion_port.stall_percent = stall_percent;
     cycles(250);
     env.completion_port.stall_until = env.cycle + 700;
     cycles(900);
