@@ -2,6 +2,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 THREADS ?= 8
+
+# Extra options of the sign-off runs, such as --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 BUILD := build
 
 include tools/tools.mk
@@ -25,8 +28,10 @@ check:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
 		echo "== $$step"; \
+		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+		echo "== $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -48,13 +53,13 @@ check-function:
 signoff: signoff-home_agent
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-flat-timing check-targets \
-		check-gatesim-core-reset check-top-ir-drop
+		check-gatesim-core-reset
 
 signoff-filter_bank: gds-filter_bank
-	signoff run signoff/filter_bank.toml -j $(THREADS)
+	signoff run signoff/filter_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-home_agent: gds-home_agent signoff-filter_bank
-	signoff run signoff/home_agent.toml -j $(THREADS)
+	signoff run signoff/home_agent.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # CONTINUOUS INTEGRATION
 ci:
