@@ -1,14 +1,23 @@
 # TREES
-# The banks' clock pins are sinks whose timing views give their own insertion delay, so the clk tree
-# reaches each bank that much earlier than the top's registers.
 set srams [detach_sram_clocks]
 clock_tree_synthesis -max_skew 30
 attach_sram_clocks $srams
+set ::clock_tree_built 1
+
+# BANK CLOCKS
+# The tree builder balances each bank's clock pin against the max_clock_tree_path of the bank's slow view,
+# about 260 ps, which is the bank's latest sink: an SRAM clock pin up to 34 um from its leaf buffer. The
+# bank's registers sit on average 216 ps behind the pin at the slow corner (routed bank, 20 ps of slew at the
+# pin), so the tree alone clocks them some 35 ps before the top's. Buffers ahead of each bank's pin take that
+# back. The figure must be measured again whenever the bank's clock tree changes.
+set bank_insertion 216
+foreach bank [get_cells -filter "ref_name == filter_bank"] {
+    delay_block_clock [get_full_name $bank]/clk clk $bank_insertion slow BUFx4_ASAP7_75t_L
+}
 
 # AXI CLOCK
 # The clk tree waits for the banks' own trees and reaches the top's registers some 420 ps after the pin at
 # the slow corner, while the tree of the 73 axi_clk registers beside their pin takes under 70 ps. A chain of
 # buffers at the axi_clk pin brings its mean latency to that of clk, so that paths between the two clocks
 # see no more skew than paths within one.
-set ::clock_tree_built 1
 delay_clock_tree axi_clk clk slow BUFx4_ASAP7_75t_L

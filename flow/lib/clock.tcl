@@ -156,3 +156,53 @@ proc delay_clock_tree {clock reference corner cell} {
     global_connect
     puts "clock: $clock delayed by $added $cell, [format %.1f $gap] ps short of $reference at the $corner corner"
 }
+
+# BLOCK CLOCKS
+# The arrival of a clock's rising edge at a pin at one corner, midway between early and late, as the mean
+# clock arrival takes it at the registers
+proc pin_clock_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        error "clock: no arrival of $clock at [get_full_name $pin] at the $corner corner"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Buffers between a block's clock pin and its tree net delay the block's registers, which sit the given
+# insertion delay behind the pin. They are added until those registers' mean arrival comes within half a
+# buffer's delay of the mean at this level's own registers, at the given corner.
+proc delay_block_clock {pin clock insertion corner cell} {
+    set block [ord::get_db_block]
+    regexp {^(.*)/([^/]+)$} $pin -> instance terminal
+    set inst [$block findInst $instance]
+    set iterm [$inst findITerm $terminal]
+    lassign [$iterm getAvgXY] found x
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [[$inst getBBox] yMax]]]
+    estimate_parasitics -placement
+    set reference [mean_clock_arrival $clock $corner]
+
+    set added 0
+    set step 0.0
+    while 1 {
+        estimate_parasitics -placement
+        set gap [expr {$reference - [pin_clock_arrival [get_pins $pin] $clock $corner] - $insertion}]
+        if {$added} {
+            set step [expr {($first_gap - $gap) / $added}]
+        } else {
+            set first_gap $gap
+        }
+        if {$gap < $step / 2 || ($added && $step <= 0) || $added >= 8} break
+
+        # Each new buffer goes between the last one and the pin, just above the block's north edge, where its
+        # pins lie.
+        set name "clock_[regsub -all {[^A-Za-z0-9]+} $instance _]_delay_$added"
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location -buffer_name $name \
+            -net_name $name
+        set net [$iterm getNet]
+        $net setSigType CLOCK
+        [[net_driver $net] getInst] setPlacementStatus PLACED
+        incr added
+    }
+    puts "clock: $pin delayed by $added $cell, its registers [format %.1f $gap] ps before this level's at the\
+        $corner corner ([format %.1f $first_gap] ps without)"
+}
