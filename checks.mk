@@ -39,8 +39,9 @@ $(CHECK_CELLS): scripts/kit_cell_models.sh | $(FLOW_BUILD)/platform.done
 
 # SCAN SHIFT
 # A random pattern goes through every chain in shift mode at 100 MHz, and each scan_out must give it back
-# after as many shifts as the chain has flops, inverted where the chain's record says. At the top, the
-# banks' chains count inside the top's chains that pass through them.
+# after as many shifts as the chain has flops, inverted where the chain's record says. At the top, a chain
+# that passes through a bank counts the bank's chain from the bank's record and the top's own flops before
+# and after it.
 # $(call scan_shift,FOLDER,TOP,NETLISTS,CHAINS,BENCH_OPTIONS): the top's netlist is the last one.
 define scan_shift
 	$(call require,scan shift $(2),$(3) $(4)) && \

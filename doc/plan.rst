@@ -251,13 +251,42 @@ domain into the ``clk`` domain are levels or toggles, because an ``axi_clk`` cyc
 counters count in the ``clk`` domain.
 
 In scan shift both clock pins are driven at 100 MHz. Every flop is a mux-D scan flop, the clock gates take ``scan_en``
-on their test enable, and the reset synchronizers are bypassed by ``test_mode``. There are 20 chains at the top: 4 in
-each bank and 4 in the top's own logic, one of which holds every ``axi_clk`` register, so no chain mixes clocks and no
-lockup latch is needed. Chains are stitched by placement and balanced to within 10% among the chains of one clock inside each level. The
-bank's four chains hold 1,273 or 1,274 flops each. The top's three ``clk`` chains hold about 2,590 flops each and its
-``axi_clk`` chain the 73 registers of that clock, because no chain mixes clocks. Balancing all four top chains would
-need lockup latches between the clocks, which the plan rules out, so the short ``axi_clk`` chain is accepted and the
-tester's shift time is set by the ``clk`` chains.
+on their test enable, and the reset synchronizers are bypassed by ``test_mode``. No chain mixes clocks, so no lockup
+latch is needed. Chains are stitched by placement. The bank has four chains of 1,317 or 1,318 flops, and the top has
+20 chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 22 18
+
+   * - Top chains
+     - Clock
+     - First
+     - Then the top's own flops
+     - Length
+   * - 0 to 15
+     - ``clk``
+     - one bank chain, 1,317 or 1,318
+     - 233 to 235, placed near the bank's scan pins
+     - 1,551 or 1,552
+   * - 16 to 18
+     - ``clk``
+     -
+     - 1,551 or 1,552
+     - 1,551 or 1,552
+   * - 19
+     - ``axi_clk``
+     -
+     - 73, every ``axi_clk`` register
+     - 73
+
+Chain 4b + k enters ``u_bank<b>`` at its ``scan_in[k]`` and leaves it at ``scan_out[k]``, as the RTL connects the
+ports, and the layout puts a segment of the top's flops between the bank's ``scan_out[k]`` and the port. The segment
+follows the bank rather than leading into it because the equivalence checks compare every bank input with the RTL,
+and the RTL drives the bank's ``scan_in`` from the port. The top's 8,402 ``clk`` flops are shared out so that, with
+the banks' 21,076, all 19 ``clk`` chains differ by one flop at most. A pattern then takes 1,552 shift cycles
+(15.5 us at 100 MHz), where it took 2,801 when the top's ``clk`` flops stood on three chains of their own. The
+``axi_clk`` chain stays short, because joining it to the others would need lockup latches between the clocks.
 
 Power
 -----

@@ -6,28 +6,47 @@ from bench_ports import declare, read_ports
 
 CHAIN = re.compile(r"^chain scan_in\[(\d+)\] scan_out\[(\d+)\] length (\d+) polarity_at_out ([01])$")
 BLOCK = re.compile(r"^\s+block (\S+) scan_in\[(\d+)\] scan_out\[(\d+)\] ([01])$")
+FLOP = re.compile(r"^\s+\d+ \S+ [01]$")
 
 
 def read_chains(path):
-    """{scan_in index: {out, length, polarity, blocks: [(instance, in, out, polarity at its input)]}}"""
+    """{scan_in index: {out, length, polarity, blocks: [(instance, in, out, polarity at its input)], parts}}
+
+    parts lists the chain in order: the number of the level's own flops in each run between blocks, and
+    each block as (instance, in).
+    """
     chains = {}
     chain = None
     for line in open(path):
-        found = CHAIN.match(line.rstrip())
+        line = line.rstrip()
+        found = CHAIN.match(line)
         if found:
             index, out, length, polarity = map(int, found.groups())
             if index in chains:
                 raise SystemExit("%s: scan_in[%d] has two chains" % (path, index))
-            chain = chains[index] = {"out": out, "length": length, "polarity": polarity, "blocks": []}
+            chain = chains[index] = {"out": out, "length": length, "polarity": polarity, "blocks": [], "parts": [0]}
             continue
-        found = BLOCK.match(line.rstrip())
+        if line.startswith("#") or not line:
+            continue
+        if chain is None:
+            raise SystemExit("%s: a chain element before any chain" % path)
+        found = BLOCK.match(line)
         if found:
-            if chain is None:
-                raise SystemExit("%s: a block line before any chain" % path)
             instance, block_in, block_out, polarity = found.groups()
             chain["blocks"].append((instance, int(block_in), int(block_out), int(polarity)))
+            chain["parts"] += [(instance, int(block_in)), 0]
+        elif FLOP.match(line):
+            chain["parts"][-1] += 1
+        else:
+            raise SystemExit("%s: unreadable line: %s" % (path, line))
     if not chains:
         raise SystemExit("%s: no chain" % path)
+
+    # The flops listed, before a block or after it, must add up to the chain's length.
+    for index, chain in chains.items():
+        listed = sum(part for part in chain["parts"] if isinstance(part, int))
+        if listed != chain["length"]:
+            raise SystemExit("%s: scan_in[%d] lists %d flops for a length of %d" % (path, index, listed, chain["length"]))
     return chains
 
 
@@ -69,6 +88,12 @@ def main():
         raise SystemExit("%s: chains start at scan_in %s, not at each of its %d bits" % (args.chains, sorted(chains), width))
     if sorted(chain["out"] for chain in chains.values()) != list(range(width)):
         raise SystemExit("%s: chains do not end on each scan_out bit once" % args.chains)
+
+    # Each chain of a block instance is crossed once.
+    crossed = [(instance, block_in) for chain in chains.values() for instance, block_in, _, _ in chain["blocks"]]
+    for entry in set(crossed):
+        if crossed.count(entry) > 1:
+            raise SystemExit("%s: %s scan_in[%d] lies on %d chains" % (args.chains, entry[0], entry[1], crossed.count(entry)))
 
     order = sorted(chains)
     resolved = [resolve(chains[index], block_chains) for index in order]
@@ -180,6 +205,16 @@ def main():
 endmodule""".split("\n")
     open(args.output, "w").write("\n".join(lines) + "\n")
     print("%s: %d chains of %s flops, %d shifts" % (args.output, len(order), ", ".join(map(str, lengths)), cycles))
+    for index in order:
+        if not chains[index]["blocks"]:
+            continue
+        words = []
+        for part in chains[index]["parts"]:
+            if isinstance(part, tuple):
+                words.append("%s scan_in[%d] (%d)" % (part[0], part[1], block_chains[part[1]]["length"]))
+            elif part:
+                words.append("%d of %s" % (part, args.top))
+        print("  scan_in[%d]: %s" % (index, " + ".join(words)))
 
 
 if __name__ == "__main__":

@@ -12,14 +12,16 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # each interface's logic near its pins and macros.
 set placement_density 0.65
 
-# The banks tie their scan outputs low until the chains are stitched, so the top's scan_out[0] to [15],
-# which the banks drive, have no timed path until then.
-set expected_gaps {{scan_out\[[0-9]\]} {scan_out\[1[0-5]\]}}
-
-# The top's own four chains, on scan_in[19:16] and scan_out[19:16]; scan_in[15:0] pass through the banks.
-# Every axi_clk register stands on chain 19, so no chain mixes clocks. No chain may end on a reset
-# synchronizer's stage, whose output would then reach a port.
-set scan_chains {16 clk 17 clk 18 clk 19 axi_clk}
+# Chains 0 to 15 pass through the banks' chains, from scan_in[4b + k] into u_bank<b> scan_in[k] and out of its
+# scan_out[k] as the RTL wires them, and then through a segment of the top's clk flops placed near that bank.
+# The segment follows the bank so that the banks' scan inputs stay on the RTL's nets, which the equivalence
+# checks compare. Chains 16 to 18 take the rest of the top's clk flops, so that all 19 clk chains differ by
+# one flop at most. Every axi_clk register stands on chain 19, so no chain mixes clocks. No chain may end on
+# a reset synchronizer's stage, whose output would then reach a port.
+set scan_chains {
+    0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 clk 12 clk 13 clk 14 clk 15 clk
+    16 clk 17 clk 18 clk 19 axi_clk
+}
 set scan_chain_tail_exclude {*_sync.stage*}
 
 # Hold repair aims 10 ps past each check, as in the bank.

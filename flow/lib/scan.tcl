@@ -50,8 +50,11 @@ proc swap_scan_flops {enable_port} {
 
 # STITCHING
 # Chains are stitched by location once the cells are placed. scan_chains in the block's settings gives each
-# chain's port index and clock; a clock's flops are shared out among its chains in strips from west to east,
-# in equal numbers. Within a strip the chain runs south through the west half and back north through the
+# chain's port index and clock. Where a scan_out port is driven by a block's scan output, the chain runs
+# through that block's own chain first, and a segment of this level's flops follows the block. A clock's
+# flops are shared out so that its chains, block chains counted, differ by at most one flop. The flops
+# nearest each block go to the segments after it, and the rest to the chains without a block, in strips
+# from west to east. Within a strip the chain runs south through the west half and back north through the
 # east half, row band by row band, so that both of its ends lie near the north edge.
 proc scan_flops_of_clock {clock} {
     set flops {}
@@ -67,6 +70,12 @@ proc scan_flops_of_clock {clock} {
 proc inst_center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc centroid {points} {
+    set count [llength $points]
+    list [expr {[::tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 0 }]] / $count}] \
+        [expr {[::tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 1 }]] / $count}]
 }
 
 # Flops in bands of rows, each band crossed in the other direction from the last
@@ -93,6 +102,188 @@ proc chain_order {flops} {
     set area [expr {double([lindex $xs end] - [lindex $xs 0] + 1) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
     set band_height [expr {max(1, int(1.5 * sqrt($area / max([llength $flops], 1))))}]
     concat [serpentine $west $band_height 1] [serpentine $east $band_height 0]
+}
+
+# Whether the pin lies farther north or south of the flops than east or west of them
+proc pin_is_vertical {flops pin} {
+    lassign [centroid [lmap inst $flops { inst_center $inst }]] x y
+    expr {abs([lindex $pin 1] - $y) >= abs([lindex $pin 0] - $x)}
+}
+
+# A segment after a block pin is crossed in bands square to the way from the pin to its flops, nearest band
+# first, and its first band runs away from the pin.
+proc segment_order {flops pin} {
+    lassign $pin pin_x pin_y
+    lassign [centroid [lmap inst $flops { inst_center $inst }]] center_x center_y
+    set vertical [pin_is_vertical $flops $pin]
+    set keyed {}
+    foreach inst $flops {
+        lassign [inst_center $inst] x y
+        if {$vertical} {
+            lappend keyed [list [expr {$pin_y > $center_y ? $y : -$y}] [expr {$x - $pin_x}] $inst]
+        } else {
+            lappend keyed [list [expr {$pin_x > $center_x ? $x : -$x}] [expr {$y - $pin_y}] $inst]
+        }
+    }
+    set toward [lmap entry $keyed { lindex $entry 0 }]
+    set across [lmap entry $keyed { lindex $entry 1 }]
+    set near [tcl::mathfunc::max {*}$toward]
+    set area [expr {double($near - [tcl::mathfunc::min {*}$toward] + 1) * ([tcl::mathfunc::max {*}$across] - [tcl::mathfunc::min {*}$across] + 1)}]
+    set band_height [expr {max(1, int(1.5 * sqrt($area / [llength $flops])))}]
+    set away [expr {[::tcl::mathop::+ 0 {*}$across] > 0 ? 1 : -1}]
+    set banded {}
+    foreach entry $keyed {
+        lassign $entry toward along inst
+        set band [expr {($near - $toward) / $band_height}]
+        lappend banded [list $band [expr {$band % 2 ? -$away * $along : $away * $along}] $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] { lindex $entry 2 }
+}
+
+# A chain ends on the last of its flops that may end it, moved to the end. That is never a synchronizer's
+# stage, whose output would then reach a port.
+proc end_on_allowed {order} {
+    global scan_chain_tail_exclude
+    for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+        set inst [lindex $order $position]
+        set allowed 1
+        foreach pattern $scan_chain_tail_exclude {
+            if {[string match $pattern [$inst getName]]} { set allowed 0 }
+        }
+        if {$allowed} {
+            return [concat [lreplace $order $position $position] [list $inst]]
+        }
+    }
+    if {[llength $order]} {
+        error "scan: none of [llength $order] flops may end a chain"
+    }
+}
+
+# The block scan output that drives a scan_out port, through the buffers that placement may have put on the
+# way, as {instance pin}, or nothing
+proc scan_block_exit {block index} {
+    set bterm [$block findBTerm scan_out\[$index\]]
+    if {$bterm eq "NULL"} return
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        if {[llength $drivers] != 1} return
+        set inst [[lindex $drivers 0] getInst]
+        set pin [[[lindex $drivers 0] getMTerm] getName]
+        if {[[$inst getMaster] isBlock]} {
+            if {[string match scan_out* $pin]} {
+                return [list $inst $pin]
+            }
+            return
+        }
+        if {[scan_repeater_inverts [$inst getMaster]] < 0} return
+        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set net [[lindex $inputs 0] getNet]
+    }
+}
+
+proc pin_location {inst pin} {
+    lrange [[$inst findITerm $pin] getAvgXY] 1 2
+}
+
+# A block's chain lengths, by scan output, from its chain record
+proc block_chain_lengths {file} {
+    if {![file readable $file]} {
+        error "scan: no chain record at $file"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set lengths {}
+    foreach line [split $text \n] {
+        if {[regexp {^chain \S+ (scan_out\[\d+\]) length (\d+) } $line -> pin length]} {
+            dict set lengths $pin $length
+        } elseif {[regexp {^\s+block } $line]} {
+            error "scan: $file holds a chain through another block"
+        }
+    }
+    return $lengths
+}
+
+# This level's flops for each chain, given the length of the block chain on each (0 for none). A block chain
+# longer than the mean takes none, and the others share again.
+proc chain_shares {flops inner} {
+    set active {}
+    for {set chain 0} {$chain < [llength $inner]} {incr chain} {
+        lappend active $chain
+    }
+    while 1 {
+        set total $flops
+        foreach chain $active {
+            incr total [lindex $inner $chain]
+        }
+        set count [llength $active]
+        set kept [lmap chain $active { expr {[lindex $inner $chain] * $count > $total ? [continue] : $chain} }]
+        if {[llength $kept] == $count} break
+        set active $kept
+    }
+    set shares [lrepeat [llength $inner] 0]
+    set start 0
+    for {set position 0} {$position < $count} {incr position} {
+        set end [expr {($position + 1) * $total / $count}]
+        set chain [lindex $active $position]
+        lset shares $chain [expr {$end - $start - [lindex $inner $chain]}]
+        set start $end
+    }
+    return $shares
+}
+
+# Each block takes the flops nearest the mean of its scan outputs, as many as its segments need, the nearest
+# pairs of flop and block first.
+proc flops_near_blocks {flops needs} {
+    set pairs {}
+    dict for {inst need} $needs {
+        lassign [dict get $need pin] pin_x pin_y
+        foreach flop $flops {
+            lassign [inst_center $flop] x y
+            lappend pairs [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $flop $inst]
+        }
+    }
+    set groups {}
+    set taken {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance flop inst
+        if {[dict exists $taken $flop] || [dict get $needs $inst count] == 0} continue
+        dict set taken $flop 1
+        dict lappend groups $inst $flop
+        dict set needs $inst count [expr {[dict get $needs $inst count] - 1}]
+    }
+    return $groups
+}
+
+# A block's flops go to its segments in strips across the way to the block, in the order of their pins.
+# segments holds {index pin share} for each.
+proc block_segments {flops segments} {
+    set pin [centroid [lmap segment $segments { lindex $segment 1 }]]
+    set axis [expr {[pin_is_vertical $flops $pin] ? 0 : 1}]
+    set sorted [lmap entry [lsort -integer -index 0 [lmap inst $flops { list [lindex [inst_center $inst] $axis] $inst }]] {
+        lindex $entry 1
+    }]
+    set orders {}
+    set start 0
+    foreach segment [lsort -integer -index [list 1 $axis] $segments] {
+        lassign $segment index pin share
+        set end [expr {$start + $share}]
+        dict set orders $index [end_on_allowed [segment_order [lrange $sorted $start [expr {$end - 1}]] $pin]]
+        set start $end
+    }
+    return $orders
+}
+
+# Chains the scan inputs of order from the net previous, and gives the last flop's output net
+proc connect_chain {block previous order} {
+    foreach inst $order {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [flop_output_net $block $inst]
+    }
+    return $previous
 }
 
 proc net_of_bterm {block name} {
@@ -157,8 +348,9 @@ proc flop_output_net {block inst} {
     return $net
 }
 
-proc stitch_scan_chains {} {
-    global scan_chains scan_chain_tail_exclude
+# block_records gives the chain record of each block master that a chain may pass through.
+proc stitch_scan_chains {{block_records {}}} {
+    global scan_chains
     set block [ord::get_db_block]
 
     # Chains by clock
@@ -170,40 +362,99 @@ proc stitch_scan_chains {} {
     set stitched 0
     dict for {clock indices} $ports {
         set flops [scan_flops_of_clock $clock]
-        set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [inst_center $inst] 0] $inst }]]
-        set count [llength $indices]
-        set start 0
-        for {set chain 0} {$chain < $count} {incr chain} {
-            set end [expr {($chain + 1) * [llength $by_x] / $count}]
-            set group [lmap entry [lrange $by_x $start [expr {$end - 1}]] { lindex $entry 1 }]
-            set start $end
-            set order [chain_order $group]
 
-            # No chain ends on a synchronizer's stage: those go to the front of the chain instead.
-            set tail {}
-            while {[llength $order]} {
-                set last [lindex $order end]
-                set excluded 0
-                foreach pattern $scan_chain_tail_exclude {
-                    if {[string match $pattern [$last getName]]} { set excluded 1 }
-                }
-                if {!$excluded} break
-                set tail [linsert $tail 0 $last]
-                set order [lrange $order 0 end-1]
+        # Shares, counting the block chain ahead of each scan_out port
+        set entries {}
+        set inner {}
+        set records {}
+        foreach index $indices {
+            set entry [scan_block_exit $block $index]
+            lappend entries $entry
+            if {![llength $entry]} {
+                lappend inner 0
+                continue
             }
-            set order [concat $tail $order]
+            lassign $entry inst pin
+            set master [[$inst getMaster] getName]
+            if {![dict exists $block_records $master]} {
+                error "scan: scan_out\[$index\] leaves [$inst getName], whose chain record is not given"
+            }
+            if {![dict exists $records $master]} {
+                dict set records $master [block_chain_lengths [dict get $block_records $master]]
+            }
+            if {![dict exists $records $master $pin]} {
+                error "scan: the chain record of $master has no chain to $pin"
+            }
+            lappend inner [dict get $records $master $pin]
+        }
+        set shares [chain_shares [llength $flops] $inner]
 
-            set index [lindex $indices $chain]
-            set previous [net_of_bterm $block scan_in\[$index\]]
+        # Segments after the blocks
+        set segments {}
+        foreach index $indices entry $entries share $shares {
+            if {![llength $entry] || !$share} continue
+            lassign $entry inst pin
+            dict lappend segments $inst [list $index [pin_location $inst $pin] $share]
+        }
+        set needs {}
+        dict for {inst members} $segments {
+            dict set needs $inst pin [centroid [lmap segment $members { lindex $segment 1 }]]
+            dict set needs $inst count [::tcl::mathop::+ 0 {*}[lmap segment $members { lindex $segment 2 }]]
+        }
+        set orders {}
+        dict for {inst group} [flops_near_blocks $flops $needs] {
+            set orders [dict merge $orders [block_segments $group [dict get $segments $inst]]]
+        }
+
+        # Chains without a block, from the flops left
+        set taken {}
+        foreach order [dict values $orders] {
             foreach inst $order {
-                set scan_input [$inst findITerm SI]
-                $scan_input disconnect
-                $scan_input connect $previous
-                set previous [flop_output_net $block $inst]
+                dict set taken $inst 1
             }
-            free_scan_output $block scan_out\[$index\]
-            [$block findBTerm scan_out\[$index\]] connect $previous
-            puts "scan: chain $index on $clock, [llength $order] flops"
+        }
+        set free [lmap inst $flops { expr {[dict exists $taken $inst] ? [continue] : $inst} }]
+        set by_x [lsort -integer -index 0 [lmap inst $free { list [lindex [inst_center $inst] 0] $inst }]]
+        set start 0
+        foreach index $indices entry $entries share $shares {
+            if {[llength $entry]} continue
+            set end [expr {$start + $share}]
+            set group [lmap item [lrange $by_x $start [expr {$end - 1}]] { lindex $item 1 }]
+            dict set orders $index [end_on_allowed [chain_order $group]]
+            set start $end
+        }
+
+        foreach index $indices entry $entries length $inner {
+            set order [expr {[dict exists $orders $index] ? [dict get $orders $index] : {}}]
+            if {[llength $entry]} {
+                lassign $entry inst pin
+
+                # What the block's output drove, the port or the buffers towards it, moves to the segment's end.
+                # The output gets a net of its own, because the old one may bear the port's name, which the
+                # netlist would then show with two drivers.
+                if {[llength $order]} {
+                    set block_output [$inst findITerm $pin]
+                    set output [$block_output getNet]
+                    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+                    set ports [$output getBTerms]
+                    $block_output disconnect
+                    set segment_input [odb::dbNet_create $block "[$inst getName]_[string map {\[ _ \] {}} $pin]"]
+                    $block_output connect $segment_input
+                    set last [connect_chain $block $segment_input $order]
+                    foreach load [concat $loads $ports] {
+                        $load disconnect
+                        $load connect $last
+                    }
+                    odb::dbNet_destroy $output
+                }
+                puts "scan: chain $index on $clock, [llength $order] flops after [$inst getName] $pin,\
+                    [expr {[llength $order] + $length}] in all"
+            } else {
+                set last [connect_chain $block [net_of_bterm $block scan_in\[$index\]] $order]
+                free_scan_output $block scan_out\[$index\]
+                [$block findBTerm scan_out\[$index\]] connect $last
+                puts "scan: chain $index on $clock, [llength $order] flops"
+            }
             incr stitched [llength $order]
         }
     }
@@ -224,7 +475,7 @@ proc stitch_scan_chains {} {
 # Each chain is traced from its scan_in port through buffers and inverters. For each flop the record gives
 # the polarity of its scan input against the bit at scan_in (0 same, 1 inverted). The kit's scan flop has
 # only QN, so each flop inverts once more on the way to the next. A block on the chain shows as one entry,
-# with its own record.
+# with its own record, and the chain's length counts this level's flops alone, before the block and after it.
 proc scan_repeater_inverts {master} {
     set name [$master getName]
     if {[regexp {^(INV|CKINV)} $name]} { return 1 }
@@ -314,7 +565,8 @@ proc write_scan_chains {file} {
     puts $channel "# Scan chains of [$block getName], traced from the layout. A flop line gives its position, name and"
     puts $channel "# the polarity of its scan input against the bit at scan_in (0 same, 1 inverted); each flop outputs"
     puts $channel "# the complement of what it took. A block line gives the block's chain and the polarity at its input;"
-    puts $channel "# polarities after a block count from the block's scan output."
+    puts $channel "# polarities after a block count from the block's scan output. A chain's length counts the flops listed"
+    puts $channel "# here, not those inside a block."
     puts $channel [join $lines \n]
     close $channel
     puts "scan: chains of [join $lengths {, }] flops written to $file"
