@@ -293,8 +293,14 @@ Power
 
 Each bank has M1 and M2 follow-pin rails and M5 straps over the core and across the macros' M4 power pins, and its
 power pins are on M5. The top has rails and M5 straps in the band, M6 straps over the whole die that land on the banks'
-M5 pins, coarse M7 straps, and an M8 and M9 mesh. We take the chip grid to land on every M9 strap of each rail at points
-40 um apart along the strap.
+M5 pins, M7 straps every 10.8 um, and an M8 and M9 mesh with a strap of each rail every 10 um. We take the chip grid to
+land on every M9 strap of each rail at points 40 um apart along the strap, 270 points a rail.
+
+The four banks draw most of the tile's current through the top's grid. With M7 every 21.6 um and M8 and M9 every
+20 um, the top's drop at the banks was 4.6% of VDD and 3.3% of VSS (a development run of the sign-off drop check),
+most of it along the M9 and M7 straps, whose sheet resistance is 0.4 ohm. Halving the pitch of M7 to M9 brought it to
+2.2% and 1.7% on the same cells. M8 and M9 carry no signal, and the rules allow them no wider than 2 um, so density
+rather than width was the remedy.
 
 The 3% static drop is shared between the levels, since their drops add: 0.5% inside a bank and 2.5% in the top. Each
 256x64 is taken at 2.0 mW and each 32x46 at 0.5 mW, so a bank's macros draw 16.5 mW and the tile's 70 mW, which is

@@ -85,9 +85,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # POWER GRID
 # Rails and M5 straps serve the band's cells. M6 straps cross the whole die and land on the banks' M5 supply
-# pins; coarse M7 straps join them to an M8 and M9 mesh, where the chip's grid lands on each M9 strap every
-# 40 um. Vias between M6 and M7, and between M8 and M9, need a wider cut pitch than pdngen's default to
-# meet the spacing rules of those via layers.
+# pins; M7 straps join them to an M8 and M9 mesh, where the chip's grid lands on each M9 strap every 40 um.
+# Each bank draws 43 mW through this grid, and with M7 every 21.6 um and M8 and M9 every 20 um the drop at
+# the banks reached 4.6% of VDD, most of it along the thin M9 and M7 straps. Straps twice as dense on M7 to
+# M9 bring it under the top's 2.5% share; M8 and M9 carry no signal, and the deck allows them no wider than
+# 2 um. Vias between M6 and M7, and between M8 and M9, need a wider cut pitch than pdngen's default to meet
+# the spacing rules of those via layers.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -98,9 +101,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
