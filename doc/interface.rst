@@ -47,7 +47,7 @@ All mesh ports and the test ports are on ``clk``. The AXI4-Lite ports are on ``a
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20
-     - Scan chains: 4 in each bank and 4 in the top's own logic
+     - Scan chains: 0 to 15 through a bank chain and then top flops, 16 to 18 top flops on ``clk``, 19 the ``axi_clk`` flops
    * - ``mesh_req_valid``, ``mesh_req_flit``
      - in
      - 1, 96
