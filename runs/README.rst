@@ -109,6 +109,26 @@ crosses an SRAM an estimate too.
      - 0 (router), 0 (drc)
      - 29,787
      - 79.6%
+   * - ``signoff-3``
+     - filter_bank
+     - routed, ECO, GDS, whole and release sign-off
+     - +135.7
+     - 0
+     - +9.9
+     - 1 edge, with free tracks
+     - 0 (router), 0 (drc)
+     - 27,110
+     - 54.4%
+   * - ``signoff-3``
+     - home_agent
+     - routed, ECO, GDS with the bank's, whole and release sign-off
+     - +99.8
+     - 0
+     - +9.4
+     - 1 edge, with free tracks
+     - 0 (router), 0 (drc)
+     - 29,676
+     - 79.6%
 
 In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
 with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.
@@ -118,3 +138,7 @@ fast corner, 53.7% utilization, 0 router and DRC markers, 0.492% drop. Its figur
 
 ``signoff-2`` rebuilt both levels on the RTL of the second design review. The bank gives SIGNOFF PASS in a whole run,
 and its figures are in ``signoff.csv``; the top's whole run is open only on the power and drop that sign-off refuses.
+
+``signoff-3`` is release 1.0: one clean ``make signoff`` on commit ``f83d9d3`` with the ECO stages, the buffers ahead of
+the banks' clock pins, the balanced scan chains and the denser top grid. Both levels give SIGNOFF PASS in whole and
+release runs, and every own check passes (`signoff-3.rst <signoff-3.rst>`_). Its figures are in ``signoff.csv``.
