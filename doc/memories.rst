@@ -104,8 +104,8 @@ Word k of the tag and sharer groups holds ways 2k and 2k + 1 of the set, laid ou
 
 No 256x128 stands in any netlist, DEF or GDS of either level. ``make check-targets`` runs
 ``scripts/check_no_256x128.sh`` on each level's synthesized and routed netlists, its routed DEF and its GDS (the top's
-GDS with the banks merged in), and fails on any line that names the shape. It passed on every one of them in run
-``signoff-2``. The check is seen to fail on ``tests/cases/netlist_with_256x128.v``.
+GDS with the banks merged in), and fails on any line that names the shape. It passed on every one of them in runs
+``signoff-2`` and ``signoff-3``. The check is seen to fail on ``tests/cases/netlist_with_256x128.v``.
 
 The two halves of a former tag or sharer word are no longer read by one access, so the tag compare now gathers from
 four macros instead of two in the same read cycle, and the hit way's sharer word lives in one of four macros instead

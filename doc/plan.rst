@@ -210,7 +210,7 @@ counts the synthesized netlist's cells with buffers and tie cells left out, and 
 
    * - Level
      - Estimate
-     - Sign-off's count (``signoff-2``)
+     - Sign-off's count (``signoff-3``)
      - Planned size
    * - ``filter_bank``
      - 22,000 (28 tracker entries)
@@ -260,8 +260,10 @@ Clocking
 
 ``clk`` is the 900 MHz core clock. ``axi_clk`` is made by the chip's clock generator from the same source at half the
 rate, so each of its rising edges coincides with every other rising edge of ``clk``. Both enter on the west edge. The
-top's ``clk`` tree runs along the band to each bank's clock pin and the top's registers, balanced against the insertion
-delay of the bank's timing view. ``axi_clk`` gets its own small tree to the AXI4-Lite registers, built to the same
+top's ``clk`` tree runs along the band to each bank's clock pin and the top's registers. The tree builder balances a
+bank's pin against the latest clock path of the bank's view, which ends at an SRAM, while the bank's registers sit
+216 ps behind the pin at SS on average, so buffers ahead of each bank's pin then bring the banks' registers to the
+top's. The bound is 30 ps at SS between the mean arrivals, the skew target of the trees. ``axi_clk`` gets its own small tree to the AXI4-Lite registers, built to the same
 insertion delay as the ``clk`` tree, and paths between the two clocks are timed as synchronous. Commands from the AXI
 domain into the ``clk`` domain are levels or toggles, because an ``axi_clk`` cycle lasts two ``clk`` cycles, and the
 counters count in the ``clk`` domain.

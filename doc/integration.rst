@@ -1,0 +1,563 @@
+Soapstone-HA integration notes
+==============================
+
+``home_agent`` is the snoop-filter home agent of one mesh stop, a hard block of 396.144 x 268.65 um on ASAP7 that the
+chip places once at each of its 32 mesh stops. It holds four copies of the hardened partition ``filter_bank`` and the
+top's own logic with its two retry-list SRAMs, 38 SRAM macros in all. It runs at 900 MHz on ``clk``, with an AXI4-Lite
+slave on ``axi_clk`` at 450 MHz, divided from the same source. These notes give what the chip needs to place, feed,
+clock, constrain, reset and test it. Figures come from run ``signoff-3`` (`runs/signoff-3.rst
+<../runs/signoff-3.rst>`_), release 1.0, in which both levels give SIGNOFF PASS, unless the text says otherwise.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower-left corner. We built and checked it in orientation N only, and
+the abstract states no symmetry, so the chip places it unrotated and unmirrored, with the mesh links facing north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die (DEF ``DIEAREA``)
+     - (0, 0) to (396.144, 268.65) um
+   * - Abstract
+     - ``SIZE 396.144 BY 268.65``, ``CLASS BLOCK``, ``FOREIGN home_agent 0 0``
+   * - Core
+     - (2.16, 2.16) to (393.984, 266.49) um, 391.824 x 264.33 um
+   * - Standard-cell rows
+     - only in the band north of the banks, from y = 208.44 um
+   * - Banks
+     - ``u_bank0`` to ``u_bank3`` from west to east at x = 2.592, 102.384, 202.176 and 301.968 um, each
+       91.584 x 206.28 um, at y = 2.16 um and ``u_bank3`` at 34.56 um
+   * - Orientation
+     - N
+
+The south-east corner holds a keep-out of 30 x 30 um, from (366.144, 0) to (396.144, 30) um, for the tile's process
+monitor and thermal diode. The layout has a placement blockage and an obstruction on every routing layer there, and
+nothing of the block stands inside it (``make check-targets``, run ``signoff-3``). ``u_bank3`` is raised 32.4 um to
+clear it, the M9 straps above it start at y = 31 um, and the M8 straps at its heights end by x = 351.12 um. Note that
+the abstract doesn't show the keep-out as free (see Hand-off views).
+
+Pins
+----
+
+The mesh links lie on the north edge and everything else on the west edge. The table gives each group from east to
+west on the north edge and from north to south on the west edge, with its span in x on the north edge and in y on the
+west edge. The pins' shapes in the abstract ``home_agent.lef`` and in the final DEF agree for all 486 signal pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 6 8 26 24
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+     - Bit 0
+   * - ``mesh_cmp_valid``, ``mesh_cmp_credit``
+     - N
+     - M7
+     - 233.728 to 233.888
+     -
+   * - ``mesh_cmp_flit[63:0]``
+     - N
+     - M7
+     - 225.536 to 233.632
+     - west end
+   * - ``mesh_snp_valid``, ``mesh_snp_credit``
+     - N
+     - M7
+     - 186.624 to 186.784
+     -
+   * - ``mesh_snp_flit[95:0]``
+     - N
+     - M7
+     - 174.336 to 186.528
+     - west end
+   * - ``mesh_req_valid``, ``mesh_req_credit``
+     - N
+     - M7
+     - 133.504 to 133.664
+     -
+   * - ``mesh_req_flit[95:0]``
+     - N
+     - M7
+     - 121.216 to 133.408
+     - west end
+   * - ``mesh_srsp_flit[63:0]``
+     - N
+     - M5
+     - 103.872 to 109.944
+     - east end
+   * - ``mesh_srsp_credit``, ``mesh_srsp_valid``
+     - N
+     - M5
+     - 103.680 to 103.800
+     -
+   * - ``s_axi_wstrb[3:0]``
+     - W
+     - M4
+     - 259.392 to 259.704
+     - north end
+   * - ``s_axi_wdata[31:0]``
+     - W
+     - M4
+     - 256.320 to 259.320
+     - north end
+   * - ``s_axi_rresp[1:0]``
+     - W
+     - M4
+     - 256.128 to 256.248
+     - north end
+   * - ``s_axi_rdata[31:0]``
+     - W
+     - M4
+     - 253.056 to 256.056
+     - north end
+   * - ``s_axi_bresp[1:0]``
+     - W
+     - M4
+     - 252.864 to 252.984
+     - north end
+   * - ``s_axi_awprot[2:0]``, ``s_axi_awaddr[11:0]``
+     - W
+     - M4
+     - 251.424 to 252.792
+     - north end
+   * - ``s_axi_arprot[2:0]``, ``s_axi_araddr[11:0]``
+     - W
+     - M4
+     - 249.984 to 251.352
+     - north end
+   * - the ten valid and ready signals of ``s_axi_``
+     - W
+     - M4
+     - 249.024 to 249.912
+     -
+   * - ``axi_clk``
+     - W
+     - M6
+     - 239.488 to 239.520
+     -
+   * - ``clk``
+     - W
+     - M6
+     - 237.568 to 237.600
+     -
+   * - ``rst_n``, ``axi_rst_n``, ``scan_en``
+     - W
+     - M4
+     - 214.368 to 214.584
+     -
+   * - ``scan_in[19:0]``
+     - W
+     - M4
+     - 212.448 to 214.296
+     - south end
+   * - ``scan_out[19:0]``
+     - W
+     - M4
+     - 210.528 to 212.376
+     - south end
+   * - ``test_mode``
+     - W
+     - M4
+     - 210.432 to 210.456
+     -
+
+Pins on M7 are 0.032 x 0.069 um at a pitch of 0.128 um, pins on M5 and M4 are 0.024 um wide and 0.084 um deep at
+0.096 um, and the two clock pins are 0.64 x 0.032 um on M6 tracks, 1.92 um apart. Within each address group the
+``prot`` bits lie north of the address bits.
+
+Power
+-----
+
+Both rails have the same grid. In the band of the top's cells there are M1 and M2 follow-pin rails and M5 straps at a
+pitch of 5.4 um. M6 straps at 5.4 um cross the whole die and land on the banks' M5 supply pins, and M7 straps at
+10.8 um join them to the M8 and M9 mesh (``flow/home_agent/floorplan.tcl``). Inside a bank, M1 and M2 rails and M5
+straps feed the cells and the SRAMs' M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 12 22 22 12
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - VDD centres (um)
+     - VSS centres (um)
+     - Straps per rail
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - x = 5.248 + 10.8k, to 383.248
+     - x = 4.16 + 10.8k, to 392.96
+     - VDD 36, VSS 37
+   * - M8
+     - horizontal
+     - 1.6
+     - 10
+     - y = 9.36 + 10k, to 259.36
+     - y = 6.16 + 10k, to 266.16
+     - VDD 26, VSS 27
+   * - M9
+     - vertical
+     - 1.6
+     - 10
+     - x = 9.36 + 10k, to 389.36
+     - x = 6.16 + 10k, to 386.16
+     - 39
+
+The 39 M9 straps of each rail are the abstract's ``VDD`` and ``VSS`` pins. They run from the south to the north edge of
+the core, except the three east-most of each rail, which start at y = 31 um above the keep-out.
+
+The chip's grid must feed every M9 strap of each rail at points 40 um apart along it, on the rows y = 20, 60, 100, 140,
+180, 220 and 260 um, so that both rails are fed at the same heights. That gives 7 points on each strap and 6 on the
+three straps of each rail above the keep-out, 270 points a rail and 540 in all. The first layouts had M7 to M9 at
+twice these pitches, 20 M9 straps and 138 points a rail, and the drop at the banks was then 4.6% of VDD (see the
+plan's section Power). The 40 um spacing along a strap is our assumption about the chip's grid, unchanged. ``signoff/home_agent.sources.toml`` lists
+them, written from the final layout by ``flow/home_agent/power_sources.tcl``. Our drop budget takes these points as
+ideal supplies, so the chip's own drop up to them is outside it.
+
+The 3% static drop of each rail is shared between the levels, since their drops add. A bank takes 0.5%, counted from
+its own M5 pins, and the top 2.5%, from the feed points to the banks' pins and the top's cells. Drops are counted
+against 0.70 V at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 34 20 20
+
+   * - Level
+     - Share
+     - Static drop at sign-off
+     - Fed at
+     - Run
+   * - ``filter_bank``
+     - 0.5%
+     - VDD 0.484% (3.39 mV), VSS 0.492% (3.45 mV), at ``u_payload_ram``
+     - its M5 pins
+     - ``signoff-3``
+   * - ``home_agent``
+     - 2.5%
+     - VDD 2.229% (15.6 mV, at ``u_bank1``), VSS 1.719% (12.0 mV, at ``u_bank3``)
+     - 270 M9 points a rail
+     - ``signoff-3``
+
+The two add to at most 2.72% of VDD and 2.21% of VSS, within the 3%. At the top each bank draws the 43.34 mW of its
+own sign-off run, so most of the top's drop lies on the way to the banks' pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Level
+     - Power (mW)
+     - Run
+   * - ``filter_bank``, each of four
+     - 43.34
+     - ``signoff-3``
+   * - ``home_agent``, with the four banks
+     - 188.0
+     - ``signoff-3``
+
+Power is sign-off's, at the typical corner on the bench's sustained workload (``test=workload``, 14.9 us in which every
+pair reads lines that the filter tracks, one request offered a cycle). The activity comes from a simulation without cell
+delays, so glitch power is left out. The SRAMs' part is what their typical Liberty and the specification's 2.0 mW per 256x64 and 0.5 mW per
+32x46 give, so every figure in this section is an estimate.
+
+Clocks
+------
+
+``clk`` (1.111 ns) and ``axi_clk`` (2.222 ns) enter on the west edge. ``axi_clk`` must come from the chip's clock
+generator, divided by two from the source of ``clk``, so that each of its rising edges coincides at the pins with every
+other rising edge of ``clk``. The constraints define both clocks at their pins with rising edges at time 0, and time
+the paths between them as synchronous with the same 30 ps setup and 8 ps hold uncertainty as the paths within one
+clock. Any offset that the chip leaves between the two pins adds to the paths between the clocks, and we have timed
+none. In scan shift the tester drives both pins at 100 MHz with their edges together.
+
+The ``clk`` tree runs along the band to the banks' clock pins and the top's registers. A chain of buffers at the
+``axi_clk`` pin brings that clock's mean latency to ``clk``'s (``flow/home_agent/clock.tcl``), so that paths between
+the two clocks see no more skew than paths within one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Corner
+     - ``clk``, pin to registers (ps)
+     - ``axi_clk``, pin to registers (ps)
+   * - SS, 0.63 V, 100 C
+     - 382.9 to 484.6
+     - 446.1 to 456.3
+   * - TT, 0.70 V, 25 C
+     - 291.4 to 369.0
+     - 332.0 to 339.2
+   * - FF, 0.77 V, 0 C
+     - 238.2 to 303.4
+     - 263.5 to 269.0
+
+These are the minimum and maximum clock tree paths of the top's Liberty views at an input transition of 20 ps, without
+the driver. At the slow corner the flat timing of run ``signoff-3``, with the constraints' driver
+(``BUFx4_ASAP7_75t_L``) and the 5% late derate, puts the mean arrival of ``clk`` at 478.5 ps at the top's registers and
+477.7 ps at the banks', and of ``axi_clk`` at 476.5 ps. Buffers ahead of each bank's clock pin (``flow/home_agent/clock.tcl``)
+hold the banks' registers to the top's. No run record gives the typical and fast corners, so for those
+the Liberty is the only source. We did not take figures from the flow's skew reports, which give only the worst pair at
+the slow corner.
+
+The top's Liberty views (``home_agent_slow.lib``, ``home_agent_typical.lib``, ``home_agent_fast.lib``) mark both clock
+pins ``clock : true`` and give each a ``min_clock_tree_path`` and a ``max_clock_tree_path`` table, a minimum pulse width
+and a minimum period. The minimum period of ``clk`` is 1,011.8 ps at SS, 744.9 ps at TT and 603.7 ps at FF, and of
+``axi_clk`` 774.2, 549.3 and 423.8 ps. Every port arc is related to one of the two clocks. The mesh ports,
+``scan_in[18:0]`` and ``scan_out[18:0]`` relate to ``clk``, the AXI4-Lite ports, ``scan_in[19]`` and ``scan_out[19]`` to
+``axi_clk``, and ``scan_en`` and ``test_mode`` to both. ``rst_n`` has setup checks against both clocks and ``axi_rst_n``
+against ``axi_clk``, with no hold checks. The Liberty says nothing of the phase between the clocks, so the chip's
+constraints must state it, with ``axi_clk`` as a clock divided by two from the source of ``clk``. The abstract marks
+both clock pins ``USE SIGNAL``, so the chip's tools take their role from the Liberty.
+
+Port budgets
+------------
+
+The budgets are the specification's, in ``constraints/home_agent.sdc`` and in the ``[[timing.port]]`` tables of
+``signoff/home_agent.toml`` and its limits, which sign-off holds the constraints to. They are given for functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 18 22
+
+   * - Ports
+     - Clock
+     - Input delay, min and max (ps)
+     - Output delay, min and max (ps)
+     - Driver and load
+   * - ``mesh_*``
+     - ``clk``
+     - 0, 420
+     - 0, 470
+     - ``BUFx4_ASAP7_75t_L``, 4 fF
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 0, 1,100
+     - 0, 1,100
+     - ``BUFx2_ASAP7_75t_L``, 10 fF
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 0, 333
+     -
+     - ``BUFx2_ASAP7_75t_L``
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 0, 333
+     - 10 fF
+   * - ``rst_n``
+     - ``clk``
+     - paths from the pin at most 1,111, no hold check
+     -
+     - ``BUFx2_ASAP7_75t_L``
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - paths from the pin at most 2,222, no hold check
+     -
+     - ``BUFx2_ASAP7_75t_L``
+   * - ``clk``, ``axi_clk``
+     -
+     -
+     -
+     - ``BUFx4_ASAP7_75t_L``
+
+In shift mode the mesh and AXI4-Lite ports keep these budgets, and the scan and test ports take 3,000 ps each way of
+the 10 ns cycle. The reset pins are asynchronous, so their paths are bounded with ``set_max_delay
+-ignore_clock_latency`` in place of a clocked check. The reserved and unused inputs (``mesh_req_flit[95:64]``,
+``mesh_srsp_flit[44:28]`` and ``[63:53]``, ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, both ``prot`` ports,
+``s_axi_wdata[31:1]`` and ``s_axi_wstrb[3:1]``) reach no register and have no arcs in the Liberty.
+
+Note that the budgets count from the mean arrival of the clock at the top's registers, not from the clock pin. The
+handed-off SDC names the clock pin of one register, which sign-off picked at the slow corner to stand for the mean, as
+the reference of every port delay. An input delay of 420 ps therefore assumes that the mesh stop launches on a clock
+that arrives with the home's registers' (about 450 ps after the ``clk`` pin at SS). The chip must balance the mesh
+stop's and the AXI4-Lite master's clocks to the home's insertion delay, or take the difference out of these budgets.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are active low and may be asserted and released at any time. Each passes a two-flop
+synchronizer of its own clock, and ``rst_n`` has a second one on ``axi_clk`` for the AXI4-Lite slave. Every register
+resets synchronously, so a clock must run while its reset is asserted. A reset reaches every register by the fourth
+rising edge of its clock after the pin falls, and every register is out of reset by the fourth rising edge after it
+rises. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset alone
+     - What it does
+     - First transfer accepted after release
+   * - ``rst_n``
+     - Restarts the core domain of the mesh stop: filter, victim trackers, retry list, credits, counters and error log.
+       No flit is taken while it is asserted, and the AXI4-Lite slave holds AWREADY, WREADY and ARREADY low while its
+       registers keep their values. After release each bank clears its 256 sets, then the home returns its 8 request
+       and 8 snoop-response credits, one a cycle, and sets STATUS.READY. The epoch that snoops carry toggles.
+     - A request sent with the first ``mesh_req_credit`` that the mesh stop receives. An AXI4-Lite access, at the
+       fourth rising edge of ``axi_clk`` after release.
+   * - ``axi_rst_n``
+     - The AXI4-Lite slave and its registers return to their reset values, an access in flight is dropped, and the
+       ready signals stay low. The core domain runs on, counting with CTRL.COUNT_ENABLE back at 1.
+     - An access offered in the first cycle after release, at the fourth rising edge of ``axi_clk``.
+
+Counting from the RTL, when ``rst_n`` rises in cycle 0 the first ``mesh_req_credit`` is high in cycle 267. That is 3
+cycles for the synchronizer and the reset register, 256 for the clear, and 8 for the banks to return their lookup
+credits and the top to start the mesh credits. The count was not measured. The bench checks that no request or
+snoop-response credit leaves before the clear has ended, and that a request sent on the first credit is taken. It also
+offers an AXI4-Lite read in the first cycle after an AXI reset and checks its data.
+
+A core-domain reset empties the filter, so the home no longer knows which cores hold its lines. The system must run it
+as a recovery of the stop's whole coherence domain, as `interface.rst <interface.rst>`_ requires in its section Resets:
+
+- Before ``rst_n`` is asserted, every core stops sending requests to this stop, writes back and drops every line homed
+  here, and forgets its requests here that had no Comp or Grant.
+- The mesh stop's end of each of the four links restarts with ``rst_n`` and holds no credits, since the core reset
+  covers the whole mesh stop. It returns its snoop and completion credits at any time after the reset, at most 31 a
+  channel.
+- After STATUS.READY each core sets its completion count for this home to 0, as the home does, and sends its forgotten
+  requests again.
+- Every acknowledge and GrantAck from before one reset must have arrived before the next reset is released, because
+  the epoch has one bit. The home drops those that arrive after the reset and counts them in STALE_ACKS.
+
+The home can't check these rules, since it can't see the cores. An AXI reset alone drops an access in flight, so the
+AXI4-Lite master must be reset with it or give the access up.
+
+Test
+----
+
+``test_mode`` is held high through test and low in functional use. It bypasses the three reset synchronizers, so that
+the reset pins reach the registers directly. ``scan_en`` selects the scan input of every flop and drives the test
+enable of every clock gate. Every flop is a mux-D scan flop. No chain mixes clocks, so there are no lockup latches. The
+tester shifts at 100 MHz on both clock pins with their edges together, and the scan ports have 3 ns of each cycle.
+
+The top has 20 chains. Chains 0 to 15 run on ``clk`` through one bank chain and then a segment of the top's flops
+placed near that bank, chains 16 to 18 run on ``clk`` through the top's flops alone, and chain 19 holds every
+``axi_clk`` register. Chain 4b + k enters ``u_bank<b>`` at its ``scan_in[k]``, as the RTL connects the ports, and the
+segment lies between the bank's ``scan_out[k]`` and the top's port. The top holds 8,402 ``clk`` flops and 73
+``axi_clk`` flops, and each bank 5,269.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 44 24
+
+   * - Chains
+     - Clock
+     - Path
+     - Length
+   * - 0 to 15
+     - ``clk``
+     - chain k of ``u_bank<b>`` (1,317, or 1,318 for k = 3), then 233 to 235 of the top's flops
+     - 1,551 or 1,552
+   * - 16, 17, 18
+     - ``clk``
+     - the top's flops alone
+     - 1,552, 1,551, 1,552
+   * - 19
+     - ``axi_clk``
+     - every ``axi_clk`` register
+     - 73
+   * - Shift cycles per pattern
+     -
+     - the longest chain
+     - 1,552 (15.5 us at 100 MHz)
+
+The lengths come from the chain records that the flow writes for each level (``scan_chains.txt``), which also give
+each flop's place in its chain and where the shifted bit is inverted. ``make check-scan-shift`` shifted a pattern
+through every chain of both levels' netlists in run ``signoff-3``. Before the chains were balanced, the top's ``clk``
+flops stood on chains 16 to 18 alone (2,800 or 2,801 flops), and a pattern took 2,801 shift cycles.
+
+Hand-off views
+--------------
+
+``make views`` builds the folder of views (``views.mk``) and its manifest, ``manifest.tsv``, which gives each file's
+SHA-256, what it serves and what made it, under the commit it was built from. The folder holds these 24 views and the
+manifest, and nothing else. All of them come from the layouts and whole sign-off runs of run ``signoff-3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - File
+     - What it is for
+     - Made by
+   * - ``home_agent.gds``
+     - layout of the top with the four banks merged in, the SRAMs as black boxes
+     - the flow's final stage
+   * - ``filter_bank.gds``
+     - layout of the bank alone, the SRAMs as black boxes
+     - the flow's final stage
+   * - ``home_agent.lef``
+     - abstract of the top for the chip, with pins, VDD and VSS on M9, and obstructions
+     - ``flow/stages/abstract.tcl`` on the top's final database, with the bank's routed views
+   * - ``filter_bank.lef``
+     - abstract of the bank as the top places it, with pins, VDD and VSS on M5, and obstructions on M1 to M5
+     - ``flow/stages/abstract.tcl`` on the bank's final database
+   * - ``home_agent_slow.lib``, ``home_agent_typical.lib``, ``home_agent_fast.lib``
+     - timing of the top at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with its clock tree and
+       extracted wires, one corner loaded in each session, without ``set_driving_cell``
+     - as the top's abstract
+   * - ``filter_bank_slow.lib``, ``filter_bank_typical.lib``, ``filter_bank_fast.lib``
+     - timing of the bank at the same corners, as the top was timed with it
+     - as the bank's abstract
+   * - ``home_agent.v``, ``filter_bank.v``
+     - netlist of each level as routed, without taps and fillers
+     - the flow's final stage
+   * - ``home_agent_physical.v``, ``filter_bank_physical.v``
+     - netlist of each level as routed, with taps, fillers and the VDD and VSS connections
+     - ``flow/stages/views.tcl`` on each final database
+   * - ``home_agent_slow.spef``, ``home_agent_typical.spef``, ``home_agent_fast.spef``, and the same three of
+       ``filter_bank``
+     - parasitics of each level's own nets at sign-off's corners SS, TT and FF, one extraction in all three
+     - the level's whole sign-off run
+   * - ``home_agent_func.sdc``, ``home_agent_shift.sdc``, ``filter_bank_func.sdc``, ``filter_bank_shift.sdc``
+     - constraints of each level in each mode as sign-off timed them at SS, in ps and fF, with the port budgets counted
+       from a register's clock pin
+     - the level's whole sign-off run, written in the libraries' units by ``flow/stages/views.tcl``
+   * - ``manifest.tsv``
+     - hash, purpose and origin of every file
+     - ``make views``
+
+The chip places ``home_agent`` alone. The bank's views serve hierarchical analysis of the top, and the top's GDS
+already holds the banks.
+
+The top's abstract obstructs every routing layer from M1 to M9 and the Pad layer over the whole outline, because it is
+written with ``write_abstract_lef -bloat_occupied_layers``, and its VDD and VSS pins are the M9 straps. The chip can
+route nothing over the tile, and must land its grid on the M9 pins. The keep-out lies inside the obstructions as well,
+so the process monitor and thermal diode, and any via from the Pad layer onto the straps, fall inside them. The chip
+needs an abstract with those areas cut out, which we have not made.
+
+These figures rest on the SRAMs' views, which hold a typical corner only, and are estimates:
+
+- Every setup and hold slack of a path that crosses an SRAM, at both levels and both corners. Those paths are timed
+  with the SRAMs' typical delays under a 10% derate.
+- The Liberty views of both levels at SS and FF, which carry the SRAMs' typical timing on every path through them,
+  their minimum periods included.
+- The power of both levels, whose SRAM part is the typical Liberty's and the specification's figures, and with it the
+  static drop of both levels.
+- DRC and LVS of both levels, since the SRAMs are black boxes in the GDS and only their abstracts are checked.
+
+Not run or estimated
+--------------------
+
+- Power is at the typical corner with activity from a simulation without cell delays, and no glitch power.
+- Current density of the grid is not judged by sign-off, and we checked no electromigration.
+- Insertion delays at the typical and fast corners come only from the Liberty views. Only the slow corner has a run
+  figure.
+- No offset between the ``clk`` and ``axi_clk`` pins was timed.
+- Sign-off's extraction for ASAP7 has one set of rules, so the three SPEF files of each level are one extraction and
+  are the same file.
+- ASAP7 has no antenna rules, so no antenna check ran.
+- The cycle of the first request credit after ``rst_n`` is counted from the RTL, not measured.
+- Capture (``scan_en`` low with ``test_mode`` high) is not a mode of its own in the constraints, and capture at speed
+  was not timed. No ATPG was run, so there is no pattern count or fault coverage.
+- No scan chain description is among the views. The chain records stay in the flow's build folder.
+- The top's abstract covers the keep-out and the Pad layer with obstructions, as above.
