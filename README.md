@@ -6,7 +6,7 @@ each line homed at the stop, and answers with Comp, or with Retry and a later Gr
 snooped. A request that finds its set full evicts a tracked line by back-invalidating its sharers. The block is a top
 level, `home_agent`, over four copies of one hardened partition, `filter_bank`, with 38 SRAM macros in all.
 
-![Routed top level, signoff-3](runs/signoff-3/home_agent.png)
+<img src="runs/signoff-3/home_agent.png" alt="Routed top level, signoff-3" width="480">
 
 The specification is in [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers in
 [doc/interface.rst](doc/interface.rst), the bank's contract with the top in [doc/partition.rst](doc/partition.rst),
