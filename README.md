@@ -66,8 +66,8 @@ The test command, which CI runs:
 It runs `make check`: the bench, coverage and mutants on the RTL through sign-off at both levels, the flow through
 placement of the bank with the floorplan and 256x128 checks, the equivalence proof of the placed bank against its RTL,
 the early sign-off of both placed levels, and the tests that the project's own checks fail on bad inputs. On a clean
-clone with 8 threads it took 741 s (commit `3019708`): 490 s for sign-off's bench, coverage and mutants at both
-levels, where the mutants run longest, 178 s for the early sign-off, and under a minute for the rest. Other targets:
+clone with 8 threads it took 855 s (commit `a549e0c`): 545 s for sign-off's bench, coverage and mutants at both
+levels, where the mutants run longest, 220 s for the early sign-off, and 90 s for the rest. Other targets:
 
 | Target | What it does |
 |---|---|
