@@ -94,6 +94,7 @@ synth-home_agent: $(FLOW_BUILD)/home_agent/synth.v
 FLOW_LIB := flow/lib/stage.tcl flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/reports.tcl
 stage_files_floorplan = flow/$(1)/floorplan.tcl
 stage_files_scan = flow/lib/scan.tcl
+stage_files_place = flow/lib/spares.tcl
 stage_files_stitch = flow/lib/scan.tcl
 stage_files_clock_tree = flow/lib/clock.tcl flow/$(1)/clock.tcl
 stage_files_eco = flow/$(1)/eco.tcl

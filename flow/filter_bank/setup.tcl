@@ -18,3 +18,9 @@ set hold_margin 10
 
 # The platform's adjustment: a quarter of each layer's tracks is kept from the global routes.
 set_global_routing_layer_adjustment M2-M5 0.25
+
+# Spare cells for metal-only fixes: 14 clusters of ten, about 0.5% of the routed bank's 27,000 cells, on an
+# even lattice over the rows.
+set spare_clusters 14
+set spare_spread even
+set spare_clock clk
