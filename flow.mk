@@ -128,7 +128,8 @@ $(call layout_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(FLOW_BUILD)/$(1)/eco
 endef
 
 # The top is placed on the views of the placed bank, so that CI places it without routing the bank. From the
-# clock tree on it is timed by the routed bank's views. Both abstracts block M1 to M5 over the whole bank and
+# clock tree on it is timed by the routed bank's views, and its clock script balances the banks with the
+# insertion delay that the routed bank's slow view records. Both abstracts block M1 to M5 over the whole bank and
 # have the same pins, which the routed views' step checks.
 BANK_VIEWS := $(FLOW_BUILD)/filter_bank/views
 BANK_PLACED_VIEWS := $(FLOW_BUILD)/filter_bank/placed_views
@@ -136,7 +137,8 @@ TOP_SETTINGS := FLOW_BLOCKS=filter_bank FLOW_BLOCK_VIEWS=$(BANK_PLACED_VIEWS)
 TOP_ROUTE_SETTINGS := FLOW_BLOCKS=filter_bank FLOW_BLOCK_VIEWS=$(BANK_VIEWS)
 
 $(eval $(call layout,filter_bank,,,,))
-$(eval $(call layout,home_agent,$(TOP_SETTINGS),$(BANK_PLACED_VIEWS)/views.key,$(TOP_ROUTE_SETTINGS),$(BANK_VIEWS)/views.key))
+$(eval $(call layout,home_agent,$(TOP_SETTINGS),$(BANK_PLACED_VIEWS)/views.key,$(TOP_ROUTE_SETTINGS),\
+	$(BANK_VIEWS)/views.key $(BANK_VIEWS)/filter_bank_insertion.txt))
 
 place-filter_bank: $(FLOW_BUILD)/filter_bank/repair.odb
 place-home_agent: $(FLOW_BUILD)/home_agent/repair.odb
@@ -173,6 +175,7 @@ $(1)/filter_bank_%.lib: $(1)/views.key $(1)/filter_bank.sdc | $(FLOW_BUILD)/filt
 		$(PNR) flow/stages/abstract.tcl,$(FLOW_BUILD)/filter_bank/logs/abstract_$(2)_$$*.log)
 
 $(1)/filter_bank.lef: $(1)/filter_bank_slow.lib
+$(1)/filter_bank_insertion.txt: $(1)/filter_bank_slow.lib
 endef
 
 $(eval $(call bank_views,$(BANK_PLACED_VIEWS),repair))

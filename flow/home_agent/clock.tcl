@@ -7,10 +7,13 @@ set ::clock_tree_built 1
 # BANK CLOCKS
 # The tree builder balances each bank's clock pin against the max_clock_tree_path of the bank's slow view,
 # about 260 ps, which is the bank's latest sink: an SRAM clock pin up to 34 um from its leaf buffer. The
-# bank's registers sit on average 216 ps behind the pin at the slow corner (routed bank, 20 ps of slew at the
-# pin), so the tree alone clocks them some 35 ps before the top's. Buffers ahead of each bank's pin take that
-# back. The figure must be measured again whenever the bank's clock tree changes.
-set bank_insertion 216
+# bank's registers sit farther behind the pin on average, so the tree alone clocks them some 35 ps before
+# the top's. Buffers ahead of each bank's pin take that back. The bank's own views give its registers' mean
+# insertion delay at the slow corner, so a change to the bank's tree reaches these buffers.
+set file [open $::env(FLOW_BLOCK_VIEWS)/filter_bank_insertion.txt]
+set bank_insertion [dict get [read $file] clk]
+close $file
+puts "clock: the bank's registers sit $bank_insertion ps behind its clock pin at the slow corner"
 foreach bank [get_cells -filter "ref_name == filter_bank"] {
     delay_block_clock [get_full_name $bank]/clk clk $bank_insertion slow BUFx4_ASAP7_75t_L
 }

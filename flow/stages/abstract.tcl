@@ -14,6 +14,16 @@ if {$::env(FLOW_VIEW_STAGE) eq "final"} {
     estimate_parasitics -placement
 }
 write_timing_model -library_name ${flow_block}_$corner $::env(FLOW_OUTPUT)_$corner.lib
+
+# INSERTION DELAY
+# The mean arrival of each clock at the registers behind its pin, which the level above balances against
+if {$::env(FLOW_VIEW_STAGE) eq "final" && $corner eq "slow"} {
+    set file [open $::env(FLOW_OUTPUT)_insertion.txt w]
+    foreach clock [all_clocks] {
+        puts $file "[get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock]]]"
+    }
+    close $file
+}
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT).lef
 
