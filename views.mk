@@ -18,10 +18,11 @@ VIEWS_SIGNOFF_CORNERS := $(foreach corner,$(VIEWS_CORNER_NAMES),$(call signoff_c
 # Sign-off's constraints of each mode are handed off as it timed them at its slow corner.
 VIEWS_SDC_CORNER := SS
 
-views_files = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_BUILD)/$(level),.gds .lef .v _physical.v \
-	$(foreach corner,$(VIEWS_CORNER_NAMES),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc)))
+views_files = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_BUILD)/$(level),.gds .lef .v _physical.v _scan.def \
+	$(foreach corner,$(VIEWS_CORNER_NAMES),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))) \
+	$(VIEWS_BUILD)/spare_cells.tsv
 
-.PHONY: views test-views
+.PHONY: views test-views test-check-scan-def
 
 views: $(VIEWS_BUILD)/manifest.tsv
 	@$(call check_views_folder,$(VIEWS_BUILD))
@@ -135,9 +136,15 @@ define check_sdc_written
 endef
 
 # TOP VIEWS
-# The top's abstract and timing views are written as the bank's are: from its final database, one corner a
-# session, from constraints without set_driving_cell. The banks are timed by their own routed views.
+# The top's timing views are written as the bank's are: from its final database, one corner a session, from
+# constraints without set_driving_cell. The banks are timed by their own routed views. The LEF that this step
+# also writes obstructs every layer over the whole outline, so the chip takes the top's abstract from
+# flow/home_agent/abstract.tcl instead. That one keeps the keep-out and the Pad layer free, obstructs M1 to M7
+# over the core, and makes the M8 and M9 straps the supply pins.
 TOP_VIEWS = $(VIEWS_WORK)/home_agent
+TOP_ABSTRACT = $(TOP_VIEWS)/abstract/home_agent.lef
+# The specification's keep-out at the south-east corner of the die, in um
+TOP_KEEPOUT := 30
 
 $(TOP_VIEWS)/views.key: $(FLOW_BUILD)/home_agent/final.key $(BANK_VIEWS)/views.key flow/stages/abstract.tcl \
 		$(FLOW_LIB) FORCE
@@ -153,23 +160,47 @@ $(TOP_VIEWS)/home_agent_%.lib: $(TOP_VIEWS)/views.key $(TOP_VIEWS)/home_agent.sd
 		FLOW_OUTPUT=$(TOP_VIEWS)/home_agent FLOW_CORNER=$* FLOW_REPORTS=$(TOP_VIEWS)/reports $(TOP_ROUTE_SETTINGS) \
 		$(PNR) flow/stages/abstract.tcl,$(TOP_VIEWS)/logs/abstract_$*.log)
 
-$(TOP_VIEWS)/home_agent.lef: $(TOP_VIEWS)/home_agent_slow.lib
+$(TOP_VIEWS)/abstract.key: $(FLOW_BUILD)/home_agent/final.key flow/home_agent/abstract.tcl FORCE
+	$(call write_key,$(TOP_KEEPOUT))
+
+$(TOP_ABSTRACT): $(TOP_VIEWS)/abstract.key | $(FLOW_BUILD)/home_agent/final.odb
+	@mkdir -p $(@D)
+	$(call run_logged,env FLOW_INPUT=$(FLOW_BUILD)/home_agent/final.odb FLOW_OUTPUT=$@.new \
+		ABSTRACT_KEEPOUT=$(TOP_KEEPOUT) $(PNR) flow/home_agent/abstract.tcl,$(TOP_VIEWS)/logs/abstract_lef.log)
+	@grep '^abstract: ' $(TOP_VIEWS)/logs/abstract_lef.log
+	@mv $@.new $@
+
+# ABSTRACT CHECK
+# Both abstracts against their layouts' DEFs: no shape in the top's keep-out, nothing on Pad, and every pin
+# with the layout's shapes on the layout's layers. The bank's supply pins are its M5 terminals, the top's its
+# M8 and M9 straps.
+# $(call check_abstract,BANK_LEF,TOP_LEF)
+check_abstract = python3 scripts/check_abstract.py --feed-layer Pad --keep-out home_agent $(TOP_KEEPOUT) \
+	--level filter_bank $(1) $(FLOW_BUILD)/filter_bank/final.def M5 \
+	--level home_agent $(2) $(FLOW_BUILD)/home_agent/final.def M8,M9
+
+$(VIEWS_WORK)/abstracts.txt: $(BANK_VIEWS)/filter_bank.lef $(TOP_ABSTRACT) scripts/check_abstract.py \
+		$(FLOW_BUILD)/filter_bank/final.odb $(FLOW_BUILD)/home_agent/final.odb
+	@mkdir -p $(@D)
+	@$(call check_abstract,$(BANK_VIEWS)/filter_bank.lef,$(TOP_ABSTRACT)) | tee $@.new
+	@mv $@.new $@
 
 # The bank's views are those that the top was routed and timed with.
 $(VIEWS_BUILD)/filter_bank.lef: $(BANK_VIEWS)/abstract.checked
 
 # VIEWS OF EACH LEVEL
-# $(call level_views,LEVEL,VIEW_FOLDER,SETTINGS,BEFORE): VIEW_FOLDER holds the level's abstract and Liberty, SETTINGS
-# go to its layout sessions, and BEFORE must exist before them.
+# $(call level_views,LEVEL,VIEW_FOLDER,SETTINGS,BEFORE,ABSTRACT): VIEW_FOLDER holds the level's Liberty, SETTINGS
+# go to its layout sessions, BEFORE must exist before them, and ABSTRACT is the level's LEF. Both abstracts pass
+# the abstract check before either is copied.
 define level_views
 $(VIEWS_BUILD)/$(1).gds: $(FLOW_BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1).lef: $(2)/$(1).lef
-	@$$(call check_supply_pins,$(2)/$(1).lef)
+$(VIEWS_BUILD)/$(1).lef: $(5) $(VIEWS_WORK)/abstracts.txt
+	@$$(call check_supply_pins,$(5))
 	@mkdir -p $$(@D)
-	cp $(2)/$(1).lef $$@
+	cp $(5) $$@
 
 $(VIEWS_WORK)/$(1)/liberty.txt: $(foreach corner,$(VIEWS_CORNER_NAMES),$(2)/$(1)_$(corner).lib)
 	@mkdir -p $$(@D)
@@ -217,8 +248,53 @@ $(VIEWS_BUILD)/$(1)_%.sdc: $(VIEWS_WORK)/$(1)/sdc.key | $(FLOW_BUILD)/$(1)/final
 	@rm $$@.written
 endef
 
-$(eval $(call level_views,filter_bank,$(BANK_VIEWS),,))
-$(eval $(call level_views,home_agent,$(TOP_VIEWS),$(TOP_ROUTE_SETTINGS),$(BANK_VIEWS)/filter_bank_slow.lib))
+$(eval $(call level_views,filter_bank,$(BANK_VIEWS),,,$(BANK_VIEWS)/filter_bank.lef))
+$(eval $(call level_views,home_agent,$(TOP_VIEWS),$(TOP_ROUTE_SETTINGS),$(BANK_VIEWS)/filter_bank_slow.lib,\
+	$(TOP_ABSTRACT)))
+
+# SCAN DEF
+# Each level's chains as routed, traced from its final database. A top chain shows the bank chain that it
+# crosses as the bank instance, with the bank chain's length from the bank's chain record. Both files are
+# checked against the final netlists, flop by flop, before either is copied into the folder.
+SCAN_DEF_BLOCKS_home_agent := SCAN_DEF_BLOCK_RECORDS="filter_bank $(FLOW_BUILD)/filter_bank/scan_chains.txt"
+
+# $(call check_scan_def,NETLIST,TOP,SCAN_DEF,BLOCK,BLOCK_NETLIST,BLOCK_SCAN_DEF): the block's arguments are given
+# where the top's chains cross a block.
+check_scan_def = $(call require,scan DEF of $(2),$(1) $(3) $(5) $(6)) && \
+	python3 scripts/check_scan_def.py --netlist $(1) --top $(2) --def $(3) \
+		$(if $(4),--block $(4) --block-netlist $(5) --block-def $(6))
+
+$(VIEWS_WORK)/filter_bank/scan_def.key: $(FLOW_BUILD)/filter_bank/final.key flow/stages/scan_def.tcl \
+		flow/lib/scan.tcl FORCE
+	$(call write_key,)
+
+$(VIEWS_WORK)/home_agent/scan_def.key: $(FLOW_BUILD)/home_agent/final.key $(FLOW_BUILD)/filter_bank/final.key \
+		flow/stages/scan_def.tcl flow/lib/scan.tcl FORCE
+	$(call write_key,)
+
+$(VIEWS_WORK)/%/scan.def: $(VIEWS_WORK)/%/scan_def.key | $(FLOW_BUILD)/%/final.odb
+	$(call run_logged,env FLOW_INPUT=$(FLOW_BUILD)/$*/final.odb SCAN_DEF_OUTPUT=$@.new $(SCAN_DEF_BLOCKS_$*) \
+		$(PNR) flow/stages/scan_def.tcl,$(VIEWS_WORK)/$*/logs/scan_def.log)
+	@mv $@.new $@
+
+$(VIEWS_WORK)/scan_def.txt: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_WORK)/$(level)/scan.def) scripts/check_scan_def.py
+	@$(call check_scan_def,$(FLOW_BUILD)/home_agent/final.v,home_agent,$(VIEWS_WORK)/home_agent/scan.def,\
+		filter_bank,$(FLOW_BUILD)/filter_bank/final.v,$(VIEWS_WORK)/filter_bank/scan.def) | tee $@.new
+	@mv $@.new $@
+
+$(VIEWS_BUILD)/%_scan.def: $(VIEWS_WORK)/scan_def.txt
+	@mkdir -p $(@D)
+	cp $(VIEWS_WORK)/$*/scan.def $@
+
+# SPARE CELLS
+# Every spare cell of both levels with its master, place and the nets on its pins, for a later metal-only ECO.
+# Places are in each level's own coordinates, so a bank's spares stand once for all four banks.
+$(VIEWS_BUILD)/spare_cells.tsv: $(FLOW_BUILD)/filter_bank/final.odb $(FLOW_BUILD)/home_agent/final.odb \
+		scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $(foreach level,$(VIEWS_LEVELS),--level $(level) $(FLOW_BUILD)/$(level)/final.def) \
+		--output $@.new
+	@mv $@.new $@
 
 # MANIFEST
 # One row for each file: its name, its hash, what it serves and what made it. No other file may stand in the
@@ -236,7 +312,9 @@ VIEWS_RC_TEXT_fast := minimum RC
 view_gds_filter_bank = layout of the bank with its standard cells; the SRAMs are black boxes
 view_gds_home_agent = layout of the top with the four banks merged in; the SRAMs are black boxes
 view_lef_filter_bank = abstract of the bank as the top places it: pins, VDD and VSS on M5, obstructions on M1 to M5
-view_lef_home_agent = abstract of the top for the chip: pins, VDD and VSS on M9, obstructions on each layer it uses
+view_lef_home_agent = abstract of the top for the chip: signal pins, VDD and VSS as the M8 and M9 straps with the \
+	tracks between them free, obstructions on M1 to M7 over the core and on V8 at the straps' vias, the keep-out \
+	and Pad free
 view_gds = $(view_gds_$(1))
 view_lef = $(view_lef_$(1))
 view_lib = timing view of the $(VIEWS_NAME_$(1)) at $(VIEWS_CORNER_TEXT_$(2)), with its clock tree and extracted \
@@ -247,19 +325,28 @@ view_spef = parasitics of the $(VIEWS_NAME_$(1))'s own nets at sign-off's corner
 	($(VIEWS_RC_TEXT_$(2)))
 view_sdc = constraints of the $(VIEWS_NAME_$(1)) in $(2) mode as sign-off timed them, with the port budgets counted \
 	from a register's clock pin, in ps and fF
+view_scan_filter_bank = scan chains of the bank as routed: each chain from scan_in to scan_out with its flops in order
+view_scan_home_agent = scan chains of the top as routed: each chain from scan_in to scan_out with its flops in order, \
+	the bank chain that it crosses shown as the bank instance
+view_scan = $(view_scan_$(1))
 
 flow_key = key $$(cut -c1-12 $(FLOW_BUILD)/$(1)/final.key)
 made_gds = flow final stage, $(FLOW_BUILD)/$(1)/final.gds, $(flow_key)
 made_lef_filter_bank = flow/stages/abstract.tcl on $(FLOW_BUILD)/filter_bank/final.odb, in $(BANK_VIEWS)
-made_lef_home_agent = flow/stages/abstract.tcl on $(FLOW_BUILD)/home_agent/final.odb with the bank's routed \
-	views, key $$(cut -c1-12 $(TOP_VIEWS)/views.key)
+made_lef_home_agent = flow/home_agent/abstract.tcl on $(FLOW_BUILD)/home_agent/final.odb, key \
+	$$(cut -c1-12 $(TOP_VIEWS)/abstract.key), checked against final.def by scripts/check_abstract.py
 made_lef = $(made_lef_$(1))
-made_lib = $(made_lef_$(1))
+made_lib_filter_bank = $(made_lef_filter_bank)
+made_lib_home_agent = flow/stages/abstract.tcl on $(FLOW_BUILD)/home_agent/final.odb with the bank's routed \
+	views, key $$(cut -c1-12 $(TOP_VIEWS)/views.key)
+made_lib = $(made_lib_$(1))
 made_netlist = flow final stage, $(FLOW_BUILD)/$(1)/final.v, $(flow_key)
 made_physical = flow/stages/views.tcl on $(FLOW_BUILD)/$(1)/final.odb, $(flow_key)
 made_spef = $$(cat $(VIEWS_WORK)/$(1)/signoff.txt), parasitics/$(call signoff_corner,$(2)).spef
 made_sdc = $$(cat $(VIEWS_WORK)/$(1)/signoff.txt), timing/$(2)/$(VIEWS_SDC_CORNER)/effective.sdc written in the \
 	libraries' units by flow/stages/views.tcl
+made_scan = flow/stages/scan_def.tcl on $(FLOW_BUILD)/$(1)/final.odb, $(flow_key), checked against final.v by \
+	scripts/check_scan_def.py
 
 # $(call manifest_row,KIND,LEVEL,FILE,CORNER_OR_MODE)
 manifest_row = printf '%s\t%s\t%s\t%s\n' "$(3)" "$$(sha256sum <$(VIEWS_BUILD)/$(3) | cut -c1-64)" \
@@ -271,6 +358,7 @@ manifest_level = \
 	$(foreach corner,$(VIEWS_CORNER_NAMES),$(call manifest_row,lib,$(1),$(1)_$(corner).lib,$(corner))) \
 	$(call manifest_row,netlist,$(1),$(1).v) \
 	$(call manifest_row,physical,$(1),$(1)_physical.v) \
+	$(call manifest_row,scan,$(1),$(1)_scan.def) \
 	$(foreach corner,$(VIEWS_CORNER_NAMES),$(call manifest_row,spef,$(1),$(1)_$(corner).spef,$(corner))) \
 	$(foreach mode,$(VIEWS_MODES),$(call manifest_row,sdc,$(1),$(1)_$(mode).sdc,$(mode)))
 
@@ -278,6 +366,9 @@ $(VIEWS_BUILD)/manifest.tsv: $(views_files) $(foreach level,$(VIEWS_LEVELS),$(VI
 	@{ echo "# commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with local changes')"; \
 		printf 'file\tsha256\tpurpose\tmade by\n'; \
 		$(foreach level,$(VIEWS_LEVELS),$(call manifest_level,$(level))) \
+		printf '%s\t%s\t%s\t%s\n' spare_cells.tsv "$$(sha256sum <$(VIEWS_BUILD)/spare_cells.tsv | cut -c1-64)" \
+			"spare cells of both levels for metal-only ECOs: instance, master, place in the level's coordinates, pin nets" \
+			"scripts/spare_map.py on the final DEF of each level"; \
 	} >$@.new
 	@mv $@.new $@
 	@cut -f 1,4 $@
@@ -301,7 +392,7 @@ fake_run = mkdir -p $(1)/layout $(1)/parasitics \
 	touch $(1)/report.json $(foreach corner,$(VIEWS_SIGNOFF_CORNERS),$(1)/parasitics/$(corner).spef \
 		$(foreach mode,$(VIEWS_MODES),$(1)/timing/$(mode)/$(corner)/effective.sdc))
 
-test-views: $(BANK_VIEWS)/filter_bank_slow.lib $(TOP_VIEWS)/home_agent.lef | $(FLOW_BUILD)/filter_bank/final.odb
+test-views: $(BANK_VIEWS)/filter_bank_slow.lib $(TOP_ABSTRACT) | $(FLOW_BUILD)/filter_bank/final.odb
 	@rm -rf $(VIEWS_TEST) && mkdir -p $(VIEWS_TEST)/empty_run $(VIEWS_TEST)/corners/SS $(VIEWS_TEST)/corners/TT \
 		$(VIEWS_TEST)/corners/FF
 
@@ -310,7 +401,7 @@ test-views: $(BANK_VIEWS)/filter_bank_slow.lib $(TOP_VIEWS)/home_agent.lef | $(F
 		^FAIL liberty corners filter_bank: 222 of 222)
 
 	@awk '$$1 == "PIN" && $$2 == "VDD" { skip = 1 } !skip { print } $$1 == "END" && $$2 == "VDD" { skip = 0 }' \
-		$(TOP_VIEWS)/home_agent.lef >$(VIEWS_TEST)/home_agent.lef
+		$(TOP_ABSTRACT) >$(VIEWS_TEST)/home_agent.lef
 	@$(call expect_failure,$(VIEWS_TEST)/supply.log,$(call check_supply_pins,$(VIEWS_TEST)/home_agent.lef),\
 		^FAIL views: .* has no VDD pin)
 
@@ -356,3 +447,77 @@ test-views: $(BANK_VIEWS)/filter_bank_slow.lib $(TOP_VIEWS)/home_agent.lef | $(F
 		^FAIL views: .* holds files that no rule makes: filter_bank_worst.lib$$)
 
 	@echo "the views' checks fail as they must on each bad input"
+
+# The scan DEF check must fail on a copy of the bank's scan DEF in which the 10th and 20th flops of chain1
+# trade places.
+SCAN_DEF_TEST = $(VIEWS_WORK)/test_scan_def
+
+test-check-scan-def: $(VIEWS_WORK)/filter_bank/scan.def | $(FLOW_BUILD)/filter_bank/final.odb
+	@rm -rf $(SCAN_DEF_TEST) && mkdir -p $(SCAN_DEF_TEST)
+	@awk -v chain=chain1 -v first=10 -v second=20 ' \
+		$$1 == "-" { current = $$2; count = 0 } \
+		current == chain && $$2 == "(" && $$3 == "IN" && $$4 == "SI" { \
+			count++; \
+			if (count == first) { held = $$0; next } \
+			if (count > first && count < second) { between[count] = $$0; next } \
+			if (count == second) { print; for (i = first + 1; i < second; i++) print between[i]; print held; next } } \
+		{ print }' $< >$(SCAN_DEF_TEST)/swapped.def
+	@{ diff $< $(SCAN_DEF_TEST)/swapped.def || true; } >$(SCAN_DEF_TEST)/edit.diff && cat $(SCAN_DEF_TEST)/edit.diff
+	@if [ $$(grep -c '^>' $(SCAN_DEF_TEST)/edit.diff) -ne 2 ]; then echo "test-check-scan-def: the edit is not two lines"; exit 1; fi
+	@$(call expect_failure,$(SCAN_DEF_TEST)/check.log,\
+		$(call check_scan_def,$(FLOW_BUILD)/filter_bank/final.v,filter_bank,$(SCAN_DEF_TEST)/swapped.def),\
+		^FAIL scan DEF filter_bank chain1 element (10|20): )
+	@test $$(grep -c '^FAIL scan DEF filter_bank chain1 element' $(SCAN_DEF_TEST)/check.log) -eq 2
+	@echo "the scan DEF check fails as it must on a scan DEF with two flops of chain1 swapped"
+
+# The abstract check must fail on copies of the top's abstract with an obstruction on Pad, a rectangle on M3 in
+# the keep-out, the first signal pin moved 0.128 um north and the VDD straps of M8 put on M7, and on an abstract
+# that can't be read.
+ABSTRACT_TEST = $(VIEWS_WORK)/test_abstract
+
+# $(call abstract_edit,NAME,LINES): the copy NAME.lef differs from the top's abstract in LINES lines
+define abstract_edit
+	test $$(diff $(TOP_ABSTRACT) $(ABSTRACT_TEST)/$(1).lef | grep -c '^>') -eq $(2) || \
+		{ echo "test-check-abstract: $(1).lef is not the intended edit"; exit 1; }
+endef
+
+.PHONY: test-check-abstract
+
+test-check-abstract: $(BANK_VIEWS)/filter_bank.lef $(TOP_ABSTRACT) | $(FLOW_BUILD)/filter_bank/final.odb \
+		$(FLOW_BUILD)/home_agent/final.odb
+	@rm -rf $(ABSTRACT_TEST) && mkdir -p $(ABSTRACT_TEST)
+
+	@awk '{ print } $$1 == "OBS" { print "    LAYER Pad ;"; print "     RECT  100 100 110 110 ;" }' \
+		$(TOP_ABSTRACT) >$(ABSTRACT_TEST)/pad.lef
+	@$(call abstract_edit,pad,2)
+	@$(call expect_failure,$(ABSTRACT_TEST)/pad.log,\
+		$(call check_abstract,$(BANK_VIEWS)/filter_bank.lef,$(ABSTRACT_TEST)/pad.lef),\
+		^FAIL Pad home_agent: 1 shape on Pad)
+
+	@awk -v size=$(TOP_KEEPOUT) '$$1 == "SIZE" { east = $$2 } { print } \
+		$$1 == "OBS" { print "    LAYER M3 ;"; print "     RECT  " east - size / 2 " 10 " east - size / 2 + 1 " 11 ;" }' \
+		$(TOP_ABSTRACT) >$(ABSTRACT_TEST)/keepout.lef
+	@$(call abstract_edit,keepout,2)
+	@$(call expect_failure,$(ABSTRACT_TEST)/keepout.log,\
+		$(call check_abstract,$(BANK_VIEWS)/filter_bank.lef,$(ABSTRACT_TEST)/keepout.lef),\
+		^FAIL keep-out home_agent: 1 shape in .*: obstruction on M3)
+
+	@awk '!moved && $$1 == "RECT" { $$3 += 0.128; $$5 += 0.128; moved = 1 } { print }' \
+		$(TOP_ABSTRACT) >$(ABSTRACT_TEST)/moved.lef
+	@$(call abstract_edit,moved,1)
+	@$(call expect_failure,$(ABSTRACT_TEST)/moved.log,\
+		$(call check_abstract,$(BANK_VIEWS)/filter_bank.lef,$(ABSTRACT_TEST)/moved.lef),\
+		^FAIL signal pins home_agent: 1 of [0-9]+ differ from the layout)
+
+	@awk '$$1 == "PIN" { pin = $$2 } pin == "VDD" && $$1 == "LAYER" && $$2 == "M8" { sub(/M8/, "M7") } { print }' \
+		$(TOP_ABSTRACT) >$(ABSTRACT_TEST)/layer.lef
+	@$(call abstract_edit,layer,1)
+	@$(call expect_failure,$(ABSTRACT_TEST)/layer.log,\
+		$(call check_abstract,$(BANK_VIEWS)/filter_bank.lef,$(ABSTRACT_TEST)/layer.lef),\
+		^FAIL supply pin home_agent VDD: shapes on M7.*nothing on M8)
+
+	@$(call expect_failure,$(ABSTRACT_TEST)/missing.log,\
+		$(call check_abstract,$(BANK_VIEWS)/filter_bank.lef,$(ABSTRACT_TEST)/missing.lef),\
+		^FAIL inputs home_agent: .*missing.lef can.t be read)
+
+	@echo "the abstract check fails as it must on each bad input"
