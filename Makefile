@@ -21,7 +21,7 @@ all: place-home_agent
 # CHECKS
 # What CI runs on every landing. Each step runs whatever the others gave, and the last line counts them.
 CHECK_STEPS := check-function ci-flow check-equivalence test-check-equivalence check-early \
-	test-check-scan-shift test-check-reset-x test-check-flat-timing test-check-targets
+	test-check-scan-shift test-check-reset-x test-check-flat-timing test-check-clock-offset test-check-targets
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 check:
@@ -52,7 +52,7 @@ check-function:
 # Every level from its sources to GDS, the sign-off command on each, the hand-off views, then the project's own checks.
 signoff: signoff-home_agent
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-flat-timing check-targets \
+	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-flat-timing check-clock-offset check-targets \
 		check-gatesim-core-reset
 
 signoff-filter_bank: gds-filter_bank

@@ -7,8 +7,8 @@ CHECK_THREADS ?= 3
 
 include tools/checks.mk
 
-.PHONY: check-scan-shift check-reset-x check-flat-timing check-targets \
-	test-check-scan-shift test-check-reset-x test-check-flat-timing test-check-targets \
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-clock-offset check-targets \
+	test-check-scan-shift test-check-reset-x test-check-flat-timing test-check-clock-offset test-check-targets \
 	$(foreach check,scan-shift reset-x targets,$(check)-filter_bank $(check)-home_agent)
 
 # Each level is judged, and the target fails if any level fails.
@@ -124,13 +124,14 @@ flat_libs = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.
 	OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,\
 	$(SYNTH_LIB_DIR)/asap7sc7p5t_$(group))) $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram_32x46.lib
 
-# $(call flat_timing,FOLDER,TOP,TOP_NETLIST,TOP_SPEF,BLOCK,BLOCK_NETLIST,BLOCK_SPEF,SDC): every mode and corner,
-# each in a session of its own, and all are judged before the result. The word CORNER in a SPEF's path
-# stands for the corner's name in sign-off (SS, FF).
+# $(call flat_timing,FOLDER,TOP,TOP_NETLIST,TOP_SPEF,BLOCK,BLOCK_NETLIST,BLOCK_SPEF,SDC[,MODES[,OFFSET]]): every
+# mode and corner, each in a session of its own, and all are judged before the result. The word CORNER in a
+# SPEF's path stands for the corner's name in sign-off (SS, FF). OFFSET is a clock and the time in ps by which
+# its pin is moved. A slack printed with a minus sign is negative, even where it rounds to zero.
 define flat_timing
 	mkdir -p $(strip $(1)) && \
 	status=0 && \
-	for mode in $(FLAT_MODES); do \
+	for mode in $(or $(strip $(9)),$(FLAT_MODES)); do \
 		for corner in $(FLAT_CORNERS); do \
 			spef=$$( [ $$corner = slow ] && echo SS || echo FF ); \
 			libs=$$( [ $$corner = slow ] && echo "$(call flat_libs,SS)" || echo "$(call flat_libs,FF)" ); \
@@ -138,36 +139,43 @@ define flat_timing
 			env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$$report FLAT_TOP=$(strip $(2)) FLAT_BLOCK=$(strip $(5)) \
 				FLAT_TOP_NETLIST=$(strip $(3)) FLAT_TOP_SPEF=$$(echo $(strip $(4)) | sed s/CORNER/$$spef/) FLAT_BLOCK_NETLIST=$(strip $(6)) \
 				FLAT_BLOCK_SPEF=$$(echo $(strip $(7)) | sed s/CORNER/$$spef/) FLAT_SDC=$(strip $(8)) FLAT_LIBS="$$libs" \
-				$(call check_timing,scripts/flat_timing.tcl) >$$report.log 2>&1 || { status=1; grep -E '^(FAIL|Error)' $$report.log \
+				FLAT_OFFSET="$(strip $(10))" $(call check_timing,scripts/flat_timing.tcl) >$$report.log 2>&1 || { status=1; grep -E '^(FAIL|Error)' $$report.log \
 				|| tail -n 5 $$report.log; continue; }; \
 			setup=$$(awk '$$1 == "setup_slack" { print $$2 }' $$report.figures); \
 			hold=$$(awk '$$1 == "hold_slack" { print $$2 }' $$report.figures); \
 			open=$$(awk '$$1 == "unannotated_drivers" { print $$2 }' $$report.figures); \
 			verdict=pass; \
 			if awk -v setup=$$setup -v hold=$$hold -v open=$$open \
-				'BEGIN { exit !(setup == "" || hold == "" || open == "" || setup < 0 || hold < 0 || open > 0) }'; \
+				'BEGIN { exit !(setup == "" || hold == "" || open == "" || setup < 0 || hold < 0 || open > 0 \
+					|| setup ~ /^-/ || hold ~ /^-/) }'; \
 			then verdict=FAIL; status=1; fi; \
-			echo "$$verdict flat timing $$mode $$corner: setup $$setup ps, hold $$hold ps, $$open drivers without parasitics" \
+			echo "$$verdict flat timing $$mode $$corner$(if $(strip $(10)),$(comma) $(strip $(10)) ps): setup $$setup ps, hold $$hold ps, $$open drivers without parasitics" \
 				"(paths in $$report.setup.txt, $$report.hold.txt)"; \
 		done; \
 	done && \
 	test $$status -eq 0
 endef
 
-check-flat-timing:
-	@$(call require,flat timing,$(FLAT_TOP_RUN)/layout/final.v $(FLAT_BANK_RUN)/layout/final.v \
-		$(FLOW_BUILD)/home_agent/final.def $(FLOW_BUILD)/filter_bank/final.def)
-	@for level in "$(FLAT_TOP_RUN) home_agent" "$(FLAT_BANK_RUN) filter_bank"; do \
+# $(call flat_runs,CHECK): both sign-off runs are there and hold the flow's layouts.
+define flat_runs
+	$(call require,$(1),$(FLAT_TOP_RUN)/layout/final.v $(FLAT_BANK_RUN)/layout/final.v \
+		$(FLOW_BUILD)/home_agent/final.def $(FLOW_BUILD)/filter_bank/final.def) && \
+	for level in "$(FLAT_TOP_RUN) home_agent" "$(FLAT_BANK_RUN) filter_bank"; do \
 		set -- $$level; \
 		if ! cmp -s $(FLOW_BUILD)/$$2/final.def $$1/layout/final.def; then \
-			echo "FAIL flat timing: $$1 holds another layout than the flow's $$2; run sign-off on it first"; exit 1; fi; \
+			echo "FAIL $(1): $$1 holds another layout than the flow's $$2; run sign-off on it first"; exit 1; fi; \
 	done
+endef
+
+check-flat-timing:
+	@$(call flat_runs,flat timing)
 	@$(call flat_timing,$(CHECK_BUILD)/flat_timing,home_agent,$(FLAT_TOP_RUN)/layout/final.v,\
 		$(FLAT_TOP_RUN)/parasitics/CORNER.spef,filter_bank,$(FLAT_BANK_RUN)/layout/final.v,\
 		$(FLAT_BANK_RUN)/parasitics/CORNER.spef,constraints/home_agent.sdc)
 
 # The check must fail on two copies of a block whose registers are three inverters apart, under a 40 ps clock.
 test-check-flat-timing:
+	@mkdir -p $(CHECK_BUILD)
 	@if ( $(call flat_timing,$(CHECK_BUILD)/test_flat_timing,case_top,tests/cases/flat_timing_top.v,\
 		tests/cases/flat_timing_top.spef,case_block,tests/cases/flat_timing_block.v,tests/cases/flat_timing_block.spef,\
 		tests/cases/flat_timing_short_period.sdc) ) \
@@ -175,6 +183,50 @@ test-check-flat-timing:
 		cat $(CHECK_BUILD)/test_flat_timing.log; echo "the flat timing check passed a negative slack"; exit 1; fi
 	@grep '^FAIL flat timing func slow: setup -' $(CHECK_BUILD)/test_flat_timing.log
 	@echo "the flat timing check fails as it must on tests/cases/flat_timing_top.v"
+
+# CLOCK OFFSET
+# The largest offset between the pins of clk and axi_clk, each way, that the paths between the two clocks
+# stand in functional mode at both corners. The worst slacks of those paths in flat timing with the pins
+# aligned give the two offsets, rounded down to a whole ps, and flat timing with axi_clk moved by each of
+# them must then pass on every path.
+CLOCK_OFFSET_PAST ?= 0 # ps added to both offsets, to see the check fail
+
+# $(call clock_offset,FOLDER,TOP,TOP_NETLIST,TOP_SPEF,BLOCK,BLOCK_NETLIST,BLOCK_SPEF,SDC,PAST)
+define clock_offset
+	rm -rf $(1) && \
+	mkdir -p $(1) && \
+	{ ( $(call flat_timing,$(1)/aligned,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func) ) \
+		|| { echo "CLOCK OFFSET FAIL: flat timing fails with the pins aligned"; exit 1; }; } && \
+	tclsh scripts/clock_offset.tcl $(1)/offsets $(strip $(9)) \
+		$(foreach corner,$(FLAT_CORNERS),$(1)/aligned/func_$(corner).figures) && \
+	read -r after before <$(1)/offsets && \
+	status=0 && \
+	{ ( $(call flat_timing,$(1)/after,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func,axi_clk +$$after) ) || status=1; } && \
+	{ ( $(call flat_timing,$(1)/before,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func,axi_clk -$$before) ) || status=1; } && \
+	verdict=$$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) && \
+	echo "CLOCK OFFSET $$verdict: flat timing with axi_clk $$after ps after clk and $$before ps before it" && \
+	test $$status -eq 0
+endef
+
+check-clock-offset:
+	@$(call flat_runs,clock offset)
+	@$(call clock_offset,$(CHECK_BUILD)/clock_offset,home_agent,$(FLAT_TOP_RUN)/layout/final.v,\
+		$(FLAT_TOP_RUN)/parasitics/CORNER.spef,filter_bank,$(FLAT_BANK_RUN)/layout/final.v,\
+		$(FLAT_BANK_RUN)/parasitics/CORNER.spef,constraints/home_agent.sdc,$(CLOCK_OFFSET_PAST))
+
+# The check must fail on an axi_clk block between two clk blocks once both offsets are 1 ps past the
+# derived ones.
+test-check-clock-offset:
+	@mkdir -p $(CHECK_BUILD)
+	@if ( $(call clock_offset,$(CHECK_BUILD)/test_clock_offset,clock_offset_top,tests/cases/clock_offset_top.v,\
+		tests/cases/clock_offset_top.spef,case_block,tests/cases/flat_timing_block.v,\
+		tests/cases/clock_offset_block.spef,tests/cases/clock_offset.sdc,1) ) \
+		>$(CHECK_BUILD)/test_clock_offset.log 2>&1; then \
+		cat $(CHECK_BUILD)/test_clock_offset.log; echo "the clock offset check passed an offset past the slack"; exit 1; fi
+	@grep -E '^FAIL flat timing func [a-z]+, axi_clk \+[0-9]+ ps: .*hold -' $(CHECK_BUILD)/test_clock_offset.log
+	@grep -E '^FAIL flat timing func [a-z]+, axi_clk -[0-9]+ ps: .*hold -' $(CHECK_BUILD)/test_clock_offset.log
+	@grep '^CLOCK OFFSET FAIL' $(CHECK_BUILD)/test_clock_offset.log
+	@echo "the clock offset check fails as it must on tests/cases/clock_offset_top.v"
 
 # TARGETS
 # Per level, on the routed layout: SLVT share and no 256x128; the bank's utilization; the top's channels,

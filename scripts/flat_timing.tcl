@@ -50,6 +50,21 @@ set_propagated_clock [all_clocks]
 source $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# CLOCK OFFSET
+# FLAT_OFFSET is a clock and a time in ps by which its pin is moved, later when positive. It is a source
+# latency, so the clock reaches its registers that much later while the constraints' pairing of edges stays.
+# Port delays that refer to one of the clock's registers move with it, so the port budgets stay as they are.
+set offset_clock {}
+if {[info exists ::env(FLAT_OFFSET)] && $::env(FLAT_OFFSET) ne ""} {
+    lassign $::env(FLAT_OFFSET) offset_clock offset
+    if {[llength $::env(FLAT_OFFSET)] != 2 || ![llength [get_clocks -quiet $offset_clock]]
+        || ![string is double -strict $offset]} {
+        puts "FAIL flat timing $mode $corner: FLAT_OFFSET '$::env(FLAT_OFFSET)' is no clock with a time in ps"
+        exit 1
+    }
+    set_clock_latency -source $offset [get_clocks $offset_clock]
+}
+
 # REPORTS
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report.setup.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report.hold.txt
@@ -134,6 +149,38 @@ dict for {key arrivals} [clock_arrivals] {
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# CLOCK CROSSINGS
+# The worst setup and hold path from each clock to each other one, ports included, with its two ends. The
+# slack is rounded down to 1 fs, so that an offset derived from it never exceeds it.
+set crossings {}
+close [open $report.crossings.txt w]
+foreach from [all_clocks] {
+    foreach to [all_clocks] {
+        set from_name [get_name $from]
+        set to_name [get_name $to]
+        if {$from_name eq $to_name} continue
+        foreach {check delay} {setup max hold min} {
+            report_checks -from $from -to $to -path_delay $delay -group_path_count 3 -fields {slew cap fanout} \
+                -digits 1 >> $report.crossings.txt
+            set worst {}
+            foreach end [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name [get_property $end startpoint]] \
+                        [get_full_name [get_property $end endpoint]]]
+                }
+            }
+            if {$worst eq ""} {
+                lappend crossings "crossing $from_name $to_name $check none"
+                continue
+            }
+            lassign $worst slack start end
+            lappend crossings [format "crossing %s %s %s %.3f %s %s" $from_name $to_name $check \
+                [expr {floor($slack * 1000) / 1000.0}] $start $end]
+        }
+    }
+}
+
 # FIGURES
 set channel [open $report.figures w]
 puts $channel [format "setup_slack %.1f" $setup]
@@ -143,5 +190,11 @@ puts $channel [format "hold_tns %.1f" $hold_total]
 puts $channel "instances [llength $instances]"
 puts $channel "unannotated_drivers $unannotated"
 puts $channel [join $lines \n]
+if {$offset_clock ne ""} {
+    puts $channel "offset $offset_clock $offset"
+}
+if {[llength $crossings]} {
+    puts $channel [join $crossings \n]
+}
 close $channel
 puts [read [open $report.figures]]
