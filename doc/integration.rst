@@ -37,8 +37,10 @@ the abstract states no symmetry, so the chip places it unrotated and unmirrored,
 The south-east corner holds a keep-out of 30 x 30 um, from (366.144, 0) to (396.144, 30) um, for the tile's process
 monitor and thermal diode. The layout has a placement blockage and an obstruction on every routing layer there, and
 nothing of the block stands inside it (``make check-targets``, run ``signoff-3``). ``u_bank3`` is raised 32.4 um to
-clear it, the M9 straps above it start at y = 31 um, and the M8 straps at its heights end by x = 351.12 um. Note that
-the abstract doesn't show the keep-out as free (see Hand-off views).
+clear it, the M9 straps above it start at y = 31 um, and the M8 straps at its heights end by x = 361.92 um. The
+abstract holds no pin or obstruction there on any layer, so the chip can place the process monitor and thermal diode
+in the keep-out and reach them from the south and east edges. The layout's own blockages there are not part of the
+abstract (see Hand-off views).
 
 Pins
 ----
@@ -212,8 +214,9 @@ straps feed the cells and the SRAMs' M4 supply pins.
      - x = 6.16 + 10k, to 386.16
      - 39
 
-The 39 M9 straps of each rail are the abstract's ``VDD`` and ``VSS`` pins. They run from the south to the north edge of
-the core, except the three east-most of each rail, which start at y = 31 um above the keep-out.
+The M8 and M9 straps of each rail are the abstract's ``VDD`` and ``VSS`` pins (see Hand-off views). The M9 straps run
+from the south to the north edge of the core, except the three east-most of each rail, which start at y = 31 um above
+the keep-out.
 
 The chip's grid must feed every M9 strap of each rail at points 40 um apart along it, on the rows y = 20, 60, 100, 140,
 180, 220 and 260 um, so that both rails are fed at the same heights. That gives 7 points on each strap and 6 on the
@@ -276,8 +279,38 @@ Clocks
 generator, divided by two from the source of ``clk``, so that each of its rising edges coincides at the pins with every
 other rising edge of ``clk``. The constraints define both clocks at their pins with rising edges at time 0, and time
 the paths between them as synchronous with the same 30 ps setup and 8 ps hold uncertainty as the paths within one
-clock. Any offset that the chip leaves between the two pins adds to the paths between the clocks, and we have timed
-none. In scan shift the tester drives both pins at 100 MHz with their edges together.
+clock. In scan shift the tester drives both pins at 100 MHz with their edges together.
+
+Any offset that the chip leaves between the two pins adds to the paths between the clocks. We timed it in the
+functional mode at SS and FF by giving ``axi_clk`` a source latency in flat timing. This moves its edges at every
+register and keeps the constraints' pairing of edges, and the AXI4-Lite port delays, which refer to an ``axi_clk``
+register, move with it. The slack of paths within one clock and at the AXI4-Lite ports therefore stays as it is. The
+worst paths between the clocks at FF limit the offset each way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 44 20
+
+   * - ``axi_clk`` pin
+     - Largest offset (ps)
+     - Limiting path (hold at FF)
+     - Slack, pins aligned (ps)
+   * - after ``clk``
+     - 45
+     - ``u_counters.count[251]`` (``clk``) to ``u_axi_slave.s_axi_rdata[27]`` (``axi_clk``)
+     - 45.1
+   * - before ``clk``
+     - 18
+     - ``u_registers.clear_toggle`` (``axi_clk``) to ``u_counters.clear_seen`` (``clk``)
+     - 18.2
+
+These figures come from a development run on the 1.0 layout, with the netlists and parasitics of run ``signoff-3``.
+Each is the slack rounded down to a whole ps, with no margin. At SS the paths between the clocks have at least 59.2 ps
+of hold slack and 204.1 ps of setup slack, so FF sets both figures.
+``make check-clock-offset`` derives both offsets and then times the design flat with ``axi_clk`` moved by each. It
+passes setup and hold on every path at both corners, with 0.1 ps of hold slack left at FF for the later pin and 0.2 ps
+for the earlier one. The chip's clock generator and trees must keep ``axi_clk`` within these bounds of ``clk`` at the
+pins. Scan shift was not timed with an offset.
 
 The ``clk`` tree runs along the band to the banks' clock pins and the top's registers. A chain of buffers at the
 ``axi_clk`` pin brings that clock's mean latency to ``clk``'s (``flow/home_agent/clock.tcl``), so that paths between
@@ -434,53 +467,236 @@ AXI4-Lite master must be reset with it or give the access up.
 Test
 ----
 
-``test_mode`` is held high through test and low in functional use. It bypasses the three reset synchronizers, so that
-the reset pins reach the registers directly. ``scan_en`` selects the scan input of every flop and drives the test
-enable of every clock gate. Every flop is a mux-D scan flop. No chain mixes clocks, so there are no lockup latches. The
-tester shifts at 100 MHz on both clock pins with their edges together, and the scan ports have 3 ns of each cycle.
+Every flop of the function is a mux-D scan flop, the kit's ``SDFHx*`` with a QN output only. ``scan_en`` selects the
+scan input of every flop and drives the test enable of every clock gate, so in shift every flop is clocked whatever
+its functional enable. ``test_mode`` is held high through test and low in functional use. It acts only on the top's
+three reset synchronizers, which then pass their pin straight through, so that the tester controls the resets from
+the pins without the two synchronizing flops. ``rst_n`` still passes one register (``top_reset_n``, ``bank_reset_n``)
+on its way to the top's logic and the banks, while in the ``axi_clk`` domain both pins act directly. The banks have a
+``test_mode`` port but don't use it. No chain mixes clocks, so there are no lockup latches.
 
-The top has 20 chains. Chains 0 to 15 run on ``clk`` through one bank chain and then a segment of the top's flops
-placed near that bank, chains 16 to 18 run on ``clk`` through the top's flops alone, and chain 19 holds every
-``axi_clk`` register. Chain 4b + k enters ``u_bank<b>`` at its ``scan_in[k]``, as the RTL connects the ports, and the
-segment lies between the bank's ``scan_out[k]`` and the top's port. The top holds 8,402 ``clk`` flops and 73
-``axi_clk`` flops, and each bank 5,269.
+To shift, the tester holds ``test_mode`` and ``scan_en`` high and drives ``clk`` and ``axi_clk`` with one 100 MHz
+clock, so that their rising edges fall together, as sign-off's shift mode times them. In each 10 ns cycle it applies
+the next bit of every chain at ``scan_in[19:0]`` no later than 3 ns after the rising edge and strobes
+``scan_out[19:0]`` in the last 3 ns before the next rising edge, at which every chain moves on by one flop. Like
+every port budget, the 3 ns count from the mean clock arrival at the top's registers (see Port budgets). The reset
+pins and the functional inputs play no part in the shift, and the shift check holds the reset pins high and the
+other inputs low.
+
+The top has 20 chains. Chain 4b + k enters ``u_bank<b>`` at its ``scan_in[k]``, runs through the bank's chain k and
+leaves at the bank's ``scan_out[k]`` into a segment of the top's ``clk`` flops placed near that bank, which ends at
+the top's ``scan_out[4b + k]``. Chains 16 to 18 run through the top's ``clk`` flops alone, and chain 19 holds the 73
+``axi_clk`` flops. The top holds 8,402 ``clk`` flops and each bank 5,269.
+
+``make views`` hands the chains off as a scan DEF of each level, ``filter_bank_scan.def`` and
+``home_agent_scan.def`` (DEF 5.8, section ``SCANCHAINS``), which ``flow/stages/scan_def.tcl`` traces from the
+level's final database. Each chain is one ``ORDERED`` list in a partition of its own, from ``START PIN scan_in[i]``
+to ``STOP PIN scan_out[i]``, with every flop as ``( IN SI ) ( OUT QN )`` in the order in which a bit passes it. At
+the top the bank chain is one element, the bank instance with ``( IN scan_in[k] ) ( OUT scan_out[k] )`` and
+``( BITS n )`` for its n flops, which the bank's scan DEF lists. Before either file is copied, ``make views`` walks
+every chain in each level's final netlist from ``scan_in`` to ``scan_out``, through buffers and inverters and at the
+top through the bank's netlist, and compares it with the scan DEF element by element
+(``scripts/check_scan_def.py``). ``make test-check-scan-def`` shows it failing on a copy of the bank's scan DEF with
+two flops of one chain swapped.
+
+Each flop passes on the complement of what it holds, and three of the bank's chains also pass inverters that
+synthesis and timing repair put on flop outputs. A chain inverts when its flops and inverters together are odd. Every
+chain has an even number of inverters, so a chain inverts exactly when its length is odd. The tables give each
+chain's length, its inverters and whether ``scan_out`` carries the complement of the bit shifted in. The figures come
+from the check in ``make views`` in a development run on the 1.0 layout, which is the layout of run ``signoff-3``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 44 24
+   :widths: 14 28 28 30
 
-   * - Chains
-     - Clock
+   * - Bank chain
+     - Length
+     - Inverters
+     - Inverted at ``scan_out``
+   * - 0
+     - 1,317
+     - none
+     - yes
+   * - 1
+     - 1,317
+     - 16
+     - yes
+   * - 2
+     - 1,317
+     - 28
+     - yes
+   * - 3
+     - 1,318
+     - 4
+     - no
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 14 14 16
+
+   * - Top chain
      - Path
      - Length
-   * - 0 to 15
-     - ``clk``
-     - chain k of ``u_bank<b>`` (1,317, or 1,318 for k = 3), then 233 to 235 of the top's flops
-     - 1,551 or 1,552
-   * - 16, 17, 18
-     - ``clk``
-     - the top's flops alone
-     - 1,552, 1,551, 1,552
+     - Inverters
+     - Inverted at ``scan_out``
+   * - 0
+     - ``u_bank0`` chain 0 (1,317), then 234 of the top's
+     - 1,551
+     - none
+     - yes
+   * - 1
+     - ``u_bank0`` chain 1 (1,317), then 234 of the top's
+     - 1,551
+     - 16
+     - yes
+   * - 2
+     - ``u_bank0`` chain 2 (1,317), then 235 of the top's
+     - 1,552
+     - 28
+     - no
+   * - 3
+     - ``u_bank0`` chain 3 (1,318), then 233 of the top's
+     - 1,551
+     - 4
+     - yes
+   * - 4
+     - ``u_bank1`` chain 0 (1,317), then 235 of the top's
+     - 1,552
+     - none
+     - no
+   * - 5
+     - ``u_bank1`` chain 1 (1,317), then 234 of the top's
+     - 1,551
+     - 16
+     - yes
+   * - 6
+     - ``u_bank1`` chain 2 (1,317), then 235 of the top's
+     - 1,552
+     - 28
+     - no
+   * - 7
+     - ``u_bank1`` chain 3 (1,318), then 233 of the top's
+     - 1,551
+     - 4
+     - yes
+   * - 8
+     - ``u_bank2`` chain 0 (1,317), then 235 of the top's
+     - 1,552
+     - none
+     - no
+   * - 9
+     - ``u_bank2`` chain 1 (1,317), then 234 of the top's
+     - 1,551
+     - 16
+     - yes
+   * - 10
+     - ``u_bank2`` chain 2 (1,317), then 235 of the top's
+     - 1,552
+     - 28
+     - no
+   * - 11
+     - ``u_bank2`` chain 3 (1,318), then 233 of the top's
+     - 1,551
+     - 4
+     - yes
+   * - 12
+     - ``u_bank3`` chain 0 (1,317), then 235 of the top's
+     - 1,552
+     - none
+     - no
+   * - 13
+     - ``u_bank3`` chain 1 (1,317), then 234 of the top's
+     - 1,551
+     - 16
+     - yes
+   * - 14
+     - ``u_bank3`` chain 2 (1,317), then 235 of the top's
+     - 1,552
+     - 28
+     - no
+   * - 15
+     - ``u_bank3`` chain 3 (1,318), then 233 of the top's
+     - 1,551
+     - 4
+     - yes
+   * - 16
+     - the top's ``clk`` flops
+     - 1,552
+     - none
+     - no
+   * - 17
+     - the top's ``clk`` flops
+     - 1,551
+     - none
+     - yes
+   * - 18
+     - the top's ``clk`` flops
+     - 1,552
+     - none
+     - no
    * - 19
-     - ``axi_clk``
-     - every ``axi_clk`` register
+     - the top's ``axi_clk`` flops
      - 73
-   * - Shift cycles per pattern
-     -
-     - the longest chain
-     - 1,552 (15.5 us at 100 MHz)
+     - none
+     - yes
 
-The lengths come from the chain records that the flow writes for each level (``scan_chains.txt``), which also give
-each flop's place in its chain and where the shifted bit is inverted. ``make check-scan-shift`` shifted a pattern
-through every chain of both levels' netlists in run ``signoff-3``. Before the chains were balanced, the top's ``clk``
-flops stood on chains 16 to 18 alone (2,800 or 2,801 flops), and a pattern took 2,801 shift cycles.
+A pattern takes 1,552 shift cycles, the longest chain (15.5 us at 100 MHz). For a chain of length L, count the cycle
+that ends with the first rising edge of the shift as cycle 1. The bit applied at ``scan_in`` in cycle n is strobed at
+``scan_out`` in cycle n + L, as applied or inverted as the table gives. The first L bits strobed are the chain's
+earlier contents, those of its last flop first. After L cycles the flop at place p of the ``ORDERED`` list, counted
+from ``scan_in``, holds the bit applied in cycle L + 1 - p. Whether it holds that bit or its complement depends on
+the flops and inverters ahead of it, which the scan DEF doesn't give. The netlist gives them, and the flow's chain
+records (``scan_chains.txt``) list each flop's polarity.
+
+``make check-scan-shift`` shifted a pattern through every chain of both levels' netlists in run ``signoff-3`` and
+found each ``scan_out`` as the table gives it. In the development run we also read both ``SCANCHAINS`` sections,
+merged into each level's final DEF, with OpenROAD's DEF reader, which found every chain with all its elements. Before
+the chains were balanced, the top's ``clk`` flops stood on chains 16 to 18 alone (2,800 or 2,801 flops), and a
+pattern took 2,801 shift cycles.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only fixes, in clusters of about 3.3 x 0.54 um on two rows. The first row has a
+NAND2, NOR2, XOR2, inverter, buffer, AOI21, OAI21 and AO22 with every input on the row's tie-low cell and every output
+open. The AO22 and the inverter make a 2:1 mux, which the kit lacks. The second row has two scan flops
+(``SDFHx1_ASAP7_75t_L``) with their data input on that row's tie-low cell. The flops are on the clock tree, the scan
+enable and the chains like any other flop, so a fix that takes one into use keeps its clock and its chain link and
+moves only the data input and the output's loads. The plan's section Spare cells gives the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Of the level's routed cells
+     - Placed
+   * - ``filter_bank``
+     - 14
+     - 140, of which 28 flops
+     - 0.52% of 26,745
+     - on an even lattice over the bank's rows
+   * - ``home_agent``
+     - 15
+     - 150, of which 30 flops
+     - 0.50% of 29,989
+     - in the band, where a trial placement put the most logic
+
+Every spare cell is named ``spare_<cluster>_<cell>``, with ``<cell>`` one of ``nand2``, ``nor2``, ``xor2``, ``inv``,
+``buf``, ``aoi21``, ``oai21``, ``ao22``, ``flop0`` and ``flop1``, and the tie cells ``spare_<cluster>_tie`` and
+``spare_<cluster>_flop_tie``. They are fixed in place, and the gates and tie cells are marked don't-touch in the
+databases. ``spare_cells.tsv`` among the views lists each with its level, master, place in its level's coordinates
+and the nets on its pins. A bank's spares are listed once in the bank's coordinates and stand in each of the four
+banks. The figures come from the development layouts of this release and are brought to its sign-off run in the run
+record.
 
 Hand-off views
 --------------
 
 ``make views`` builds the folder of views (``views.mk``) and its manifest, ``manifest.tsv``, which gives each file's
-SHA-256, what it serves and what made it, under the commit it was built from. The folder holds these 24 views and the
-manifest, and nothing else. All of them come from the layouts and whole sign-off runs of run ``signoff-3``.
+SHA-256, what it serves and what made it, under the commit it was built from. The folder holds these 27 views and the
+manifest, and nothing else. All of them come from the layouts and whole sign-off runs of run ``signoff-4``.
 
 .. list-table::
    :header-rows: 1
@@ -496,15 +712,16 @@ manifest, and nothing else. All of them come from the layouts and whole sign-off
      - layout of the bank alone, the SRAMs as black boxes
      - the flow's final stage
    * - ``home_agent.lef``
-     - abstract of the top for the chip, with pins, VDD and VSS on M9, and obstructions
-     - ``flow/stages/abstract.tcl`` on the top's final database, with the bank's routed views
+     - abstract of the top for the chip, with pins, VDD and VSS as the M8 and M9 straps, obstructions on M1 to M7
+       and V8, and the keep-out and Pad free
+     - ``flow/home_agent/abstract.tcl`` on the top's final database, checked by ``scripts/check_abstract.py``
    * - ``filter_bank.lef``
      - abstract of the bank as the top places it, with pins, VDD and VSS on M5, and obstructions on M1 to M5
      - ``flow/stages/abstract.tcl`` on the bank's final database
    * - ``home_agent_slow.lib``, ``home_agent_typical.lib``, ``home_agent_fast.lib``
      - timing of the top at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with its clock tree and
        extracted wires, one corner loaded in each session, without ``set_driving_cell``
-     - as the top's abstract
+     - ``flow/stages/abstract.tcl`` on the top's final database, with the bank's routed views
    * - ``filter_bank_slow.lib``, ``filter_bank_typical.lib``, ``filter_bank_fast.lib``
      - timing of the bank at the same corners, as the top was timed with it
      - as the bank's abstract
@@ -522,6 +739,12 @@ manifest, and nothing else. All of them come from the layouts and whole sign-off
      - constraints of each level in each mode as sign-off timed them at SS, in ps and fF, with the port budgets counted
        from a register's clock pin
      - the level's whole sign-off run, written in the libraries' units by ``flow/stages/views.tcl``
+   * - ``home_agent_scan.def``, ``filter_bank_scan.def``
+     - scan chains of each level as routed (section Test)
+     - ``flow/stages/scan_def.tcl`` on each final database, checked by ``scripts/check_scan_def.py``
+   * - ``spare_cells.tsv``
+     - every spare cell of both levels with its master, place and pin nets (section Spare cells)
+     - ``scripts/spare_map.py`` on each final DEF
    * - ``manifest.tsv``
      - hash, purpose and origin of every file
      - ``make views``
@@ -529,11 +752,76 @@ manifest, and nothing else. All of them come from the layouts and whole sign-off
 The chip places ``home_agent`` alone. The bank's views serve hierarchical analysis of the top, and the top's GDS
 already holds the banks.
 
-The top's abstract obstructs every routing layer from M1 to M9 and the Pad layer over the whole outline, because it is
-written with ``write_abstract_lef -bloat_occupied_layers``, and its VDD and VSS pins are the M9 straps. The chip can
-route nothing over the tile, and must land its grid on the M9 pins. The keep-out lies inside the obstructions as well,
-so the process monitor and thermal diode, and any via from the Pad layer onto the straps, fall inside them. The chip
-needs an abstract with those areas cut out, which we have not made.
+The bank's abstract is the router's own (``write_abstract_lef -bloat_occupied_layers``, kept to the routing layers),
+which obstructs M1 to M5 over the whole bank. That is all the top needs, and the top's floorplan was made with it. The
+top's abstract is our own, because the router's obstructs every layer over the whole outline, the keep-out and the Pad
+layer included. ``flow/home_agent/abstract.tcl`` writes it from the final database, taking the pins from the block's
+terminals and the supply straps, and deciding each layer by what the layout holds on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Layer
+     - What the layout holds
+     - The abstract
+   * - M1 to M7
+     - the banks, the SRAMs and the band's cells, signal routes (M2 to M7), and the rails and straps of the grid
+     - obstructed over the core outside the keep-out, and in the margin over the extent of what the layout holds there
+   * - V1 to V7
+     - vias
+     - no obstruction, since every via lies under an obstructed metal layer
+   * - M8
+     - 26 VDD and 27 VSS horizontal straps, 1.6 um wide, and nothing else
+     - the straps are the ``VDD`` and ``VSS`` pins, and the tracks between them are free
+   * - V8
+     - 2,049 arrays of 14 x 14 cuts, one where an M8 strap crosses an M9 strap of its rail
+     - obstructed over each array, inside the crossing
+   * - M9
+     - 39 vertical straps a rail, 1.6 um wide, and nothing else
+     - as M8
+   * - V9, Pad
+     - nothing
+     - free
+
+In the 2.16 um margin outside the core, M2 to M7 are obstructed on the west edge where the wires to the AXI4-Lite,
+clock, reset and scan pins run (y = 210.4 to 259.7 um), and M3 to M7 on the north edge, where the wires to the mesh
+pins and the ends of the straps run. M1 and M2 have a 9 nm strip north of the core, where the last rail reaches
+y = 266.499 um. The east and south margins are free on every layer. The straps of a rail lie 10 um apart, so between
+the straps of one layer there are gaps of 1.6 um (VSS to VDD) and 5.2 um (VDD to VSS) in turn. V8 is obstructed because
+neither of its metal layers is, so the chip could place its own V8 cuts beside the straps.
+
+The chip can therefore route on M8 and M9 between the straps, land its feed vias from the Pad layer on the M9 pins at
+the feed points of section Power, and use the keep-out on every layer. The 486 signal pins have the same shapes as in
+the router's abstract of release 1.0.
+
+``make views`` checks both abstracts against their layouts' DEFs (``scripts/check_abstract.py``) before it copies
+either into the folder. The check fails on any pin or obstruction of the top in the keep-out, any shape on the Pad
+layer, and any pin, signal or supply, whose shapes or layers differ from the layout's. The layout's supply pins are
+the bank's M5 terminals and the top's M8 and M9 straps. ``make test-check-abstract`` shows it failing on copies of the
+top's abstract with an obstruction on Pad, a rectangle in the keep-out, a signal pin moved by 0.128 um, and the VDD
+straps of M8 put on M7, and on a file that is missing. In a development run on the 1.0 layout the new abstract passed
+every item, and the 1.0 abstract failed four:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Item
+     - 1.0 abstract
+     - Why
+   * - keep-out
+     - FAIL
+     - M1 to M9 and Pad obstructed over the whole outline, 10 shapes in the keep-out
+   * - Pad
+     - FAIL
+     - one obstruction over the whole outline
+   * - supply pins ``VDD`` and ``VSS``
+     - FAIL, FAIL
+     - nothing on M8, only the M9 straps
+   * - outline, signal pins, and every item of the bank
+     - pass
+     -
 
 These figures rest on the SRAMs' views, which hold a typical corner only, and are estimates:
 
@@ -552,12 +840,12 @@ Not run or estimated
 - Current density of the grid is not judged by sign-off, and we checked no electromigration.
 - Insertion delays at the typical and fast corners come only from the Liberty views. Only the slow corner has a run
   figure.
-- No offset between the ``clk`` and ``axi_clk`` pins was timed.
 - Sign-off's extraction for ASAP7 has one set of rules, so the three SPEF files of each level are one extraction and
   are the same file.
 - ASAP7 has no antenna rules, so no antenna check ran.
 - The cycle of the first request credit after ``rst_n`` is counted from the RTL, not measured.
 - Capture (``scan_en`` low with ``test_mode`` high) is not a mode of its own in the constraints, and capture at speed
   was not timed. No ATPG was run, so there is no pattern count or fault coverage.
-- No scan chain description is among the views. The chain records stay in the flow's build folder.
-- The top's abstract covers the keep-out and the Pad layer with obstructions, as above.
+- The scan DEF gives the order of each chain and the tables its inversion at ``scan_out``, but nothing in the views
+  gives the polarity at each flop. No ATPG tool has read the scan DEF files.
+- The top's abstract was checked against its own layout only. No chip-level placement, route or DRC has read it.

@@ -262,16 +262,17 @@ Clocking
 rate, so each of its rising edges coincides with every other rising edge of ``clk``. Both enter on the west edge. The
 top's ``clk`` tree runs along the band to each bank's clock pin and the top's registers. The tree builder balances a
 bank's pin against the latest clock path of the bank's view, which ends at an SRAM, while the bank's registers sit
-216 ps behind the pin at SS on average, so buffers ahead of each bank's pin then bring the banks' registers to the
-top's. The bound is 30 ps at SS between the mean arrivals, the skew target of the trees. ``axi_clk`` gets its own small tree to the AXI4-Lite registers, built to the same
+farther behind the pin, 213 ps at SS on average. Buffers ahead of each bank's pin then bring the banks' registers to
+the top's. The bank's view step records that mean insertion delay, and the top's clock script reads it, so a change
+to the bank's tree reaches the top's buffers without a figure set by hand. The bound is 30 ps at SS between the mean arrivals, the skew target of the trees. ``axi_clk`` gets its own small tree to the AXI4-Lite registers, built to the same
 insertion delay as the ``clk`` tree, and paths between the two clocks are timed as synchronous. Commands from the AXI
 domain into the ``clk`` domain are levels or toggles, because an ``axi_clk`` cycle lasts two ``clk`` cycles, and the
 counters count in the ``clk`` domain.
 
 In scan shift both clock pins are driven at 100 MHz. Every flop is a mux-D scan flop, the clock gates take ``scan_en``
 on their test enable, and the reset synchronizers are bypassed by ``test_mode``. No chain mixes clocks, so no lockup
-latch is needed. Chains are stitched by placement. The bank has four chains of 1,317 or 1,318 flops, and the top has
-20 chains:
+latch is needed. Chains are stitched by placement, spare flops included (see Spare cells). The bank has four chains
+of 1,324 or 1,325 flops, and the top has 20 chains:
 
 .. list-table::
    :header-rows: 1
@@ -284,14 +285,14 @@ latch is needed. Chains are stitched by placement. The bank has four chains of 1
      - Length
    * - 0 to 15
      - ``clk``
-     - one bank chain, 1,317 or 1,318
-     - 233 to 235, placed near the bank's scan pins
-     - 1,551 or 1,552
+     - one bank chain, 1,324 or 1,325
+     - 234 or 235, placed near the bank's scan pins
+     - 1,558 or 1,559
    * - 16 to 18
      - ``clk``
      -
-     - 1,551 or 1,552
-     - 1,551 or 1,552
+     - 1,559
+     - 1,559
    * - 19
      - ``axi_clk``
      -
@@ -301,9 +302,9 @@ latch is needed. Chains are stitched by placement. The bank has four chains of 1
 Chain 4b + k enters ``u_bank<b>`` at its ``scan_in[k]`` and leaves it at ``scan_out[k]``, as the RTL connects the
 ports, and the layout puts a segment of the top's flops between the bank's ``scan_out[k]`` and the port. The segment
 follows the bank rather than leading into it because the equivalence checks compare every bank input with the RTL,
-and the RTL drives the bank's ``scan_in`` from the port. The top's 8,402 ``clk`` flops are shared out so that, with
-the banks' 21,076, all 19 ``clk`` chains differ by one flop at most. A pattern then takes 1,552 shift cycles
-(15.5 us at 100 MHz), where it took 2,801 when the top's ``clk`` flops stood on three chains of their own. The
+and the RTL drives the bank's ``scan_in`` from the port. The top's 8,432 ``clk`` flops are shared out so that, with
+the banks' 21,188, all 19 ``clk`` chains differ by one flop at most. A pattern then takes 1,559 shift cycles
+(15.6 us at 100 MHz), where it took 2,801 when the top's ``clk`` flops stood on three chains of their own. The
 ``axi_clk`` chain stays short, because joining it to the others would need lockup latches between the clocks.
 
 Power
@@ -325,6 +326,30 @@ The 3% static drop is shared between the levels, since their drops add: 0.5% ins
 why the top's drop is run in the first full pass.
 
 Cells are LVT, with SLVT only where timing repair needs it and at most 35% of cells at each level.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after release can be made in the metal and via layers alone. A
+cluster is two rows, about 3.3 x 0.54 um:
+
+- a NAND2, NOR2, XOR2, inverter, buffer, AOI21, OAI21 and AO22 on one row, every input tied to the row's tie-low cell
+  and every output open. The kit has no 2:1 mux, so the AO22 with the cluster's inverter on the select makes one.
+- two scan flops (``SDFHx1``, the design's own kind) on the row above, with their data input on the row's tie-low cell.
+
+The bank takes 14 clusters, 140 cells or about 0.5% of its 26,700 routed cells, on an even lattice over its rows. The
+top takes 15 clusters, 150 cells or about 0.5% of its 30,000, at the points where a trial placement puts the most
+logic, kept one lattice pitch apart. The trial is discarded. The clusters are placed and fixed after the scan swap and
+ahead of global placement, so that the placer works around them, and their cells are named
+``spare_<cluster>_<cell>`` (``spare_3_nand2``, ``spare_3_flop0``) for a later ECO to find. Repair may neither size nor
+remove the gates and tie cells.
+
+The spare flops hang on the clock tree and the scan enable like every other flop, and the stitch stage puts them on
+the chains. A flop that an ECO takes into use is then already clocked with the skew of its neighbours and is tested
+by every shift, and the ECO only moves its data input and adds loads to its output, whose chain link stays. A spare
+flop left off the tree and the chains would need a clock branch and a chain link drawn in metal, and would be
+untestable until then. The cost is 28 clock pins in a bank and 30 at the top, which toggle in every mode, and 7 more
+flops on each bank chain. The spare gates are not tested, since their outputs reach nothing.
 
 RTL freeze
 ----------

@@ -47,6 +47,11 @@ in [runs/](runs/README.rst).
 The SRAM views are typical only, so every slack that crosses an SRAM, and the power and drop, are estimates, with a
 10% derate on the SRAMs' delays.
 
+In progress, release 1.1: spare-cell clusters at both levels, the top's own abstract with the keep-out and the Pad
+layer free, a scan DEF of each level, the map of spare cells among the views, the largest clock offset between `clk`
+and `axi_clk`, and the banks' insertion delay read by the top's clock script. Both levels are laid out again with the
+spare cells; the figures below stay those of release 1.0 until the release run.
+
 Closed: the specification and its protocol models, the RTL of both levels, the bench with every run passing on the
 RTL and on both levels' netlists, coverage (100% of lines and branches at both levels, two unreachable arms excluded
 at the top) and mutants (bank 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20), constraints for both modes, both
