@@ -92,7 +92,7 @@ synth-home_agent: $(FLOW_BUILD)/home_agent/synth.v
 # Each saves a database and a DEF. A stage's key chains on its input's key and holds only the files that the
 # stage reads, so a change restarts the flow at the first stage that reads the changed file.
 FLOW_LIB := flow/lib/stage.tcl flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/reports.tcl
-stage_files_floorplan = flow/$(1)/floorplan.tcl
+stage_files_floorplan = flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/pins.tsv)
 stage_files_scan = flow/lib/scan.tcl
 stage_files_place = flow/lib/spares.tcl
 stage_files_stitch = flow/lib/scan.tcl

@@ -135,17 +135,30 @@ check_supplies
 
 # PINS
 # Mesh ports on the north edge over the middle of the band. AXI4-Lite, clocks, resets and scan on the west
-# edge of the band, the clocks in its middle.
-set west_middle [expr {($bank_north + $die_height) / 2}]
-# place_pin takes the pin's centre, which lies half the pin's length inside the edge. The clock pins have the
-# least width that M6's width table allows, each on an M6 track.
-set clock_y [expr {round(($west_middle - 0.016) / 0.064) * 0.064 + 0.016}]
-place_pin -pin_name clk -layer M6 -location [list 0.32 [expr {$clock_y - 0.96}]] -pin_size {0.64 0.032}
-place_pin -pin_name axi_clk -layer M6 -location [list 0.32 [expr {$clock_y + 0.96}]] -pin_size {0.64 0.032}
-set_io_pin_constraint -region top:[expr {$middle - 100}]-[expr {$middle + 100}] -pin_names [get_ports mesh_*]
-set_io_pin_constraint -region left:[expr {$bank_north + 2}]-[expr {$die_height - 2}] \
-    -pin_names [get_ports {s_axi_* rst_n axi_rst_n scan_* test_mode}]
-foreach interface {{mesh_req_*} {mesh_snp_*} {mesh_srsp_*} {mesh_cmp_*} {s_axi_*} {rst_n axi_rst_n scan_* test_mode}} {
-    set_io_pin_constraint -group -pin_names [get_ports $interface]
+# edge of the band, the clocks in its middle, each on the least width that M6's width table allows. The pins
+# stand where release 1.0 put them, which the chip's floorplan takes from its abstract: pins.tsv holds each
+# pin's layer and shape, written from that release's final layout by scripts/pin_plan.py. A pin placer would
+# move them with every change of the netlist.
+set block [ord::get_db_block]
+set file [open $flow_block_dir/pins.tsv]
+set placed 0
+foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign [split $line \t] name layer_name xmin ymin xmax ymax
+    set bterm [$block findBTerm $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+        error "pins: $name on $layer_name names no port or no layer"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer {*}[lmap value [list $xmin $ymin $xmax $ymax] { ord::microns_to_dbu $value }]
+    $pin setPlacementStatus FIRM
+    incr placed
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+close $file
+foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial] && ![llength [$bterm getBPins]]} {
+        error "pins: [$bterm getName] has no place in pins.tsv"
+    }
+}
+puts "pins: $placed signal pins placed from pins.tsv"
