@@ -5,8 +5,8 @@ Soapstone-HA integration notes
 chip places once at each of its 32 mesh stops. It holds four copies of the hardened partition ``filter_bank`` and the
 top's own logic with its two retry-list SRAMs, 38 SRAM macros in all. It runs at 900 MHz on ``clk``, with an AXI4-Lite
 slave on ``axi_clk`` at 450 MHz, divided from the same source. These notes give what the chip needs to place, feed,
-clock, constrain, reset and test it. Figures come from run ``signoff-3`` (`runs/signoff-3.rst
-<../runs/signoff-3.rst>`_), release 1.0, in which both levels give SIGNOFF PASS, unless the text says otherwise.
+clock, constrain, reset and test it. Figures come from run ``signoff-4`` (`runs/signoff-4.rst
+<../runs/signoff-4.rst>`_), release 1.1, in which both levels give SIGNOFF PASS, unless the text says otherwise.
 
 Outline
 -------
@@ -36,7 +36,7 @@ the abstract states no symmetry, so the chip places it unrotated and unmirrored,
 
 The south-east corner holds a keep-out of 30 x 30 um, from (366.144, 0) to (396.144, 30) um, for the tile's process
 monitor and thermal diode. The layout has a placement blockage and an obstruction on every routing layer there, and
-nothing of the block stands inside it (``make check-targets``, run ``signoff-3``). ``u_bank3`` is raised 32.4 um to
+nothing of the block stands inside it (``make check-targets``, run ``signoff-4``). ``u_bank3`` is raised 32.4 um to
 clear it, the M9 straps above it start at y = 31 um, and the M8 straps at its heights end by x = 361.92 um. The
 abstract holds no pin or obstruction there on any layer, so the chip can place the process monitor and thermal diode
 in the keep-out and reach them from the south and east edges. The layout's own blockages there are not part of the
@@ -48,6 +48,9 @@ Pins
 The mesh links lie on the north edge and everything else on the west edge. The table gives each group from east to
 west on the north edge and from north to south on the west edge, with its span in x on the north edge and in y on the
 west edge. The pins' shapes in the abstract ``home_agent.lef`` and in the final DEF agree for all 486 signal pins.
+They are the pins of release 1.0. The floorplan places each from the pin plan ``flow/home_agent/pins.tsv``, which
+``scripts/pin_plan.py`` wrote from that release's final layout, because a pin placer moves pins with every change of
+the netlist. A first layout of this release, placed by the pin placer, had moved 440 of them.
 
 .. list-table::
    :header-rows: 1
@@ -243,34 +246,57 @@ against 0.70 V at the typical corner.
      - 0.5%
      - VDD 0.484% (3.39 mV), VSS 0.492% (3.45 mV), at ``u_payload_ram``
      - its M5 pins
-     - ``signoff-3``
+     - ``signoff-4``
    * - ``home_agent``
      - 2.5%
      - VDD 2.229% (15.6 mV, at ``u_bank1``), VSS 1.719% (12.0 mV, at ``u_bank3``)
      - 270 M9 points a rail
-     - ``signoff-3``
+     - ``signoff-4``
 
-The two add to at most 2.72% of VDD and 2.21% of VSS, within the 3%. At the top each bank draws the 43.34 mW of its
+The two add to at most 2.71% of VDD and 2.21% of VSS, within the 3%. At the top each bank draws the 43.35 mW of its
 own sign-off run, so most of the top's drop lies on the way to the banks' pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 22 28
-
-   * - Level
-     - Power (mW)
-     - Run
-   * - ``filter_bank``, each of four
-     - 43.34
-     - ``signoff-3``
-   * - ``home_agent``, with the four banks
-     - 188.0
-     - ``signoff-3``
 
 Power is sign-off's, at the typical corner on the bench's sustained workload (``test=workload``, 14.9 us in which every
 pair reads lines that the filter tracks, one request offered a cycle). The activity comes from a simulation without cell
-delays, so glitch power is left out. The SRAMs' part is what their typical Liberty and the specification's 2.0 mW per 256x64 and 0.5 mW per
-32x46 give, so every figure in this section is an estimate.
+delays, so glitch power is left out. Sign-off gives each level's power in these parts (run ``signoff-4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part (mW)
+     - ``filter_bank``, each of four
+     - ``home_agent``, with the four banks
+   * - Clock
+     - 0.97
+     - 2.64
+   * - Sequential
+     - 1.53
+     - 2.22
+   * - Combinational
+     - 1.17
+     - 1.07
+   * - Macro
+     - 39.68
+     - 182.49
+   * - Total
+     - 43.35
+     - 188.42
+   * - Leakage, within the parts above
+     - 1.21
+     - 0.32
+
+For each SRAM, sign-off adds the specification's 2.0 mW per 256x64 and 0.5 mW per 32x46 to the power that its typical
+Liberty gives. A bank's macro part therefore holds 8 x 2.0 + 0.5 = 16.5 mW from the specification on top of
+39.68 - 16.5 = 23.18 mW from the Liberty. The top's macro part holds its two retry-list 256x64, with 4.0 mW from the
+specification and 5.10 mW from the Liberty, and each bank counted with the 43.35 mW total of its own run. Both figures
+are summed for every SRAM, and the static drop above follows from that sum, so the power and the drop are conservative
+estimates.
+
+Leakage is another view of the same power, not a part of its own. Sign-off also splits the power into internal,
+switching and leakage power (bank 24.06, 1.58 and 1.21 mW, top 8.64, 2.06 and 0.32 mW). These three add up to the
+Liberty's power alone, 26.85 mW in a bank and 11.02 mW at the top, without the specification's SRAM figures and, at
+the top, without the banks.
 
 Clocks
 ------
@@ -296,25 +322,25 @@ worst paths between the clocks at FF limit the offset each way:
      - Limiting path (hold at FF)
      - Slack, pins aligned (ps)
    * - after ``clk``
-     - 45
-     - ``u_counters.count[251]`` (``clk``) to ``u_axi_slave.s_axi_rdata[27]`` (``axi_clk``)
-     - 45.1
+     - 39
+     - ``u_counters.count[6]`` (``clk``) to ``u_axi_slave.s_axi_rdata[6]`` (``axi_clk``)
+     - 39.97
    * - before ``clk``
-     - 18
-     - ``u_registers.clear_toggle`` (``axi_clk``) to ``u_counters.clear_seen`` (``clk``)
-     - 18.2
+     - 37
+     - ``u_registers.register_active`` (``axi_clk``) to ``u_counters.count[164]`` (``clk``)
+     - 37.20
 
-These figures come from a development run on the 1.0 layout, with the netlists and parasitics of run ``signoff-3``.
-Each is the slack rounded down to a whole ps, with no margin. At SS the paths between the clocks have at least 59.2 ps
-of hold slack and 204.1 ps of setup slack, so FF sets both figures.
-``make check-clock-offset`` derives both offsets and then times the design flat with ``axi_clk`` moved by each. It
-passes setup and hold on every path at both corners, with 0.1 ps of hold slack left at FF for the later pin and 0.2 ps
-for the earlier one. The chip's clock generator and trees must keep ``axi_clk`` within these bounds of ``clk`` at the
-pins. Scan shift was not timed with an offset.
+These figures come from ``make check-clock-offset`` in run ``signoff-4``. Each offset is the slack rounded down to a
+whole ps, with no margin. At SS the paths between the clocks have at least 76.0 ps of hold slack and 200.2 ps of
+setup slack, so FF sets both figures. The check derives both offsets and then times the design flat with ``axi_clk``
+moved by each. It passes setup and hold on every path at both corners, with 1.0 ps of hold slack left at FF for the
+later pin and 0.2 ps for the earlier one. The chip's clock generator and trees must keep ``axi_clk``
+within these bounds of ``clk`` at the pins. Scan shift was not timed with an offset.
 
 The ``clk`` tree runs along the band to the banks' clock pins and the top's registers. A chain of buffers at the
-``axi_clk`` pin brings that clock's mean latency to ``clk``'s (``flow/home_agent/clock.tcl``), so that paths between
-the two clocks see no more skew than paths within one.
+``axi_clk`` pin brings that clock's mean latency close to ``clk``'s (``flow/home_agent/clock.tcl``), so that paths
+between the two clocks see little more skew than paths within one. In run ``signoff-4`` it arrives 3.2 ps after
+``clk`` at the top's registers at SS.
 
 .. list-table::
    :header-rows: 1
@@ -324,27 +350,27 @@ the two clocks see no more skew than paths within one.
      - ``clk``, pin to registers (ps)
      - ``axi_clk``, pin to registers (ps)
    * - SS, 0.63 V, 100 C
-     - 382.9 to 484.6
-     - 446.1 to 456.3
+     - 372.8 to 460.3
+     - 425.2 to 435.0
    * - TT, 0.70 V, 25 C
-     - 291.4 to 369.0
-     - 332.0 to 339.2
+     - 287.6 to 353.3
+     - 316.7 to 323.9
    * - FF, 0.77 V, 0 C
-     - 238.2 to 303.4
-     - 263.5 to 269.0
+     - 233.7 to 292.4
+     - 251.5 to 257.2
 
 These are the minimum and maximum clock tree paths of the top's Liberty views at an input transition of 20 ps, without
-the driver. At the slow corner the flat timing of run ``signoff-3``, with the constraints' driver
-(``BUFx4_ASAP7_75t_L``) and the 5% late derate, puts the mean arrival of ``clk`` at 478.5 ps at the top's registers and
-477.7 ps at the banks', and of ``axi_clk`` at 476.5 ps. Buffers ahead of each bank's clock pin (``flow/home_agent/clock.tcl``)
+the driver. At the slow corner the flat timing of run ``signoff-4``, with the constraints' driver
+(``BUFx4_ASAP7_75t_L``) and the 5% late derate, puts the mean arrival of ``clk`` at 450.9 ps at the top's registers and
+460.2 ps at the banks', and of ``axi_clk`` at 454.1 ps. Buffers ahead of each bank's clock pin (``flow/home_agent/clock.tcl``)
 hold the banks' registers to the top's. No run record gives the typical and fast corners, so for those
 the Liberty is the only source. We did not take figures from the flow's skew reports, which give only the worst pair at
 the slow corner.
 
 The top's Liberty views (``home_agent_slow.lib``, ``home_agent_typical.lib``, ``home_agent_fast.lib``) mark both clock
 pins ``clock : true`` and give each a ``min_clock_tree_path`` and a ``max_clock_tree_path`` table, a minimum pulse width
-and a minimum period. The minimum period of ``clk`` is 1,011.8 ps at SS, 744.9 ps at TT and 603.7 ps at FF, and of
-``axi_clk`` 774.2, 549.3 and 423.8 ps. Every port arc is related to one of the two clocks. The mesh ports,
+and a minimum period. The minimum period of ``clk`` is 1,035.9 ps at SS, 757.1 ps at TT and 612.9 ps at FF, and of
+``axi_clk`` 721.4, 513.2 and 402.0 ps. Every port arc is related to one of the two clocks. The mesh ports,
 ``scan_in[18:0]`` and ``scan_out[18:0]`` relate to ``clk``, the AXI4-Lite ports, ``scan_in[19]`` and ``scan_out[19]`` to
 ``axi_clk``, and ``scan_en`` and ``test_mode`` to both. ``rst_n`` has setup checks against both clocks and ``axi_rst_n``
 against ``axi_clk``, with no hold checks. The Liberty says nothing of the phase between the clocks, so the chip's
@@ -411,8 +437,9 @@ the 10 ns cycle. The reset pins are asynchronous, so their paths are bounded wit
 Note that the budgets count from the mean arrival of the clock at the top's registers, not from the clock pin. The
 handed-off SDC names the clock pin of one register, which sign-off picked at the slow corner to stand for the mean, as
 the reference of every port delay. An input delay of 420 ps therefore assumes that the mesh stop launches on a clock
-that arrives with the home's registers' (about 450 ps after the ``clk`` pin at SS). The chip must balance the mesh
-stop's and the AXI4-Lite master's clocks to the home's insertion delay, or take the difference out of these budgets.
+that arrives with the home's registers' (421 ps after the ``clk`` pin at SS in sign-off's timing of run
+``signoff-4``). The chip must balance the mesh stop's and the AXI4-Lite master's clocks to the home's insertion
+delay, or take the difference out of these budgets.
 
 Resets
 ------
@@ -486,7 +513,7 @@ other inputs low.
 The top has 20 chains. Chain 4b + k enters ``u_bank<b>`` at its ``scan_in[k]``, runs through the bank's chain k and
 leaves at the bank's ``scan_out[k]`` into a segment of the top's ``clk`` flops placed near that bank, which ends at
 the top's ``scan_out[4b + k]``. Chains 16 to 18 run through the top's ``clk`` flops alone, and chain 19 holds the 73
-``axi_clk`` flops. The top holds 8,402 ``clk`` flops and each bank 5,269.
+``axi_clk`` flops. The top holds 8,432 ``clk`` flops and each bank 5,297, the spare flops included.
 
 ``make views`` hands the chains off as a scan DEF of each level, ``filter_bank_scan.def`` and
 ``home_agent_scan.def`` (DEF 5.8, section ``SCANCHAINS``), which ``flow/stages/scan_def.tcl`` traces from the
@@ -499,11 +526,11 @@ top through the bank's netlist, and compares it with the scan DEF element by ele
 (``scripts/check_scan_def.py``). ``make test-check-scan-def`` shows it failing on a copy of the bank's scan DEF with
 two flops of one chain swapped.
 
-Each flop passes on the complement of what it holds, and three of the bank's chains also pass inverters that
+Each flop passes on the complement of what it holds, and two of the bank's chains also pass inverters that
 synthesis and timing repair put on flop outputs. A chain inverts when its flops and inverters together are odd. Every
 chain has an even number of inverters, so a chain inverts exactly when its length is odd. The tables give each
 chain's length, its inverters and whether ``scan_out`` carries the complement of the bit shifted in. The figures come
-from the check in ``make views`` in a development run on the 1.0 layout, which is the layout of run ``signoff-3``.
+from the check in ``make views`` in run ``signoff-4``.
 
 .. list-table::
    :header-rows: 1
@@ -514,21 +541,21 @@ from the check in ``make views`` in a development run on the 1.0 layout, which i
      - Inverters
      - Inverted at ``scan_out``
    * - 0
-     - 1,317
+     - 1,324
      - none
-     - yes
+     - no
    * - 1
-     - 1,317
-     - 16
-     - yes
+     - 1,324
+     - 2
+     - no
    * - 2
-     - 1,317
-     - 28
-     - yes
-   * - 3
-     - 1,318
+     - 1,324
      - 4
      - no
+   * - 3
+     - 1,325
+     - none
+     - yes
 
 .. list-table::
    :header-rows: 1
@@ -540,107 +567,107 @@ from the check in ``make views`` in a development run on the 1.0 layout, which i
      - Inverters
      - Inverted at ``scan_out``
    * - 0
-     - ``u_bank0`` chain 0 (1,317), then 234 of the top's
-     - 1,551
+     - ``u_bank0`` chain 0 (1,324), then 234 of the top's
+     - 1,558
      - none
-     - yes
+     - no
    * - 1
-     - ``u_bank0`` chain 1 (1,317), then 234 of the top's
-     - 1,551
-     - 16
+     - ``u_bank0`` chain 1 (1,324), then 235 of the top's
+     - 1,559
+     - 2
      - yes
    * - 2
-     - ``u_bank0`` chain 2 (1,317), then 235 of the top's
-     - 1,552
-     - 28
-     - no
-   * - 3
-     - ``u_bank0`` chain 3 (1,318), then 233 of the top's
-     - 1,551
+     - ``u_bank0`` chain 2 (1,324), then 235 of the top's
+     - 1,559
      - 4
+     - yes
+   * - 3
+     - ``u_bank0`` chain 3 (1,325), then 234 of the top's
+     - 1,559
+     - none
      - yes
    * - 4
-     - ``u_bank1`` chain 0 (1,317), then 235 of the top's
-     - 1,552
+     - ``u_bank1`` chain 0 (1,324), then 235 of the top's
+     - 1,559
      - none
-     - no
+     - yes
    * - 5
-     - ``u_bank1`` chain 1 (1,317), then 234 of the top's
-     - 1,551
-     - 16
+     - ``u_bank1`` chain 1 (1,324), then 235 of the top's
+     - 1,559
+     - 2
      - yes
    * - 6
-     - ``u_bank1`` chain 2 (1,317), then 235 of the top's
-     - 1,552
-     - 28
-     - no
-   * - 7
-     - ``u_bank1`` chain 3 (1,318), then 233 of the top's
-     - 1,551
+     - ``u_bank1`` chain 2 (1,324), then 235 of the top's
+     - 1,559
      - 4
+     - yes
+   * - 7
+     - ``u_bank1`` chain 3 (1,325), then 234 of the top's
+     - 1,559
+     - none
      - yes
    * - 8
-     - ``u_bank2`` chain 0 (1,317), then 235 of the top's
-     - 1,552
+     - ``u_bank2`` chain 0 (1,324), then 235 of the top's
+     - 1,559
      - none
-     - no
+     - yes
    * - 9
-     - ``u_bank2`` chain 1 (1,317), then 234 of the top's
-     - 1,551
-     - 16
+     - ``u_bank2`` chain 1 (1,324), then 235 of the top's
+     - 1,559
+     - 2
      - yes
    * - 10
-     - ``u_bank2`` chain 2 (1,317), then 235 of the top's
-     - 1,552
-     - 28
-     - no
-   * - 11
-     - ``u_bank2`` chain 3 (1,318), then 233 of the top's
-     - 1,551
+     - ``u_bank2`` chain 2 (1,324), then 235 of the top's
+     - 1,559
      - 4
+     - yes
+   * - 11
+     - ``u_bank2`` chain 3 (1,325), then 234 of the top's
+     - 1,559
+     - none
      - yes
    * - 12
-     - ``u_bank3`` chain 0 (1,317), then 235 of the top's
-     - 1,552
+     - ``u_bank3`` chain 0 (1,324), then 235 of the top's
+     - 1,559
      - none
-     - no
+     - yes
    * - 13
-     - ``u_bank3`` chain 1 (1,317), then 234 of the top's
-     - 1,551
-     - 16
+     - ``u_bank3`` chain 1 (1,324), then 235 of the top's
+     - 1,559
+     - 2
      - yes
    * - 14
-     - ``u_bank3`` chain 2 (1,317), then 235 of the top's
-     - 1,552
-     - 28
-     - no
-   * - 15
-     - ``u_bank3`` chain 3 (1,318), then 233 of the top's
-     - 1,551
+     - ``u_bank3`` chain 2 (1,324), then 235 of the top's
+     - 1,559
      - 4
+     - yes
+   * - 15
+     - ``u_bank3`` chain 3 (1,325), then 234 of the top's
+     - 1,559
+     - none
      - yes
    * - 16
      - the top's ``clk`` flops
-     - 1,552
+     - 1,559
      - none
-     - no
+     - yes
    * - 17
      - the top's ``clk`` flops
-     - 1,551
+     - 1,559
      - none
      - yes
    * - 18
      - the top's ``clk`` flops
-     - 1,552
+     - 1,559
      - none
-     - no
+     - yes
    * - 19
      - the top's ``axi_clk`` flops
      - 73
      - none
      - yes
 
-A pattern takes 1,552 shift cycles, the longest chain (15.5 us at 100 MHz). For a chain of length L, count the cycle
+A pattern takes 1,559 shift cycles, the longest chain (15.6 us at 100 MHz). For a chain of length L, count the cycle
 that ends with the first rising edge of the shift as cycle 1. The bit applied at ``scan_in`` in cycle n is strobed at
 ``scan_out`` in cycle n + L, as applied or inverted as the table gives. The first L bits strobed are the chain's
 earlier contents, those of its last flop first. After L cycles the flop at place p of the ``ORDERED`` list, counted
@@ -648,11 +675,11 @@ from ``scan_in``, holds the bit applied in cycle L + 1 - p. Whether it holds tha
 the flops and inverters ahead of it, which the scan DEF doesn't give. The netlist gives them, and the flow's chain
 records (``scan_chains.txt``) list each flop's polarity.
 
-``make check-scan-shift`` shifted a pattern through every chain of both levels' netlists in run ``signoff-3`` and
-found each ``scan_out`` as the table gives it. In the development run we also read both ``SCANCHAINS`` sections,
-merged into each level's final DEF, with OpenROAD's DEF reader, which found every chain with all its elements. Before
-the chains were balanced, the top's ``clk`` flops stood on chains 16 to 18 alone (2,800 or 2,801 flops), and a
-pattern took 2,801 shift cycles.
+``make check-scan-shift`` shifted a pattern through every chain of both levels' netlists in run ``signoff-4`` and
+found each ``scan_out`` as the table gives it. In a development run on the 1.0 layout we also read both
+``SCANCHAINS`` sections, merged into each level's final DEF, with OpenROAD's DEF reader, which found every chain with
+all its elements. That reading was not repeated on the layouts of run ``signoff-4``. Before the chains were balanced,
+the top's ``clk`` flops stood on chains 16 to 18 alone (2,800 or 2,801 flops), and a pattern took 2,801 shift cycles.
 
 Spare cells
 -----------
@@ -680,7 +707,7 @@ moves only the data input and the output's loads. The plan's section Spare cells
    * - ``home_agent``
      - 15
      - 150, of which 30 flops
-     - 0.50% of 29,989
+     - 0.46% of 32,757
      - in the band, where a trial placement put the most logic
 
 Every spare cell is named ``spare_<cluster>_<cell>``, with ``<cell>`` one of ``nand2``, ``nor2``, ``xor2``, ``inv``,
@@ -688,8 +715,8 @@ Every spare cell is named ``spare_<cluster>_<cell>``, with ``<cell>`` one of ``n
 ``spare_<cluster>_flop_tie``. They are fixed in place, and the gates and tie cells are marked don't-touch in the
 databases. ``spare_cells.tsv`` among the views lists each with its level, master, place in its level's coordinates
 and the nets on its pins. A bank's spares are listed once in the bank's coordinates and stand in each of the four
-banks. The figures come from the development layouts of this release and are brought to its sign-off run in the run
-record.
+banks. The figures come from ``spare_cells.tsv`` and the flow's final reports in run ``signoff-4``. Each cluster also
+has its two tie cells, which the table doesn't count.
 
 Hand-off views
 --------------
@@ -785,23 +812,23 @@ terminals and the supply straps, and deciding each layer by what the layout hold
      - free
 
 In the 2.16 um margin outside the core, M2 to M7 are obstructed on the west edge where the wires to the AXI4-Lite,
-clock, reset and scan pins run (y = 210.4 to 259.7 um), and M3 to M7 on the north edge, where the wires to the mesh
-pins and the ends of the straps run. M1 and M2 have a 9 nm strip north of the core, where the last rail reaches
+clock, reset and scan pins run (y = 210.4 to 259.7 um), and on the north edge, where the wires to the mesh pins and
+the ends of the straps run. M1 has a 9 nm strip north of the core, where the last rail reaches
 y = 266.499 um. The east and south margins are free on every layer. The straps of a rail lie 10 um apart, so between
 the straps of one layer there are gaps of 1.6 um (VSS to VDD) and 5.2 um (VDD to VSS) in turn. V8 is obstructed because
 neither of its metal layers is, so the chip could place its own V8 cuts beside the straps.
 
 The chip can therefore route on M8 and M9 between the straps, land its feed vias from the Pad layer on the M9 pins at
 the feed points of section Power, and use the keep-out on every layer. The 486 signal pins have the same shapes as in
-the router's abstract of release 1.0.
+the abstract of release 1.0, since the floorplan places them from the pin plan of that release (see Pins).
 
 ``make views`` checks both abstracts against their layouts' DEFs (``scripts/check_abstract.py``) before it copies
 either into the folder. The check fails on any pin or obstruction of the top in the keep-out, any shape on the Pad
 layer, and any pin, signal or supply, whose shapes or layers differ from the layout's. The layout's supply pins are
 the bank's M5 terminals and the top's M8 and M9 straps. ``make test-check-abstract`` shows it failing on copies of the
 top's abstract with an obstruction on Pad, a rectangle in the keep-out, a signal pin moved by 0.128 um, and the VDD
-straps of M8 put on M7, and on a file that is missing. In a development run on the 1.0 layout the new abstract passed
-every item, and the 1.0 abstract failed four:
+straps of M8 put on M7, and on a file that is missing. In run ``signoff-4`` both abstracts passed every item. In a
+development run on the 1.0 layout the new abstract passed every item, and the 1.0 abstract failed four:
 
 .. list-table::
    :header-rows: 1

@@ -210,7 +210,7 @@ counts the synthesized netlist's cells with buffers and tie cells left out, and 
 
    * - Level
      - Estimate
-     - Sign-off's count (``signoff-3``)
+     - Sign-off's count (``signoff-4``)
      - Planned size
    * - ``filter_bank``
      - 22,000 (28 tracker entries)
@@ -218,7 +218,7 @@ counts the synthesized netlist's cells with buffers and tie cells left out, and 
      - 44,000
    * - ``home_agent``
      - 21,000 (14,000 before the corrections above)
-     - 21,046
+     - 21,056
      - 28,000
 
 Bank area. The first synthesis gave 3,320 um2 of cells, and we first sized the core for 10% growth by the routed
@@ -252,8 +252,14 @@ Top
    two retry-list macros: the AXI4-Lite registers and the clock, reset and scan entry at the west end, then ingress and
    bank steering, the retry list and grant arbiter in the middle, and the snoop and completion egress beside their
    pins. Above ``u_bank3`` the band is only about 28 um tall, so the logic for that bank sits west of it. The mesh ports
-   lie on the north edge over the middle of the band, and AXI4-Lite, clocks, resets and scan on the west edge. Top
-   signals use M2 to M7 and cross the banks on M6 and M7.
+   lie on the north edge over the middle of the band, and AXI4-Lite, clocks, resets and scan on the west edge. Since
+   release 1.1 every signal pin is placed from a pin plan written from release 1.0's layout, so that the pins the chip
+   takes don't move with the netlist. Top signals use M2 to M7 and cross the banks on M6 and M7.
+
+The chip places the top by its own abstract, written from the final layout. It obstructs M1 to M7 over the core
+outside the keep-out, makes the M8 and M9 straps the ``VDD`` and ``VSS`` pins with the tracks between them free,
+obstructs V8 only where the straps cross, and leaves the keep-out and the Pad layer free on every layer, so that the
+chip can place its monitor there and land its feed vias on the M9 straps. The integration notes give it layer by layer.
 
 Clocking
 --------
@@ -262,12 +268,18 @@ Clocking
 rate, so each of its rising edges coincides with every other rising edge of ``clk``. Both enter on the west edge. The
 top's ``clk`` tree runs along the band to each bank's clock pin and the top's registers. The tree builder balances a
 bank's pin against the latest clock path of the bank's view, which ends at an SRAM, while the bank's registers sit
-farther behind the pin, 213 ps at SS on average. Buffers ahead of each bank's pin then bring the banks' registers to
-the top's. The bank's view step records that mean insertion delay, and the top's clock script reads it, so a change
-to the bank's tree reaches the top's buffers without a figure set by hand. The bound is 30 ps at SS between the mean arrivals, the skew target of the trees. ``axi_clk`` gets its own small tree to the AXI4-Lite registers, built to the same
-insertion delay as the ``clk`` tree, and paths between the two clocks are timed as synchronous. Commands from the AXI
-domain into the ``clk`` domain are levels or toggles, because an ``axi_clk`` cycle lasts two ``clk`` cycles, and the
-counters count in the ``clk`` domain.
+farther behind the pin, 213 ps at SS on average (run ``signoff-4``). Buffers ahead of each bank's pin then bring the
+banks' registers to the top's. The bank's view step records that mean insertion delay, and the top's clock script
+reads it, so a change to the bank's tree reaches the top's buffers without a figure set by hand. The bound is 30 ps at
+SS between the mean arrivals, the skew target of the trees. ``axi_clk`` gets its own small tree to the AXI4-Lite
+registers, built to the same insertion delay as the ``clk`` tree, and paths between the two clocks are timed as
+synchronous. Commands from the AXI domain into the ``clk`` domain are levels or toggles, because an ``axi_clk`` cycle
+lasts two ``clk`` cycles, and the counters count in the ``clk`` domain.
+
+The chip's clock generator may leave an offset between the two pins. Flat timing of the functional mode at SS and FF,
+with ``axi_clk``'s pin moved each way, passes with ``axi_clk`` up to 39 ps after ``clk`` and up to 37 ps before it
+(run ``signoff-4``, ``make check-clock-offset``). Hold at FF between the clocks sets both figures, so they belong to
+this layout and are measured again with each one.
 
 In scan shift both clock pins are driven at 100 MHz. Every flop is a mux-D scan flop, the clock gates take ``scan_en``
 on their test enable, and the reset synchronizers are bypassed by ``test_mode``. No chain mixes clocks, so no lockup
@@ -307,6 +319,10 @@ the banks' 21,188, all 19 ``clk`` chains differ by one flop at most. A pattern t
 (15.6 us at 100 MHz), where it took 2,801 when the top's ``clk`` flops stood on three chains of their own. The
 ``axi_clk`` chain stays short, because joining it to the others would need lockup latches between the clocks.
 
+Each level's chains are handed off as a scan DEF, which ``make views`` compares flop by flop with the final netlist.
+Every scan flop passes on the complement of what it holds, so a chain inverts when its flops and the inverters on it
+are odd together. The integration notes' section Test gives the shift procedure and each chain's length and inversion.
+
 Power
 -----
 
@@ -325,6 +341,35 @@ The 3% static drop is shared between the levels, since their drops add: 0.5% ins
 256x64 is taken at 2.0 mW and each 32x46 at 0.5 mW, so a bank's macros draw 16.5 mW and the tile's 70 mW, which is
 why the top's drop is run in the first full pass.
 
+Sign-off adds these figures to each SRAM's typical Liberty power. At the typical corner on the bench's sustained
+workload it gives these parts (run ``signoff-4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - Bank
+     - Top, with the four banks
+   * - Clock
+     - 0.97
+     - 2.64
+   * - Sequential
+     - 1.53
+     - 2.22
+   * - Combinational
+     - 1.17
+     - 1.07
+   * - Macro
+     - 39.68
+     - 182.49
+   * - Total
+     - 43.35
+     - 188.42
+
+A bank's macro part is the specification's 16.5 mW over 23.18 mW from the Liberty. The top's holds its two retry-list
+macros and each bank at the 43.35 mW of its own run. Leakage (1.21 and 0.32 mW) lies within these parts. Since both
+figures are summed for every SRAM, the power and the static drop that follows from it are conservative estimates.
+
 Cells are LVT, with SLVT only where timing repair needs it and at most 35% of cells at each level.
 
 Spare cells
@@ -338,9 +383,9 @@ cluster is two rows, about 3.3 x 0.54 um:
 - two scan flops (``SDFHx1``, the design's own kind) on the row above, with their data input on the row's tie-low cell.
 
 The bank takes 14 clusters, 140 cells or about 0.5% of its 26,700 routed cells, on an even lattice over its rows. The
-top takes 15 clusters, 150 cells or about 0.5% of its 30,000, at the points where a trial placement puts the most
-logic, kept one lattice pitch apart. The trial is discarded. The clusters are placed and fixed after the scan swap and
-ahead of global placement, so that the placer works around them, and their cells are named
+top takes 15 clusters, 150 cells or about 0.46% of its 32,757 (run ``signoff-4``), at the points where a trial
+placement puts the most logic, kept one lattice pitch apart. The trial is discarded. The clusters are placed and fixed
+after the scan swap and ahead of global placement, so that the placer works around them, and their cells are named
 ``spare_<cluster>_<cell>`` (``spare_3_nand2``, ``spare_3_flop0``) for a later ECO to find. Repair may neither size nor
 remove the gates and tie cells.
 
