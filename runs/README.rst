@@ -129,6 +129,26 @@ crosses an SRAM an estimate too.
      - 0 (router), 0 (drc)
      - 29,676
      - 79.6%
+   * - ``signoff-4``
+     - filter_bank
+     - routed with spare cells, ECO, GDS, whole and release sign-off
+     - +98.7
+     - 0
+     - +9.7
+     - 3 edges, with free tracks
+     - 0 (router), 0 (drc)
+     - 26,745
+     - 54.2%
+   * - ``signoff-4``
+     - home_agent
+     - routed with spare cells, ECO, GDS with the bank's, whole and release sign-off
+     - +82.8
+     - 0
+     - +9.6
+     - 1 edge, with free tracks
+     - 0 (router), 0 (drc)
+     - 32,757
+     - 79.8%
 
 In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
 with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.
@@ -142,3 +162,10 @@ and its figures are in ``signoff.csv``; the top's whole run is open only on the 
 ``signoff-3`` is release 1.0: one clean ``make signoff`` on commit ``f83d9d3`` with the ECO stages, the buffers ahead of
 the banks' clock pins, the balanced scan chains and the denser top grid. Both levels give SIGNOFF PASS in whole and
 release runs, and every own check passes (`signoff-3.rst <signoff-3.rst>`_). Its figures are in ``signoff.csv``.
+
+``signoff-4`` is release 1.1: one clean ``make signoff`` on commit ``11f7a22`` with spare-cell clusters at both
+levels, the top's pins held at release 1.0's places, the top's own abstract, the scan DEF files and the spare map
+among the views, and the clock offset check. An attempt on ``3f176bb`` passed sign-off too but moved 440 of the top's
+pins, and was not released.
+Both levels give SIGNOFF PASS in whole and release runs, and every own check passes
+(`signoff-4.rst <signoff-4.rst>`_). Its figures are in ``signoff.csv``.
