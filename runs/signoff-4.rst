@@ -254,6 +254,25 @@ clock leaves differ in arrival. We didn't trace why this placement needs so many
 the top holds 2,504 more hold buffers, 2,768 more cells in all, and draws 0.3 mW more, and no target comes near its
 limit because of them.
 
+The top's abstract
+------------------
+
+The top's abstract is now written by ``flow/home_agent/abstract.tcl`` from the final database, and ``make views``
+checks both abstracts against their layouts before it copies them (``scripts/check_abstract.py``). In this run both
+passed every item (the lines at the top of this record). Run on release 1.0's abstract and layouts in a development
+run, the same check failed four items of the top, as it must:
+
+.. code-block:: text
+
+   FAIL keep-out home_agent: 10 shapes in (366.144, 0) to (396.144, 30) um: obstruction on M1 at (0, 0) to
+       (396.144, 268.65) um; obstruction on M2 at (0, 0) to (396.144, 268.65) um; ...
+   FAIL Pad home_agent: 1 shape on Pad: obstruction at (0, 0) to (396.144, 268.65) um
+   FAIL supply pin home_agent VDD: nothing on M8
+   FAIL supply pin home_agent VSS: nothing on M8
+
+The scan DEF check, run by ``make test-check-scan-def`` on this layout, fails on a copy of the bank's scan DEF with
+the 10th and 20th flops of chain 1 swapped, with one FAIL line for each of the two places.
+
 The banks' insertion delay
 --------------------------
 
