@@ -445,8 +445,8 @@ register answer SLVERR, and reads of them return 0. Write strobes select bytes.
    * - 0x000
      - ID
      - RO
-     - 0x53484101
-     - Block identifier
+     - 0x53484102
+     - Block identifier: [31:8] 0x534841 ("SHA"), [7:0] the stepping's revision
    * - 0x004
      - CONFIG
      - RO
@@ -538,3 +538,28 @@ Error codes:
      - A GrantAck of the current epoch for an entry that waits for none; it is dropped
    * - 4
      - A retry-list word read for a Grant or a replay holds another bank or an old epoch; the word is used as read
+
+Steppings
+---------
+
+The revision byte of the ID register, bits 7:0, tells software which stepping it runs on. Bits 31:8 stay 0x534841
+in every stepping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Revision
+     - ID reads
+     - Stepping
+   * - 0x01
+     - 0x53484101
+     - The first stepping (releases 1.0 and 1.1)
+   * - 0x02
+     - 0x53484102
+     - The second stepping (release 1.2), a change in the metal and via layers of the top level alone
+
+Software that must tell the steppings apart reads ID once after reset and compares bits 7:0. Nothing else differs
+between 0x01 and 0x02: the ports, their timing and protocols, every other register with its reset value and fields,
+the error codes and the behaviour of the home are the same. Software written for one stepping runs unchanged on the
+other.
