@@ -112,19 +112,22 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).key | $(3)
 		FLOW_REPORTS=$(FLOW_BUILD)/$(1)/reports $(5) $(PNR) flow/stages/$(2).tcl,$(FLOW_BUILD)/$(1)/logs/$(2).log)
 endef
 
-# $(call layout,BLOCK,PLACE_SETTINGS,PLACE_KEY,ROUTE_SETTINGS,ROUTE_KEY): the stages up to repair take the
-# first settings and key, the later ones the second.
-define layout
+# $(call layout_place,BLOCK,SETTINGS,KEY) and $(call layout_route,BLOCK,SETTINGS,KEY): the stages up to repair,
+# and those after it
+define layout_place
 $(call layout_stage,$(1),floorplan,$(FLOW_BUILD)/$(1)/synth.v,$(FLOW_BUILD)/$(1)/synth.key $(3),$(2))
 $(call layout_stage,$(1),scan,$(FLOW_BUILD)/$(1)/floorplan.odb,$(FLOW_BUILD)/$(1)/floorplan.key,$(2))
 $(call layout_stage,$(1),place,$(FLOW_BUILD)/$(1)/scan.odb,$(FLOW_BUILD)/$(1)/scan.key,$(2))
 $(call layout_stage,$(1),stitch,$(FLOW_BUILD)/$(1)/place.odb,$(FLOW_BUILD)/$(1)/place.key,$(2))
 $(call layout_stage,$(1),repair,$(FLOW_BUILD)/$(1)/stitch.odb,$(FLOW_BUILD)/$(1)/stitch.key,$(2))
-$(call layout_stage,$(1),clock_tree,$(FLOW_BUILD)/$(1)/repair.odb,$(FLOW_BUILD)/$(1)/repair.key $(5),$(4))
-$(call layout_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/clock_tree.odb,$(FLOW_BUILD)/$(1)/clock_tree.key,$(4))
-$(call layout_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(FLOW_BUILD)/$(1)/global_route.key,$(4))
-$(call layout_stage,$(1),eco,$(FLOW_BUILD)/$(1)/detail_route.odb,$(FLOW_BUILD)/$(1)/detail_route.key,$(4))
-$(call layout_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(FLOW_BUILD)/$(1)/eco.key,$(4))
+endef
+
+define layout_route
+$(call layout_stage,$(1),clock_tree,$(FLOW_BUILD)/$(1)/repair.odb,$(FLOW_BUILD)/$(1)/repair.key $(3),$(2))
+$(call layout_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/clock_tree.odb,$(FLOW_BUILD)/$(1)/clock_tree.key,$(2))
+$(call layout_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(FLOW_BUILD)/$(1)/global_route.key,$(2))
+$(call layout_stage,$(1),eco,$(FLOW_BUILD)/$(1)/detail_route.odb,$(FLOW_BUILD)/$(1)/detail_route.key,$(2))
+$(call layout_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(FLOW_BUILD)/$(1)/eco.key,$(2))
 endef
 
 # The top is placed on the views of the placed bank, so that CI places it without routing the bank. From the
@@ -136,9 +139,108 @@ BANK_PLACED_VIEWS := $(FLOW_BUILD)/filter_bank/placed_views
 TOP_SETTINGS := FLOW_BLOCKS=filter_bank FLOW_BLOCK_VIEWS=$(BANK_PLACED_VIEWS)
 TOP_ROUTE_SETTINGS := FLOW_BLOCKS=filter_bank FLOW_BLOCK_VIEWS=$(BANK_VIEWS)
 
-$(eval $(call layout,filter_bank,,,,))
-$(eval $(call layout,home_agent,$(TOP_SETTINGS),$(BANK_PLACED_VIEWS)/views.key,$(TOP_ROUTE_SETTINGS),\
-	$(BANK_VIEWS)/views.key $(BANK_VIEWS)/filter_bank_insertion.txt))
+# A stepping changes the top in its metal and via layers alone: its layout starts from the routed top of the
+# release TOP_ECO_BASE, and the stage metal_eco applies TOP_ECO_PATCH to it. With TOP_ECO_BASE empty the top runs
+# the whole flow.
+TOP_ECO_BASE := 1.1
+TOP_ECO_PATCH := flow/home_agent/patches/id_revision_02.eco
+TOP_ECO_LAYERS := M2-M4
+
+$(eval $(call layout_place,filter_bank,,))
+$(eval $(call layout_route,filter_bank,,))
+$(eval $(call layout_place,home_agent,$(TOP_SETTINGS),$(BANK_PLACED_VIEWS)/views.key))
+ifeq ($(TOP_ECO_BASE),)
+$(eval $(call layout_route,home_agent,$(TOP_ROUTE_SETTINGS),$(BANK_VIEWS)/views.key $(BANK_VIEWS)/filter_bank_insertion.txt))
+endif
+
+# RELEASE BASE
+# The base release is rebuilt by its own make file from an export of its commit, which runs/releases.tsv names,
+# so that its stages run on its own flow files. The export holds its build folder.
+release_commit = $(shell awk -F '\t' '$$1 == "$(1)" { print $$2 }' runs/releases.tsv)
+BASE_COMMIT := $(if $(TOP_ECO_BASE),$(call release_commit,$(TOP_ECO_BASE)))
+BASE_BUILD := $(BUILD)/base
+BASE_SOURCE := $(BASE_BUILD)/src
+BASE_FLOW := $(BASE_SOURCE)/build/flow
+BASE_HASHES := runs/release-$(TOP_ECO_BASE).sha256
+
+.PHONY: base-layouts check-base test-check-base
+
+$(BASE_BUILD)/commit.key: FORCE
+	@mkdir -p $(@D)
+	@echo '$(BASE_COMMIT)' >$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(BASE_SOURCE)/Makefile: $(BASE_BUILD)/commit.key
+	@test -n '$(BASE_COMMIT)' || { echo "runs/releases.tsv names no commit for release $(TOP_ECO_BASE)"; exit 1; }
+	@git cat-file -e '$(BASE_COMMIT)^{commit}' || { echo "commit $(BASE_COMMIT) of release $(TOP_ECO_BASE) is not in this clone"; exit 1; }
+	rm -rf $(BASE_SOURCE)
+	mkdir -p $(BASE_SOURCE)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+	touch $@
+
+# The base's own make runs without this one's command-line settings, apart from its thread count.
+base-layouts: $(BASE_SOURCE)/Makefile
+	MAKEFLAGS= $(MAKE) -C $(BASE_SOURCE) --no-print-directory FLOW_THREADS=$(FLOW_THREADS) gds-home_agent
+
+# The base's final DEF, GDS and netlist of both levels must hash as its sign-off run recorded them.
+check-base: base-layouts
+	cd $(BASE_FLOW) && sha256sum --check $(abspath $(BASE_HASHES))
+
+test-check-base: base-layouts
+	@mkdir -p $(BASE_BUILD)
+	@awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(BASE_HASHES) \
+		>$(BASE_BUILD)/wrong.sha256
+	@if (cd $(BASE_FLOW) && sha256sum --check $(abspath $(BASE_BUILD)/wrong.sha256)); then \
+		echo "check-base passed a list with a wrong hash"; exit 1; fi
+	@echo "check-base fails as it must on a list whose first hash is changed"
+
+# METAL-ONLY ECO
+# The top's final stage is the patch on the base's final database. Its key holds that database's content.
+ifneq ($(TOP_ECO_BASE),)
+TOP_ECO_INPUTS := flow/stages/metal_eco.tcl $(FLOW_LIB) flow/lib/scan.tcl flow/home_agent/setup.tcl $(TOP_ECO_PATCH) \
+	constraints/home_agent.sdc tools/tools.mk $(BANK_VIEWS)/views.key
+
+$(FLOW_BUILD)/home_agent/final.key: base-layouts $(TOP_ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(BASE_FLOW)/home_agent/final.odb $(TOP_ECO_INPUTS); echo '$(FLOW_THREADS) $(TOP_ECO_LAYERS)'; } \
+		| sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(FLOW_BUILD)/home_agent/final.odb: $(FLOW_BUILD)/home_agent/final.key | abstract-filter_bank
+	$(call run_logged,env FLOW_BLOCK=home_agent FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
+		FLOW_SDC=constraints/home_agent.sdc FLOW_INPUT=$(BASE_FLOW)/home_agent/final.odb \
+		FLOW_OUTPUT=$(FLOW_BUILD)/home_agent/final FLOW_REPORTS=$(FLOW_BUILD)/home_agent/reports \
+		FLOW_ECO_PATCH=$(TOP_ECO_PATCH) FLOW_ECO_LAYERS=$(TOP_ECO_LAYERS) $(TOP_ROUTE_SETTINGS) \
+		$(PNR) flow/stages/metal_eco.tcl,$(FLOW_BUILD)/home_agent/logs/metal_eco.log)
+
+# The stage must stop on each bad patch in tests/cases, name its fault and write no database.
+ECO_TEST_BUILD := $(BUILD)/eco_test
+
+# $(call eco_bad_patch,CASE,START,FAULT)
+define eco_bad_patch
+	@mkdir -p $(ECO_TEST_BUILD)
+	@if env FLOW_BLOCK=home_agent FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
+		FLOW_SDC=constraints/home_agent.sdc FLOW_INPUT=$(2) FLOW_OUTPUT=$(ECO_TEST_BUILD)/$(1) \
+		FLOW_REPORTS=$(ECO_TEST_BUILD)/reports FLOW_ECO_PATCH=tests/cases/eco_$(1).eco \
+		FLOW_ECO_LAYERS=$(TOP_ECO_LAYERS) $(TOP_ROUTE_SETTINGS) $(PNR) flow/stages/metal_eco.tcl \
+		>$(ECO_TEST_BUILD)/$(1).log 2>&1; then \
+		echo "the ECO stage applied tests/cases/eco_$(1).eco"; exit 1; fi
+	@grep 'eco patch: ' $(ECO_TEST_BUILD)/$(1).log
+	@grep -q 'eco patch: line [0-9]*: $(3)' $(ECO_TEST_BUILD)/$(1).log || \
+		{ echo "the ECO stage did not name the fault '$(3)'"; exit 1; }
+	@test ! -e $(ECO_TEST_BUILD)/$(1).odb || { echo "the ECO stage wrote $(ECO_TEST_BUILD)/$(1).odb"; exit 1; }
+	@echo "the ECO stage stops as it must on tests/cases/eco_$(1).eco"
+endef
+
+.PHONY: test-metal-eco
+
+test-metal-eco: base-layouts $(FLOW_BUILD)/home_agent/final.odb
+	@rm -rf $(ECO_TEST_BUILD)
+	$(call eco_bad_patch,missing_cell,$(BASE_FLOW)/home_agent/final.odb,cell spare_99_xor2 is missing)
+	$(call eco_bad_patch,not_spare,$(BASE_FLOW)/home_agent/final.odb,_24690_ is not a spare)
+	$(call eco_bad_patch,missing_net,$(BASE_FLOW)/home_agent/final.odb,net _99999_ is missing)
+	$(call eco_bad_patch,in_use,$(FLOW_BUILD)/home_agent/final.odb,spare spare_7_xor2 is already in use)
+endif
 
 place-filter_bank: $(FLOW_BUILD)/filter_bank/repair.odb
 place-home_agent: $(FLOW_BUILD)/home_agent/repair.odb
