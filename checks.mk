@@ -259,3 +259,38 @@ test-check-targets: | $(FLOW_BUILD)/platform.done
 	@grep '^FAIL channels: .* um between u_bank0 and u_bank1' $(CHECK_BUILD)/test_targets.log
 	@grep '^FAIL keep-out: .*instance u_keepout_buffer' $(CHECK_BUILD)/test_targets.log
 	@echo "the targets check fails as it must on tests/cases/targets_wide_channel.def"
+
+# GATE-LEVEL REGISTERS
+# The bench's register test on the top's final netlist and the bank's, from a random start. It reads the ID of
+# this stepping, so on the base release's top netlist it must fail.
+REGISTERS_BUILD := $(CHECK_BUILD)/gatesim_registers
+REGISTERS_TIMEOUT_S := 900
+
+# $(call gatesim_registers,FOLDER,BANK_NETLIST,TOP_NETLIST)
+define gatesim_registers
+	$(call require,gate-level registers,$(2) $(3)) && \
+	rm -rf $(1) && \
+	mkdir -p $(1) && \
+	{ echo -Itb; printf '%s\n' $(BENCH_PACKAGES) $(CHECK_MODELS) $(2) $(3) $(BENCH_SOURCES); } >$(1)/files.f && \
+	status=0 && \
+	{ timeout $(REGISTERS_TIMEOUT_S) $(call check_gatesim,home_agent_tb,$(1)/files.f,home_agent,random:1,1) \
+		+test=registers +period_ns=$(BENCH_PERIOD_NS) >$(1)/run.log 2>$(1)/run.messages || status=$$?; } && \
+	last=$$(tail -n 1 $(1)/run.log) && \
+	grep -E 'BENCH|ID' $(1)/run.log | tail -n 5 && \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+		echo "GATESIM REGISTERS FAIL: exit $$status, last line: $${last:-none} (see $(1)/run.log)"; exit 1; fi && \
+	echo "GATESIM REGISTERS PASS"
+endef
+
+.PHONY: check-gatesim-registers test-check-gatesim-registers
+
+check-gatesim-registers: $(CHECK_MODELS)
+	@$(call gatesim_registers,$(REGISTERS_BUILD),$(FLOW_BUILD)/filter_bank/final.v,$(FLOW_BUILD)/home_agent/final.v)
+
+test-check-gatesim-registers: $(CHECK_MODELS)
+	@if ( $(call gatesim_registers,$(REGISTERS_BUILD)_base,$(BASE_FLOW)/filter_bank/final.v,\
+		$(BASE_FLOW)/home_agent/final.v) ) >$(REGISTERS_BUILD)_base.log 2>&1; then \
+		cat $(REGISTERS_BUILD)_base.log; echo "the gate-level register check passed the base release's ID"; exit 1; fi
+	@cat $(REGISTERS_BUILD)_base.log
+	@grep -q 'ID reads 53484101, expected 53484102' $(REGISTERS_BUILD)_base/run.log
+	@echo "the gate-level register check fails as it must on the base release's netlist, which reads the old ID"
