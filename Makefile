@@ -55,10 +55,11 @@ signoff: signoff-home_agent
 	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-flat-timing check-clock-offset check-targets \
 		check-gatesim-core-reset
 
-signoff-filter_bank: gds-filter_bank
+# Both levels' frozen checks start from the base release, and the top's equivalence from its resynthesized RTL.
+signoff-filter_bank: gds-filter_bank base-layouts
 	signoff run signoff/filter_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-home_agent: gds-home_agent signoff-filter_bank
+signoff-home_agent: gds-home_agent synth-home_agent signoff-filter_bank
 	signoff run signoff/home_agent.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # CONTINUOUS INTEGRATION
