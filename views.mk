@@ -20,7 +20,7 @@ VIEWS_SDC_CORNER := SS
 
 views_files = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_BUILD)/$(level),.gds .lef .v _physical.v _scan.def \
 	$(foreach corner,$(VIEWS_CORNER_NAMES),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))) \
-	$(VIEWS_BUILD)/spare_cells.tsv
+	$(VIEWS_BUILD)/spare_cells.tsv $(VIEWS_BUILD)/spare_clusters.tsv
 
 .PHONY: views test-views test-check-scan-def
 
@@ -287,14 +287,18 @@ $(VIEWS_BUILD)/%_scan.def: $(VIEWS_WORK)/scan_def.txt
 	cp $(VIEWS_WORK)/$*/scan.def $@
 
 # SPARE CELLS
-# Every spare cell of both levels with its master, place and the nets on its pins, for a later metal-only ECO.
-# Places are in each level's own coordinates, so a bank's spares stand once for all four banks.
+# Every spare cell of both levels with its master, place, state and the nets on its pins, for a later
+# metal-only ECO, and what each cluster has left. Places are in each level's own coordinates, so a bank's spares
+# stand once for all four banks.
 $(VIEWS_BUILD)/spare_cells.tsv: $(FLOW_BUILD)/filter_bank/final.odb $(FLOW_BUILD)/home_agent/final.odb \
 		scripts/spare_map.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_map.py $(foreach level,$(VIEWS_LEVELS),--level $(level) $(FLOW_BUILD)/$(level)/final.def) \
-		--output $@.new
+		--output $@.new --clusters $(VIEWS_BUILD)/spare_clusters.tsv.new
+	@mv $(VIEWS_BUILD)/spare_clusters.tsv.new $(VIEWS_BUILD)/spare_clusters.tsv
 	@mv $@.new $@
+
+$(VIEWS_BUILD)/spare_clusters.tsv: $(VIEWS_BUILD)/spare_cells.tsv
 
 # MANIFEST
 # One row for each file: its name, its hash, what it serves and what made it. No other file may stand in the
@@ -331,7 +335,9 @@ view_scan_home_agent = scan chains of the top as routed: each chain from scan_in
 view_scan = $(view_scan_$(1))
 
 flow_key = key $$(cut -c1-12 $(FLOW_BUILD)/$(1)/final.key)
-made_gds = flow final stage, $(FLOW_BUILD)/$(1)/final.gds, $(flow_key)
+made_stage_filter_bank = flow final stage
+made_stage_home_agent = $(if $(TOP_ECO_BASE),flow metal_eco stage ($(TOP_ECO_PATCH) on release $(TOP_ECO_BASE)),flow final stage)
+made_gds = $(made_stage_$(1)), $(FLOW_BUILD)/$(1)/final.gds, $(flow_key)
 made_lef_filter_bank = flow/stages/abstract.tcl on $(FLOW_BUILD)/filter_bank/final.odb, in $(BANK_VIEWS)
 made_lef_home_agent = flow/home_agent/abstract.tcl on $(FLOW_BUILD)/home_agent/final.odb, key \
 	$$(cut -c1-12 $(TOP_VIEWS)/abstract.key), checked against final.def by scripts/check_abstract.py
@@ -340,7 +346,7 @@ made_lib_filter_bank = $(made_lef_filter_bank)
 made_lib_home_agent = flow/stages/abstract.tcl on $(FLOW_BUILD)/home_agent/final.odb with the bank's routed \
 	views, key $$(cut -c1-12 $(TOP_VIEWS)/views.key)
 made_lib = $(made_lib_$(1))
-made_netlist = flow final stage, $(FLOW_BUILD)/$(1)/final.v, $(flow_key)
+made_netlist = $(made_stage_$(1)), $(FLOW_BUILD)/$(1)/final.v, $(flow_key)
 made_physical = flow/stages/views.tcl on $(FLOW_BUILD)/$(1)/final.odb, $(flow_key)
 made_spef = $$(cat $(VIEWS_WORK)/$(1)/signoff.txt), parasitics/$(call signoff_corner,$(2)).spef
 made_sdc = $$(cat $(VIEWS_WORK)/$(1)/signoff.txt), timing/$(2)/$(VIEWS_SDC_CORNER)/effective.sdc written in the \
@@ -367,7 +373,10 @@ $(VIEWS_BUILD)/manifest.tsv: $(views_files) $(foreach level,$(VIEWS_LEVELS),$(VI
 		printf 'file\tsha256\tpurpose\tmade by\n'; \
 		$(foreach level,$(VIEWS_LEVELS),$(call manifest_level,$(level))) \
 		printf '%s\t%s\t%s\t%s\n' spare_cells.tsv "$$(sha256sum <$(VIEWS_BUILD)/spare_cells.tsv | cut -c1-64)" \
-			"spare cells of both levels for metal-only ECOs: instance, master, place in the level's coordinates, pin nets" \
+			"spare cells of both levels for metal-only ECOs: instance, master, place in the level's coordinates, state, pin nets" \
+			"scripts/spare_map.py on the final DEF of each level"; \
+		printf '%s\t%s\t%s\t%s\n' spare_clusters.tsv "$$(sha256sum <$(VIEWS_BUILD)/spare_clusters.tsv | cut -c1-64)" \
+			"spare clusters of both levels: the kinds that each has free and in use" \
 			"scripts/spare_map.py on the final DEF of each level"; \
 	} >$@.new
 	@mv $@.new $@
