@@ -271,6 +271,9 @@ file delete $paths
 foreach name [lsort $touched] {
     foreach corner {slow fast} {
         foreach side {max min} {
+            set channel [open $paths a]
+            puts $channel "== net $name, corner $corner, [dict get {max setup min hold} $side]"
+            close $channel
             report_checks -through [get_nets $name] -path_delay $side -corner $corner -fields {slew cap} \
                 -digits 1 >> $paths
         }
