@@ -53,7 +53,8 @@ check-function:
 signoff: signoff-home_agent
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-flat-timing check-clock-offset check-targets \
-		check-gatesim-core-reset
+		check-gatesim-core-reset check-base test-check-base test-metal-eco check-gatesim-registers \
+		test-check-gatesim-registers mask-list test-mask-list
 
 # Both levels' frozen checks start from the base release, and the top's equivalence from its resynthesized RTL.
 signoff-filter_bank: gds-filter_bank base-layouts

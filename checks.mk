@@ -294,3 +294,52 @@ test-check-gatesim-registers: $(CHECK_MODELS)
 	@cat $(REGISTERS_BUILD)_base.log
 	@grep -q 'ID reads 53484101, expected 53484102' $(REGISTERS_BUILD)_base/run.log
 	@echo "the gate-level register check fails as it must on the base release's netlist, which reads the old ID"
+
+# MASK LIST
+# The GDS layers whose shapes differ between two layouts of the top, from a XOR of each layer, which a
+# metal-only ECO's fab order names: by default the base release's top against this one's.
+MASK_LIST := python3 scripts/mask_list.py
+MASK_LIST_OLD ?= $(BASE_FLOW)/home_agent/final.gds
+MASK_LIST_NEW ?= $(FLOW_BUILD)/home_agent/final.gds
+MASK_LIST_MAP = $(FLOW_PLATFORM)/KLayout/asap7.lyt
+MASK_LIST_TEST = $(CHECK_BUILD)/test_mask_list
+
+# The GDS merge writes the DEF's placement blockages, which the layer map names without a number, to 31/0.
+MASK_LIST_LAYERS := --layer PLACEMENT_BLK=31/0
+
+.PHONY: mask-list test-mask-list
+
+mask-list: | $(FLOW_BUILD)/platform.done
+	@$(call require,mask list,$(MASK_LIST_OLD) $(MASK_LIST_NEW))
+	@mkdir -p $(CHECK_BUILD)
+	$(MASK_LIST) --old $(MASK_LIST_OLD) --new $(MASK_LIST_NEW) --top home_agent --layer_map $(MASK_LIST_MAP) \
+		$(MASK_LIST_LAYERS) --output $(CHECK_BUILD)/mask_list.rst
+
+# $(call mask_list_case,CASE,EXPECTED,OPTIONS): EXPECTED is the summary's list of layers, or "fails"
+define mask_list_case
+	log=$(MASK_LIST_TEST)/$(1).log; \
+	if $(MASK_LIST) $(3) --output $(MASK_LIST_TEST)/$(1).tsv >$$log 2>&1; then \
+		outcome=$$(sed -n 's/^mask list: \(.*\) ([0-9]* of [0-9]* layers differ)$$/\1/p' $$log); \
+	else outcome=fails; fi; \
+	if [ "$$outcome" = "$(2)" ]; then echo "pass $(1): $$outcome ($$(head -n 1 $$log))"; \
+	else echo "FAIL $(1): $$outcome where $(2) was expected"; cat $$log; status=1; fi
+endef
+
+# Two copies of one layout must give no layer, a wire made longer in the top or moved in the block below it
+# must give M2 alone, and a GDS cut short, a layer that the map doesn't name, a missing top cell and a
+# missing layer map must each fail.
+test-mask-list: | $(FLOW_BUILD)/platform.done
+	@rm -rf $(MASK_LIST_TEST)
+	@python3 tests/cases/mask_list_layouts.py $(MASK_LIST_TEST)
+	@cases=$(MASK_LIST_TEST); \
+	map="--layer_map $(MASK_LIST_MAP)"; \
+	status=0; \
+	$(call mask_list_case,identical,none,--old $$cases/base.gds --new $$cases/same.gds $$map); \
+	$(call mask_list_case,top_wire_longer,M2,--old $$cases/base.gds --new $$cases/top_wire_longer.gds $$map); \
+	$(call mask_list_case,block_wire_moved,M2,--old $$cases/base.gds --new $$cases/block_wire_moved.gds $$map); \
+	$(call mask_list_case,truncated,fails,--old $$cases/base.gds --new $$cases/truncated.gds $$map); \
+	$(call mask_list_case,unnamed_layer,fails,--old $$cases/base.gds --new $$cases/unnamed_layer.gds $$map); \
+	$(call mask_list_case,missing_top,fails,--old $$cases/base.gds --new $$cases/same.gds --top home_agent $$map); \
+	$(call mask_list_case,missing_map,fails,--old $$cases/base.gds --new $$cases/same.gds \
+		--layer_map $$cases/missing.lyt); \
+	test $$status -eq 0
