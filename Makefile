@@ -21,7 +21,8 @@ all: place-home_agent
 # CHECKS
 # What CI runs on every landing. Each step runs whatever the others gave, and the last line counts them.
 CHECK_STEPS := check-function ci-flow check-equivalence test-check-equivalence check-early \
-	test-check-scan-shift test-check-reset-x test-check-flat-timing test-check-clock-offset test-check-targets
+	test-check-scan-shift test-check-reset-x test-check-flat-timing test-check-clock-offset test-check-targets \
+	test-mask-list
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 check:
