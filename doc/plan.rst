@@ -396,6 +396,58 @@ flop left off the tree and the chains would need a clock branch and a chain link
 untestable until then. The cost is 28 clock pins in a bank and 30 at the top, which toggle in every mode, and 7 more
 flops on each bank chain. The spare gates are not tested, since their outputs reach nothing.
 
+Metal-only ECO
+--------------
+
+A change after release that the spare cells can carry is made on the released layout, as the next stepping of a
+chip is made, so that only the metal and via masks change. Release 1.2 is the first such change: the ID register's
+revision byte goes from 0x01 to 0x02, with two spare gates on release 1.1's top. A later functional fix takes the same
+path.
+
+The base is the released layout, rebuilt from the release's commit. ``runs/releases.tsv`` names each release by its
+commit, since tags are missing from some checkouts, and ``flow.mk`` names the base by its release (``TOP_ECO_BASE``).
+``make`` exports that commit with ``git archive`` into ``build/base/src`` and runs the export's own make file there, so
+the base's stages run on the base's own flow files and constraints, and ``check-base`` holds the base's final DEF, GDS
+and netlists to the hashes of its sign-off run (``runs/release-1.1.sha256``). We chose the export over holding the
+revision at 0x01 in the new sources because the export needs no switch in the RTL and can't drift: a flow file
+changed after the release would change the base silently, while the export rebuilds exactly what was signed off. The
+bank is then built from the new sources as in every release and must come out equal to the base's.
+
+The procedure for the next fix:
+
+1. Change the RTL and the bench, and run the bench, coverage and mutants as for any change. Add a short test that
+   shows the fix and runs on a gate-level netlist, as ``test=registers`` does for the ID.
+2. Find the patch. No tool computes one: synthesize the new RTL, compare the cones of the registers whose next state
+   changes with the same cones in the base's final netlist, and express the difference in the spare kinds. A patch
+   changes as few nets as it can, since each changed net is routed again whole. Nets are named by the base's
+   netlist, so a patch belongs to its base.
+3. Choose clusters from ``spare_clusters.tsv`` among the views: the nearest cluster that has the kinds, by the mean
+   distance to the cells whose nets the patch reads and drives. A spare flop is taken only if the fix needs state.
+4. Write the patch in ``flow/home_agent/patches/``. Each group starts with ``group`` and a line of intent, and each
+   row gives a cell, a pin, the pin's net in the base and its new net, with ``-`` for an open pin. A spare's inputs
+   move off its tie-low net onto functional nets and its output onto the net it now drives, and the old driver of that
+   net comes off with a row of its own. No other row is allowed on a cell that is not a spare.
+5. Set ``TOP_ECO_BASE``, ``TOP_ECO_PATCH`` and ``TOP_ECO_LAYERS`` in ``flow.mk``, and run ``make``. The stage
+   ``flow/stages/metal_eco.tcl`` checks the whole patch before it changes anything, and stops on a cell or net that the
+   netlist lacks, a pin that is not on the net the row names, a cell that is not a spare and a spare already in use
+   (``test-metal-eco`` shows each on a bad patch in ``tests/cases``). It then moves the pins, removes the wires of the
+   nets whose pins changed, routes them again with their global routes on ``TOP_ECO_LAYERS``, and stops on a routing
+   violation, an open net or a cell that moved.
+6. Sign-off must show ``frozen`` passing with no cell added, removed, resized or moved and the untouched layers
+   listed, ``equiv`` against the new RTL resynthesized, ``rtl`` against the new RTL, and timing, drop, power, DRC and
+   LVS as for any release. The gate-level test of step 1 must pass on the ECO'd netlist and fail on the base's, and
+   the mask list (``make mask-list``) gives the layers that the stepping changes.
+
+A fix on a release that was itself an ECO takes that release as its base, so that its mask list is the change from
+the previous stepping. The base's own make file then builds its base in turn.
+
+The global router puts each changed net's new route on ``TOP_ECO_LAYERS``, and the detailed router follows the
+guides. With M2 to M3 alone the router had to move five neighbouring nets to make room (a development run), with M2
+to M4 it moved none, so release 1.2 routes on M2 to M4. Removing a changed net's wires also removes its old shapes
+on the layers above, up to M6 for release 1.2's nets, so those masks change too. Keeping the wires of the nets that
+only gain a load did not help: the router then tapped their M6 trunks and added shapes on M5 and M6 (a development
+run).
+
 RTL freeze
 ----------
 
