@@ -415,7 +415,20 @@ $(PICTURE_BUILD)/home_agent.png: $(FLOW_BUILD)/home_agent/$(PICTURE_STAGE).odb s
 	$(call run_logged,env PICTURE_LAYOUT=$(FLOW_BUILD)/home_agent/$(PICTURE_STAGE).def PICTURE_IMAGE=$@ \
 		FLOW_PLATFORM=$(FLOW_PLATFORM) $(TOP_SETTINGS) $(DRAW) scripts/layout_picture.tcl,$(PICTURE_BUILD)/home_agent.log)
 
-.PHONY: picture-filter_bank picture-home_agent
+# The top's ECO: the patch's nets and cells over the spare cluster and the read data logic, from the final DEF
+ECO_PICTURE_AREA := 0 240 100 262
+DRAW_HIGHLIGHTS := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
+
+$(PICTURE_BUILD)/home_agent_eco.png: $(FLOW_BUILD)/home_agent/final.odb scripts/eco_picture.tcl $(TOP_ECO_PATCH)
+	@mkdir -p $(@D)
+	$(call run_logged,env PICTURE_LAYOUT=$(FLOW_BUILD)/home_agent/final.def PICTURE_IMAGE=$@ \
+		PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_PATCH=$(TOP_ECO_PATCH) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+		$(TOP_SETTINGS) $(DRAW_HIGHLIGHTS) scripts/eco_picture.tcl,$(PICTURE_BUILD)/home_agent_eco.log)
+	@test -s $@
+
+.PHONY: picture-filter_bank picture-home_agent picture-eco
+
+picture-eco: $(PICTURE_BUILD)/home_agent_eco.png
 
 picture-filter_bank: $(PICTURE_BUILD)/filter_bank.png
 picture-home_agent: $(PICTURE_BUILD)/home_agent.png
