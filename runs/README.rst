@@ -149,6 +149,26 @@ crosses an SRAM an estimate too.
      - 0 (router), 0 (drc)
      - 32,757
      - 79.8%
+   * - ``signoff-5``
+     - filter_bank
+     - release 1.1's bank built again, equal by hash; whole and release sign-off
+     - +98.7
+     - 0
+     - +9.7
+     - 3 edges, with free tracks
+     - 0 (router), 0 (drc)
+     - 26,745
+     - 54.2%
+   * - ``signoff-5``
+     - home_agent
+     - metal-only ECO on release 1.1's top, GDS with the bank's, whole and release sign-off
+     - +82.8
+     - 0
+     - +9.6
+     - 1 edge, with free tracks
+     - 0 (router), 0 (drc)
+     - 32,757
+     - 79.8%
 
 In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
 with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.
@@ -169,3 +189,9 @@ among the views, and the clock offset check. An attempt on ``3f176bb`` passed si
 pins, and was not released.
 Both levels give SIGNOFF PASS in whole and release runs, and every own check passes
 (`signoff-4.rst <signoff-4.rst>`_). Its figures are in ``signoff.csv``.
+
+``signoff-5`` is release 1.2: one clean ``make signoff`` on commit ``7ca55bf``, which rebuilt release 1.1 from its
+commit ``11f7a22`` and changed the ID register's revision with two spare gates on 1.1's top, in the metal and via
+layers alone. Both levels give SIGNOFF PASS in whole and release runs, the top with sign-off's frozen check, and every
+own check passes (`signoff-5.rst <signoff-5.rst>`_). Its figures are in ``signoff.csv``. ``releases.tsv`` names each
+release by its commit.

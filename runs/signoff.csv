@@ -37,6 +37,6 @@ home_agent,max_delays_ns,13.333
 home_agent,period_ns,1.111
 home_agent,power_mw,188.419
 home_agent,setup_slack_ns,0.082838
-home_agent,synth_cells,21056
+home_agent,synth_cells,21075
 home_agent,timed_endpoints,35892
-home_agent,wire_length_um,280139
+home_agent,wire_length_um,280236
