@@ -5,8 +5,9 @@ Soapstone-HA integration notes
 chip places once at each of its 32 mesh stops. It holds four copies of the hardened partition ``filter_bank`` and the
 top's own logic with its two retry-list SRAMs, 38 SRAM macros in all. It runs at 900 MHz on ``clk``, with an AXI4-Lite
 slave on ``axi_clk`` at 450 MHz, divided from the same source. These notes give what the chip needs to place, feed,
-clock, constrain, reset and test it. Figures come from run ``signoff-4`` (`runs/signoff-4.rst
-<../runs/signoff-4.rst>`_), release 1.1, in which both levels give SIGNOFF PASS, unless the text says otherwise.
+clock, constrain, reset and test it. Figures come from run ``signoff-5`` (`runs/signoff-5.rst
+<../runs/signoff-5.rst>`_), release 1.2, in which both levels give SIGNOFF PASS, unless the text says otherwise.
+Release 1.2 changes only the ID register, in the top's metal and via layers (section Steppings).
 
 Outline
 -------
@@ -36,7 +37,7 @@ the abstract states no symmetry, so the chip places it unrotated and unmirrored,
 
 The south-east corner holds a keep-out of 30 x 30 um, from (366.144, 0) to (396.144, 30) um, for the tile's process
 monitor and thermal diode. The layout has a placement blockage and an obstruction on every routing layer there, and
-nothing of the block stands inside it (``make check-targets``, run ``signoff-4``). ``u_bank3`` is raised 32.4 um to
+nothing of the block stands inside it (``make check-targets``, run ``signoff-5``). ``u_bank3`` is raised 32.4 um to
 clear it, the M9 straps above it start at y = 31 um, and the M8 straps at its heights end by x = 361.92 um. The
 abstract holds no pin or obstruction there on any layer, so the chip can place the process monitor and thermal diode
 in the keep-out and reach them from the south and east edges. The layout's own blockages there are not part of the
@@ -246,19 +247,19 @@ against 0.70 V at the typical corner.
      - 0.5%
      - VDD 0.484% (3.39 mV), VSS 0.492% (3.45 mV), at ``u_payload_ram``
      - its M5 pins
-     - ``signoff-4``
+     - ``signoff-5``
    * - ``home_agent``
      - 2.5%
      - VDD 2.229% (15.6 mV, at ``u_bank1``), VSS 1.719% (12.0 mV, at ``u_bank3``)
      - 270 M9 points a rail
-     - ``signoff-4``
+     - ``signoff-5``
 
 The two add to at most 2.71% of VDD and 2.21% of VSS, within the 3%. At the top each bank draws the 43.35 mW of its
 own sign-off run, so most of the top's drop lies on the way to the banks' pins.
 
 Power is sign-off's, at the typical corner on the bench's sustained workload (``test=workload``, 14.9 us in which every
 pair reads lines that the filter tracks, one request offered a cycle). The activity comes from a simulation without cell
-delays, so glitch power is left out. Sign-off gives each level's power in these parts (run ``signoff-4``):
+delays, so glitch power is left out. Sign-off gives each level's power in these parts (run ``signoff-5``):
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +331,7 @@ worst paths between the clocks at FF limit the offset each way:
      - ``u_registers.register_active`` (``axi_clk``) to ``u_counters.count[164]`` (``clk``)
      - 37.20
 
-These figures come from ``make check-clock-offset`` in run ``signoff-4``. Each offset is the slack rounded down to a
+These figures come from ``make check-clock-offset`` in run ``signoff-5``. Each offset is the slack rounded down to a
 whole ps, with no margin. At SS the paths between the clocks have at least 76.0 ps of hold slack and 200.2 ps of
 setup slack, so FF sets both figures. The check derives both offsets and then times the design flat with ``axi_clk``
 moved by each. It passes setup and hold on every path at both corners, with 1.0 ps of hold slack left at FF for the
@@ -339,7 +340,7 @@ within these bounds of ``clk`` at the pins. Scan shift was not timed with an off
 
 The ``clk`` tree runs along the band to the banks' clock pins and the top's registers. A chain of buffers at the
 ``axi_clk`` pin brings that clock's mean latency close to ``clk``'s (``flow/home_agent/clock.tcl``), so that paths
-between the two clocks see little more skew than paths within one. In run ``signoff-4`` it arrives 3.2 ps after
+between the two clocks see little more skew than paths within one. In run ``signoff-5`` it arrives 3.2 ps after
 ``clk`` at the top's registers at SS.
 
 .. list-table::
@@ -360,7 +361,7 @@ between the two clocks see little more skew than paths within one. In run ``sign
      - 251.5 to 257.2
 
 These are the minimum and maximum clock tree paths of the top's Liberty views at an input transition of 20 ps, without
-the driver. At the slow corner the flat timing of run ``signoff-4``, with the constraints' driver
+the driver. At the slow corner the flat timing of run ``signoff-5``, with the constraints' driver
 (``BUFx4_ASAP7_75t_L``) and the 5% late derate, puts the mean arrival of ``clk`` at 450.9 ps at the top's registers and
 460.2 ps at the banks', and of ``axi_clk`` at 454.1 ps. Buffers ahead of each bank's clock pin (``flow/home_agent/clock.tcl``)
 hold the banks' registers to the top's. No run record gives the typical and fast corners, so for those
@@ -438,7 +439,7 @@ Note that the budgets count from the mean arrival of the clock at the top's regi
 handed-off SDC names the clock pin of one register, which sign-off picked at the slow corner to stand for the mean, as
 the reference of every port delay. An input delay of 420 ps therefore assumes that the mesh stop launches on a clock
 that arrives with the home's registers' (421 ps after the ``clk`` pin at SS in sign-off's timing of run
-``signoff-4``). The chip must balance the mesh stop's and the AXI4-Lite master's clocks to the home's insertion
+``signoff-5``). The chip must balance the mesh stop's and the AXI4-Lite master's clocks to the home's insertion
 delay, or take the difference out of these budgets.
 
 Resets
@@ -530,7 +531,7 @@ Each flop passes on the complement of what it holds, and two of the bank's chain
 synthesis and timing repair put on flop outputs. A chain inverts when its flops and inverters together are odd. Every
 chain has an even number of inverters, so a chain inverts exactly when its length is odd. The tables give each
 chain's length, its inverters and whether ``scan_out`` carries the complement of the bit shifted in. The figures come
-from the check in ``make views`` in run ``signoff-4``.
+from the check in ``make views`` in run ``signoff-5``.
 
 .. list-table::
    :header-rows: 1
@@ -675,10 +676,10 @@ from ``scan_in``, holds the bit applied in cycle L + 1 - p. Whether it holds tha
 the flops and inverters ahead of it, which the scan DEF doesn't give. The netlist gives them, and the flow's chain
 records (``scan_chains.txt``) list each flop's polarity.
 
-``make check-scan-shift`` shifted a pattern through every chain of both levels' netlists in run ``signoff-4`` and
+``make check-scan-shift`` shifted a pattern through every chain of both levels' netlists in run ``signoff-5`` and
 found each ``scan_out`` as the table gives it. In a development run on the 1.0 layout we also read both
 ``SCANCHAINS`` sections, merged into each level's final DEF, with OpenROAD's DEF reader, which found every chain with
-all its elements. That reading was not repeated on the layouts of run ``signoff-4``. Before the chains were balanced,
+all its elements. That reading was not repeated on the layouts of run ``signoff-5``. Before the chains were balanced,
 the top's ``clk`` flops stood on chains 16 to 18 alone (2,800 or 2,801 flops), and a pattern took 2,801 shift cycles.
 
 Spare cells
@@ -713,17 +714,49 @@ moves only the data input and the output's loads. The plan's section Spare cells
 Every spare cell is named ``spare_<cluster>_<cell>``, with ``<cell>`` one of ``nand2``, ``nor2``, ``xor2``, ``inv``,
 ``buf``, ``aoi21``, ``oai21``, ``ao22``, ``flop0`` and ``flop1``, and the tie cells ``spare_<cluster>_tie`` and
 ``spare_<cluster>_flop_tie``. They are fixed in place, and the gates and tie cells are marked don't-touch in the
-databases. ``spare_cells.tsv`` among the views lists each with its level, master, place in its level's coordinates
-and the nets on its pins. A bank's spares are listed once in the bank's coordinates and stand in each of the four
-banks. The figures come from ``spare_cells.tsv`` and the flow's final reports in run ``signoff-4``. Each cluster also
+databases. ``spare_cells.tsv`` among the views lists each with its level, master, place in its level's coordinates,
+state and the nets on its pins, and ``spare_clusters.tsv`` what each cluster has free and in use. Release 1.2 uses
+two of the top's spares (section Steppings). A bank's spares are listed once in the bank's coordinates and stand in each of the four
+banks. The figures come from ``spare_cells.tsv`` and the flow's final reports in run ``signoff-5``. Each cluster also
 has its two tie cells, which the table doesn't count.
+
+Steppings
+---------
+
+Release 1.2 is the block's second stepping. Its ID register reads 0x53484102 in place of 0x53484101, so that software
+can tell the steppings apart (the interface's section Steppings), and nothing else changes for the chip. The outline,
+the pins with their places and layers, the abstract, the supply straps, the port budgets, the clocks and resets, the
+scan chains and the test procedure are those of release 1.1, and the banks are 1.1's banks.
+
+The change was made in the top's metal and via layers alone, with two spare gates of cluster 7 (``spare_7_xor2`` and
+``spare_7_nand2``) on the AXI4-Lite read data of offset 0x000. Every cell of the top keeps its master, place and
+orientation, fill included, and six nets are routed again: the two that the spares now drive, the three that they
+read, and the cluster's tie-low net. The stepping's masks are the GDS layers whose shapes differ between 1.1's top
+and 1.2's, from a XOR of each layer (``make mask-list``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks that change
+     - Masks that stay
+   * - M2, M3, M4, M5, M6, V1, V2, V3, V4, V5
+     - every front-end layer, V0, M1, V6, M7, V7, M8, V8, M9 and the pin and label layers
+
+The new wires lie on M1 to M4. M5, M6, V4 and V5 change because the changed nets' old wires, which reached up to M6,
+come off. The top's worst slacks at every corner are those of release 1.1, and its power differs by less than a
+microwatt (run ``signoff-5``). Its netlist, SPEF and Liberty views are written again from the new layout. The
+Liberty arcs moved by at most 1.03 ps, apart from the ``axi_clk`` minimum period, which the read data paths set and
+which grew by up to 12 ps (513 to 525 ps at TT, against a period of 2,222 ps). The abstract, the scan DEF and the
+constraints are the same files as 1.1's. ``spare_cells.tsv`` marks the two spares as in use, and
+``spare_clusters.tsv`` gives what each cluster has left: cluster 7 keeps its NOR2, inverter, buffer, AOI21, OAI21,
+AO22 and both flops.
 
 Hand-off views
 --------------
 
 ``make views`` builds the folder of views (``views.mk``) and its manifest, ``manifest.tsv``, which gives each file's
-SHA-256, what it serves and what made it, under the commit it was built from. The folder holds these 27 views and the
-manifest, and nothing else. All of them come from the layouts and whole sign-off runs of run ``signoff-4``.
+SHA-256, what it serves and what made it, under the commit it was built from. The folder holds these 28 views and the
+manifest, and nothing else. All of them come from the layouts and whole sign-off runs of run ``signoff-5``.
 
 .. list-table::
    :header-rows: 1
@@ -734,7 +767,7 @@ manifest, and nothing else. All of them come from the layouts and whole sign-off
      - Made by
    * - ``home_agent.gds``
      - layout of the top with the four banks merged in, the SRAMs as black boxes
-     - the flow's final stage
+     - the flow's metal-only ECO stage on release 1.1's top
    * - ``filter_bank.gds``
      - layout of the bank alone, the SRAMs as black boxes
      - the flow's final stage
@@ -754,7 +787,7 @@ manifest, and nothing else. All of them come from the layouts and whole sign-off
      - as the bank's abstract
    * - ``home_agent.v``, ``filter_bank.v``
      - netlist of each level as routed, without taps and fillers
-     - the flow's final stage
+     - the flow's ECO stage (top) and final stage (bank)
    * - ``home_agent_physical.v``, ``filter_bank_physical.v``
      - netlist of each level as routed, with taps, fillers and the VDD and VSS connections
      - ``flow/stages/views.tcl`` on each final database
@@ -770,7 +803,11 @@ manifest, and nothing else. All of them come from the layouts and whole sign-off
      - scan chains of each level as routed (section Test)
      - ``flow/stages/scan_def.tcl`` on each final database, checked by ``scripts/check_scan_def.py``
    * - ``spare_cells.tsv``
-     - every spare cell of both levels with its master, place and pin nets (section Spare cells)
+     - every spare cell of both levels with its master, place, state (free or used) and pin nets (section Spare
+       cells)
+     - ``scripts/spare_map.py`` on each final DEF
+   * - ``spare_clusters.tsv``
+     - the spare kinds that each cluster of both levels has free and in use
      - ``scripts/spare_map.py`` on each final DEF
    * - ``manifest.tsv``
      - hash, purpose and origin of every file
@@ -827,7 +864,7 @@ either into the folder. The check fails on any pin or obstruction of the top in 
 layer, and any pin, signal or supply, whose shapes or layers differ from the layout's. The layout's supply pins are
 the bank's M5 terminals and the top's M8 and M9 straps. ``make test-check-abstract`` shows it failing on copies of the
 top's abstract with an obstruction on Pad, a rectangle in the keep-out, a signal pin moved by 0.128 um, and the VDD
-straps of M8 put on M7, and on a file that is missing. In run ``signoff-4`` both abstracts passed every item. In a
+straps of M8 put on M7, and on a file that is missing. In run ``signoff-5`` both abstracts passed every item. In a
 development run on the 1.0 layout the new abstract passed every item, and the 1.0 abstract failed four:
 
 .. list-table::
