@@ -91,12 +91,12 @@ synth-home_agent: $(FLOW_BUILD)/home_agent/synth.v
 # eco (repair on extracted parasitics, changed nets routed again), final (fill, extraction, final reports).
 # Each saves a database and a DEF. A stage's key chains on its input's key and holds only the files that the
 # stage reads, so a change restarts the flow at the first stage that reads the changed file.
-FLOW_LIB := flow/lib/stage.tcl flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/reports.tcl
+FLOW_LIB := flow/lib/stage.tcl flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/repair.tcl
 stage_files_floorplan = flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/pins.tsv)
 stage_files_scan = flow/lib/scan.tcl
 stage_files_place = flow/lib/spares.tcl
 stage_files_stitch = flow/lib/scan.tcl
-stage_files_clock_tree = flow/lib/clock.tcl flow/$(1)/clock.tcl
+stage_files_clock_tree = flow/lib/clock.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl
 stage_files_eco = flow/$(1)/eco.tcl
 stage_files_final = flow/lib/scan.tcl
 

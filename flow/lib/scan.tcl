@@ -572,3 +572,333 @@ proc write_scan_chains {file} {
     puts "scan: chains of [join $lengths {, }] flops written to $file"
     return $lengths
 }
+
+# REORDER BY CLOCK LEAF
+# Once the tree stands, each chain keeps its flops but visits them leaf by leaf, so that a link joins two
+# flops that share a leaf of the main tree wherever the chain's share allows. A flop's main leaf is the tree
+# net above its clock gate, or its own clock net where it has none. Leaves follow one another latest first,
+# so that each link across leaves launches on the later clock, which helps hold. Within a main leaf the
+# gated leaves go the same way, and within a leaf net the flops follow each other by place.
+proc clock_net_driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} return
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [list gate [$inst findITerm CLK]]
+        }
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                    return [list repeater $input]
+                }
+            }
+        }
+        return
+    }
+}
+
+# {main_leaf leaf_net} of a flop's clock
+proc flop_clock_leaves {inst} {
+    set leaf [[$inst findITerm CLK] getNet]
+    set net $leaf
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set step [clock_net_driver_input $net]
+        if {![llength $step]} break
+        lassign $step kind input
+        if {$kind eq "gate"} {
+            return [list [$input getNet] $leaf]
+        }
+        set net [$input getNet]
+    }
+    list $leaf $leaf
+}
+
+proc early_clock_arrival {inst} {
+    get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_min
+}
+
+# The flop-to-flop links of this level's chains as {launch capture}, from each scan input's driver
+# through repeaters
+proc scan_links {} {
+    set links {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm SI] getNet]
+        while {$net ne "NULL"} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq "NULL"} break
+            set source [$driver getInst]
+            if {[string match SDF* [[$source getMaster] getName]]} {
+                lappend links [list $source $inst]
+                break
+            }
+            if {[[$source getMaster] isBlock] || [scan_repeater_inverts [$source getMaster]] < 0} break
+            set net NULL
+            foreach input [$source getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                    set net [$input getNet]
+                }
+            }
+        }
+    }
+    return $links
+}
+
+proc percentile {values fraction} {
+    if {![llength $values]} { return 0.0 }
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]
+}
+
+# Links, links across main leaves, the hold view's skew at the fast corner (late capture clock less early
+# launch clock less the common path's credit) and scan inputs that miss hold, with no margin, at either corner
+proc report_scan_links {label file} {
+    set links [scan_links]
+    set pins [lmap link $links { sta::db_to_sta_pin [[lindex $link 1] findITerm SI] }]
+    set worst {}
+    foreach corner {fast slow} {
+        foreach end [find_timing_paths -path_delay min -to $pins -corner $corner -group_path_count [llength $pins] \
+                -endpoint_path_count 1] {
+            set name [get_full_name [[$end path] pin]]
+            set slack [expr {[$end slack] * 1e12}]
+            if {$corner eq "fast"} {
+                dict set worst $name skew [expr {([$end target_clk_arrival] + [$end crpr]) * 1e12}]
+            }
+            if {![dict exists $worst $name slack] || $slack < [dict get $worst $name slack]} {
+                dict set worst $name slack $slack
+            }
+        }
+    }
+    set crossing 0
+    set missing 0
+    set all_skews {}
+    set crossing_skews {}
+    set leaves {}
+    foreach link $links {
+        lassign $link launch capture
+        foreach inst $link {
+            if {![dict exists $leaves $inst]} { dict set leaves $inst [lindex [flop_clock_leaves $inst] 0] }
+        }
+        set name [string map {\\ {}} [$capture getName]]/SI
+        if {![dict exists $worst $name skew]} {
+            error "scan: no hold path to $name"
+        }
+        set skew [expr {[dict get $worst $name skew] - [early_clock_arrival $launch]}]
+        lappend all_skews $skew
+        if {[dict get $leaves $launch] ne [dict get $leaves $capture]} {
+            incr crossing
+            lappend crossing_skews $skew
+        }
+        if {[dict get $worst $name slack] < 0} { incr missing }
+    }
+    set line [format "%s: %d links, %d across main leaves; fast skew median %.1f max %.1f ps, across leaves median %.1f max %.1f ps; %d miss hold" \
+        $label [llength $links] $crossing [percentile $all_skews 0.5] [percentile $all_skews 1.0] \
+        [percentile $crossing_skews 0.5] [percentile $crossing_skews 1.0] $missing]
+    puts "scan: $line"
+    set channel [open $file a]
+    puts $channel $line
+    close $channel
+}
+
+# A chain's run of this level's flops: the net that feeds its first scan input, its flops in order, and the
+# pins on its last flop's output that lead on to the next element of the chain
+proc scan_segments {} {
+    global scan_chains
+    set block [ord::get_db_block]
+    set segments {}
+    foreach index [dict keys $scan_chains] {
+        set net [net_of_bterm $block scan_in\[$index\]]
+        set flops {}
+        while 1 {
+            lassign [scan_next $net 0] kind object
+            if {$kind eq "flop"} {
+                lappend flops $object
+                set net [[$object findITerm QN] getNet]
+                continue
+            }
+            if {[llength $flops]} {
+                lappend segments [list $index [[[lindex $flops 0] findITerm SI] getNet] $flops \
+                    [scan_tail_pins $net [list $kind $object]]]
+                set flops {}
+            }
+            if {$kind eq "port"} break
+            lassign $object inst pin
+            set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+        }
+    }
+    return $segments
+}
+
+# The loads of a net that lead to the given chain element, directly or through repeaters
+proc scan_tail_pins {net element} {
+    set pins {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [list port [$bterm getName]] eq $element} {
+            lappend pins $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            if {[list block [list $inst [[$iterm getMTerm] getName]]] eq $element} {
+                lappend pins $iterm
+            }
+            continue
+        }
+        if {[scan_repeater_inverts $master] < 0} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {![catch {scan_next [$output getNet] 0} found] && [lrange $found 0 1] eq $element} {
+                lappend pins $iterm
+            }
+        }
+    }
+    if {[llength $pins] != 1} {
+        error "scan: [$net getName] has [llength $pins] pins towards the chain's next element, not one"
+    }
+    return $pins
+}
+
+# Flops in a path by place, each next the nearest of those left, from the given point
+proc nearest_path {flops point} {
+    set left {}
+    foreach inst $flops {
+        dict set left $inst [inst_center $inst]
+    }
+    set order {}
+    while {[dict size $left]} {
+        lassign $point x y
+        set best {}
+        set best_distance 0
+        dict for {inst center} $left {
+            set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
+            if {![llength $best] || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        lappend order $best
+        set point [dict get $left $best]
+        dict unset left $best
+    }
+    return $order
+}
+
+proc mean {values} {
+    expr {[::tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# Groups of items under a key, ordered latest first by the mean arrival of their flops
+proc latest_first {groups arrivals} {
+    set keyed {}
+    dict for {key members} $groups {
+        lappend keyed [list [mean [lmap inst $members { dict get $arrivals $inst }]] $key]
+    }
+    lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 1 }
+}
+
+proc leaf_order {flops point} {
+    set main_leaves {}
+    set arrivals {}
+    set leaf_nets {}
+    foreach inst $flops {
+        lassign [flop_clock_leaves $inst] main leaf
+        dict lappend main_leaves $main $inst
+        dict set leaf_nets $inst $leaf
+        dict set arrivals $inst [early_clock_arrival $inst]
+    }
+    set order {}
+    foreach main [latest_first $main_leaves $arrivals] {
+        set by_leaf {}
+        foreach inst [dict get $main_leaves $main] {
+            dict lappend by_leaf [dict get $leaf_nets $inst] $inst
+        }
+        foreach leaf [latest_first $by_leaf $arrivals] {
+            set path [nearest_path [dict get $by_leaf $leaf] $point]
+            lappend order {*}$path
+            set point [inst_center [lindex $path end]]
+        }
+    }
+    return $order
+}
+
+# Repeaters that drive nothing once their scan input has left them go, and so do their nets.
+proc remove_idle_repeaters {block} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {[scan_repeater_inverts [$inst getMaster]] < 0 || [$inst isDoNotTouch]} continue
+            set idle 1
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                lappend outputs $net
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { set idle 0 }
+            }
+            if {!$idle || ![llength $outputs]} continue
+            odb::dbInst_destroy $inst
+            foreach net $outputs {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+# Where a net's driver, or its port, lies; else the fallback flop's centre
+proc net_source_point {net fallback} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [lrange [$iterm getAvgXY] 1 2]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            return [list $x $y]
+        }
+    }
+    inst_center $fallback
+}
+
+proc reorder_scan_chains {report} {
+    set block [ord::get_db_block]
+    close [open $report w]
+    estimate_parasitics -placement
+    report_scan_links "by place" $report
+
+    set moved 0
+    foreach segment [scan_segments] {
+        lassign $segment index entry flops tail
+        set order [end_on_allowed [leaf_order $flops [net_source_point $entry [lindex $flops 0]]]]
+        if {[lsort $order] ne [lsort $flops]} {
+            error "scan: chain $index lost flops in its new order"
+        }
+        foreach pin $tail {
+            $pin disconnect
+        }
+        set last [connect_chain $block $entry $order]
+        foreach pin $tail {
+            $pin connect $last
+        }
+        incr moved [llength $order]
+    }
+    set removed [remove_idle_repeaters $block]
+    puts "scan: $moved flops reordered by clock leaf, $removed idle repeaters removed"
+
+    estimate_parasitics -placement
+    report_scan_links "by leaf" $report
+}

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/repair.tcl
 
 set flow_block $::env(FLOW_BLOCK)
 set flow_block_dir [file normalize [file dirname [info script]]/../$flow_block]
