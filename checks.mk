@@ -261,9 +261,9 @@ test-check-targets: | $(FLOW_BUILD)/platform.done
 	@echo "the targets check fails as it must on tests/cases/targets_wide_channel.def"
 
 # GATE-LEVEL REGISTERS
-# The bench's register test on the top's final netlist and the bank's, from a random start. It reads the ID of
-# this stepping, so on the base release's top netlist it must fail.
+# The bench's register test, the ID included, on the top's final netlist and the bank's, from a random start
 REGISTERS_BUILD := $(CHECK_BUILD)/gatesim_registers
+REGISTERS_TEST_BUILD := $(CHECK_BUILD)/test_gatesim_registers
 REGISTERS_TIMEOUT_S := 900
 
 # $(call gatesim_registers,FOLDER,BANK_NETLIST,TOP_NETLIST)
@@ -287,20 +287,38 @@ endef
 check-gatesim-registers: $(CHECK_MODELS)
 	@$(call gatesim_registers,$(REGISTERS_BUILD),$(FLOW_BUILD)/filter_bank/final.v,$(FLOW_BUILD)/home_agent/final.v)
 
+# The check must fail on a copy of the top's final netlist whose read data flops of bits 0 and 1 trade their data
+# inputs, so that the ID reads 0x53484101.
 test-check-gatesim-registers: $(CHECK_MODELS)
-	@if ( $(call gatesim_registers,$(REGISTERS_BUILD)_base,$(BASE_FLOW)/filter_bank/final.v,\
-		$(BASE_FLOW)/home_agent/final.v) ) >$(REGISTERS_BUILD)_base.log 2>&1; then \
-		cat $(REGISTERS_BUILD)_base.log; echo "the gate-level register check passed the base release's ID"; exit 1; fi
-	@cat $(REGISTERS_BUILD)_base.log
-	@grep -q 'ID reads 53484101, expected 53484102' $(REGISTERS_BUILD)_base/run.log
-	@echo "the gate-level register check fails as it must on the base release's netlist, which reads the old ID"
+	@$(call require,test-check-gatesim-registers,$(FLOW_BUILD)/home_agent/final.v)
+	@mkdir -p $(REGISTERS_TEST_BUILD)
+	@awk 'FNR == 1 { pass++ } \
+		/^ [A-Za-z]/ { bit = "" } \
+		index($$0, "\\u_axi_slave.s_axi_rdata[0]$$") { bit = 0 } \
+		index($$0, "\\u_axi_slave.s_axi_rdata[1]$$") { bit = 1 } \
+		bit != "" && match($$0, /\.D\([^)]*\)/) { \
+			if (pass == 1) net[bit] = substr($$0, RSTART, RLENGTH); \
+			else sub(/\.D\([^)]*\)/, net[1 - bit]) } \
+		pass == 2 { print }' $(FLOW_BUILD)/home_agent/final.v $(FLOW_BUILD)/home_agent/final.v \
+		>$(REGISTERS_TEST_BUILD)/home_agent.v
+	@{ diff $(FLOW_BUILD)/home_agent/final.v $(REGISTERS_TEST_BUILD)/home_agent.v || true; } \
+		>$(REGISTERS_TEST_BUILD)/edit.diff && cat $(REGISTERS_TEST_BUILD)/edit.diff
+	@if [ $$(grep -c '^>' $(REGISTERS_TEST_BUILD)/edit.diff) -ne 2 ]; then \
+		echo "test-check-gatesim-registers: the edit is not two lines"; exit 1; fi
+	@if ( $(call gatesim_registers,$(REGISTERS_TEST_BUILD)/run,$(FLOW_BUILD)/filter_bank/final.v,\
+		$(REGISTERS_TEST_BUILD)/home_agent.v) ) >$(REGISTERS_TEST_BUILD)/check.log 2>&1; then \
+		cat $(REGISTERS_TEST_BUILD)/check.log; echo "the gate-level register check passed a netlist that reads the old ID"; exit 1; fi
+	@cat $(REGISTERS_TEST_BUILD)/check.log
+	@grep -q 'ID reads 53484101, expected 53484102' $(REGISTERS_TEST_BUILD)/run/run.log
+	@echo "the gate-level register check fails as it must on a netlist whose read data bits 0 and 1 are swapped"
 
 # MASK LIST
 # The GDS layers whose shapes differ between two layouts of the top, from a XOR of each layer, which a
-# metal-only ECO's fab order names: by default the base release's top against this one's.
+# metal-only ECO's fab order names. By default the top is compared with the ECO stage's test on it, which shows
+# the masks that a metal-only ECO on this release touches.
 MASK_LIST := python3 scripts/mask_list.py
-MASK_LIST_OLD ?= $(BASE_FLOW)/home_agent/final.gds
-MASK_LIST_NEW ?= $(FLOW_BUILD)/home_agent/final.gds
+MASK_LIST_OLD ?= $(FLOW_BUILD)/home_agent/final.gds
+MASK_LIST_NEW ?= $(ECO_TEST_BUILD)/final.gds
 MASK_LIST_MAP = $(FLOW_PLATFORM)/KLayout/asap7.lyt
 MASK_LIST_TEST = $(CHECK_BUILD)/test_mask_list
 

@@ -139,108 +139,10 @@ BANK_PLACED_VIEWS := $(FLOW_BUILD)/filter_bank/placed_views
 TOP_SETTINGS := FLOW_BLOCKS=filter_bank FLOW_BLOCK_VIEWS=$(BANK_PLACED_VIEWS)
 TOP_ROUTE_SETTINGS := FLOW_BLOCKS=filter_bank FLOW_BLOCK_VIEWS=$(BANK_VIEWS)
 
-# A stepping changes the top in its metal and via layers alone: its layout starts from the routed top of the
-# release TOP_ECO_BASE, and the stage metal_eco applies TOP_ECO_PATCH to it. With TOP_ECO_BASE empty the top runs
-# the whole flow.
-TOP_ECO_BASE := 1.1
-TOP_ECO_PATCH := flow/home_agent/patches/id_revision_02.eco
-TOP_ECO_LAYERS := M2-M4
-
 $(eval $(call layout_place,filter_bank,,))
 $(eval $(call layout_route,filter_bank,,))
 $(eval $(call layout_place,home_agent,$(TOP_SETTINGS),$(BANK_PLACED_VIEWS)/views.key))
-ifeq ($(TOP_ECO_BASE),)
 $(eval $(call layout_route,home_agent,$(TOP_ROUTE_SETTINGS),$(BANK_VIEWS)/views.key $(BANK_VIEWS)/filter_bank_insertion.txt))
-endif
-
-# RELEASE BASE
-# The base release is rebuilt by its own make file from an export of its commit, which runs/releases.tsv names,
-# so that its stages run on its own flow files. The export holds its build folder.
-release_commit = $(shell awk -F '\t' '$$1 == "$(1)" { print $$2 }' runs/releases.tsv)
-BASE_COMMIT := $(if $(TOP_ECO_BASE),$(call release_commit,$(TOP_ECO_BASE)))
-BASE_BUILD := $(BUILD)/base
-BASE_SOURCE := $(BASE_BUILD)/src
-BASE_FLOW := $(BASE_SOURCE)/build/flow
-BASE_HASHES := runs/release-$(TOP_ECO_BASE).sha256
-
-.PHONY: base-layouts check-base test-check-base
-
-$(BASE_BUILD)/commit.key: FORCE
-	@mkdir -p $(@D)
-	@echo '$(BASE_COMMIT)' >$@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-$(BASE_SOURCE)/Makefile: $(BASE_BUILD)/commit.key
-	@test -n '$(BASE_COMMIT)' || { echo "runs/releases.tsv names no commit for release $(TOP_ECO_BASE)"; exit 1; }
-	@git cat-file -e '$(BASE_COMMIT)^{commit}' || { echo "commit $(BASE_COMMIT) of release $(TOP_ECO_BASE) is not in this clone"; exit 1; }
-	rm -rf $(BASE_SOURCE)
-	mkdir -p $(BASE_SOURCE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
-	touch $@
-
-# The base's own make runs without this one's command-line settings, apart from its thread count.
-base-layouts: $(BASE_SOURCE)/Makefile
-	MAKEFLAGS= $(MAKE) -C $(BASE_SOURCE) --no-print-directory FLOW_THREADS=$(FLOW_THREADS) gds-home_agent
-
-# The base's final DEF, GDS and netlist of both levels must hash as its sign-off run recorded them.
-check-base: base-layouts
-	cd $(BASE_FLOW) && sha256sum --check $(abspath $(BASE_HASHES))
-
-test-check-base: base-layouts
-	@mkdir -p $(BASE_BUILD)
-	@awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(BASE_HASHES) \
-		>$(BASE_BUILD)/wrong.sha256
-	@if (cd $(BASE_FLOW) && sha256sum --check $(abspath $(BASE_BUILD)/wrong.sha256)); then \
-		echo "check-base passed a list with a wrong hash"; exit 1; fi
-	@echo "check-base fails as it must on a list whose first hash is changed"
-
-# METAL-ONLY ECO
-# The top's final stage is the patch on the base's final database. Its key holds that database's content.
-ifneq ($(TOP_ECO_BASE),)
-TOP_ECO_INPUTS := flow/stages/metal_eco.tcl $(FLOW_LIB) flow/lib/scan.tcl flow/home_agent/setup.tcl $(TOP_ECO_PATCH) \
-	constraints/home_agent.sdc tools/tools.mk $(BANK_VIEWS)/views.key
-
-$(FLOW_BUILD)/home_agent/final.key: base-layouts $(TOP_ECO_INPUTS) FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(BASE_FLOW)/home_agent/final.odb $(TOP_ECO_INPUTS); echo '$(FLOW_THREADS) $(TOP_ECO_LAYERS)'; } \
-		| sha256sum >$@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-$(FLOW_BUILD)/home_agent/final.odb: $(FLOW_BUILD)/home_agent/final.key | abstract-filter_bank
-	$(call run_logged,env FLOW_BLOCK=home_agent FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
-		FLOW_SDC=constraints/home_agent.sdc FLOW_INPUT=$(BASE_FLOW)/home_agent/final.odb \
-		FLOW_OUTPUT=$(FLOW_BUILD)/home_agent/final FLOW_REPORTS=$(FLOW_BUILD)/home_agent/reports \
-		FLOW_ECO_PATCH=$(TOP_ECO_PATCH) FLOW_ECO_LAYERS=$(TOP_ECO_LAYERS) $(TOP_ROUTE_SETTINGS) \
-		$(PNR) flow/stages/metal_eco.tcl,$(FLOW_BUILD)/home_agent/logs/metal_eco.log)
-
-# The stage must stop on each bad patch in tests/cases, name its fault and write no database.
-ECO_TEST_BUILD := $(BUILD)/eco_test
-
-# $(call eco_bad_patch,CASE,START,FAULT)
-define eco_bad_patch
-	@mkdir -p $(ECO_TEST_BUILD)
-	@if env FLOW_BLOCK=home_agent FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
-		FLOW_SDC=constraints/home_agent.sdc FLOW_INPUT=$(2) FLOW_OUTPUT=$(ECO_TEST_BUILD)/$(1) \
-		FLOW_REPORTS=$(ECO_TEST_BUILD)/reports FLOW_ECO_PATCH=tests/cases/eco_$(1).eco \
-		FLOW_ECO_LAYERS=$(TOP_ECO_LAYERS) $(TOP_ROUTE_SETTINGS) $(PNR) flow/stages/metal_eco.tcl \
-		>$(ECO_TEST_BUILD)/$(1).log 2>&1; then \
-		echo "the ECO stage applied tests/cases/eco_$(1).eco"; exit 1; fi
-	@grep 'eco patch: ' $(ECO_TEST_BUILD)/$(1).log
-	@grep -q 'eco patch: line [0-9]*: $(3)' $(ECO_TEST_BUILD)/$(1).log || \
-		{ echo "the ECO stage did not name the fault '$(3)'"; exit 1; }
-	@test ! -e $(ECO_TEST_BUILD)/$(1).odb || { echo "the ECO stage wrote $(ECO_TEST_BUILD)/$(1).odb"; exit 1; }
-	@echo "the ECO stage stops as it must on tests/cases/eco_$(1).eco"
-endef
-
-.PHONY: test-metal-eco
-
-test-metal-eco: base-layouts $(FLOW_BUILD)/home_agent/final.odb
-	@rm -rf $(ECO_TEST_BUILD)
-	$(call eco_bad_patch,missing_cell,$(BASE_FLOW)/home_agent/final.odb,cell spare_99_xor2 is missing)
-	$(call eco_bad_patch,not_spare,$(BASE_FLOW)/home_agent/final.odb,_24690_ is not a spare)
-	$(call eco_bad_patch,missing_net,$(BASE_FLOW)/home_agent/final.odb,net _99999_ is missing)
-	$(call eco_bad_patch,in_use,$(FLOW_BUILD)/home_agent/final.odb,spare spare_7_xor2 is already in use)
-endif
 
 place-filter_bank: $(FLOW_BUILD)/filter_bank/repair.odb
 place-home_agent: $(FLOW_BUILD)/home_agent/repair.odb
@@ -309,23 +211,73 @@ GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_PLATFORM)/lef/a
 	$(FLOW_PLATFORM)/lef/fakeram_32x46.lef
 GDS_CELLS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-# $(call merge_gds,BLOCK,LEFS,GDS)
-merge_gds = $(MERGE_GDS) --def $(FLOW_BUILD)/$(1)/final.def --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt --top $(1) \
-	$(foreach lef,$(GDS_LEFS) $(2),--lef $(abspath $(lef))) $(foreach gds,$(GDS_CELLS) $(3),--gds $(gds)) \
-	--black_box '^fakeram_' --output $(FLOW_BUILD)/$(1)/final.gds
+# $(call merge_gds,BLOCK,FOLDER,LEFS,GDS): FOLDER/final.def to FOLDER/final.gds
+merge_gds = $(MERGE_GDS) --def $(2)/final.def --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt --top $(1) \
+	$(foreach lef,$(GDS_LEFS) $(3),--lef $(abspath $(lef))) $(foreach gds,$(GDS_CELLS) $(4),--gds $(gds)) \
+	--black_box '^fakeram_' --output $(2)/final.gds
+merge_top_gds = $(call merge_gds,home_agent,$(1),$(BANK_VIEWS)/filter_bank.lef,$(FLOW_BUILD)/filter_bank/final.gds)
 
 $(FLOW_BUILD)/filter_bank/final.gds: $(FLOW_BUILD)/filter_bank/final.odb scripts/merge_gds.py
-	$(call run_logged,$(call merge_gds,filter_bank),$(FLOW_BUILD)/filter_bank/logs/gds.log)
+	$(call run_logged,$(call merge_gds,filter_bank,$(FLOW_BUILD)/filter_bank),$(FLOW_BUILD)/filter_bank/logs/gds.log)
 
 $(FLOW_BUILD)/home_agent/final.gds: $(FLOW_BUILD)/home_agent/final.odb $(FLOW_BUILD)/filter_bank/final.gds \
 		scripts/merge_gds.py
-	$(call run_logged,$(call merge_gds,home_agent,$(BANK_VIEWS)/filter_bank.lef,$(FLOW_BUILD)/filter_bank/final.gds),\
-		$(FLOW_BUILD)/home_agent/logs/gds.log)
+	$(call run_logged,$(call merge_top_gds,$(FLOW_BUILD)/home_agent),$(FLOW_BUILD)/home_agent/logs/gds.log)
 
 .PHONY: gds-filter_bank gds-home_agent
 
 gds-filter_bank: $(FLOW_BUILD)/filter_bank/final.gds
 gds-home_agent: $(FLOW_BUILD)/home_agent/final.gds
+
+# METAL-ONLY ECO
+# A later stepping of the top is made by flow/stages/metal_eco.tcl, which applies a patch of spare cells to the
+# released top in its metal and via layers alone. The stage is tested on this release's own routed top, in a
+# folder of its own: a patch that changes nothing in the function is applied and merged to GDS as the final GDS
+# is, for the mask list, and then the stage must stop on each bad patch in tests/cases.
+ECO_TEST_BUILD := $(BUILD)/eco_test
+ECO_TEST_PATCH := tests/cases/eco_spare_inverter.eco
+ECO_TEST_LAYERS := M2-M4
+ECO_TEST_INPUTS := flow/stages/metal_eco.tcl $(FLOW_LIB) flow/lib/scan.tcl flow/home_agent/setup.tcl \
+	constraints/home_agent.sdc tools/tools.mk $(BANK_VIEWS)/views.key
+
+# $(call metal_eco,INPUT,OUTPUT,PATCH)
+metal_eco = env FLOW_BLOCK=home_agent FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_SDC=constraints/home_agent.sdc FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_REPORTS=$(dir $(2))reports \
+	FLOW_ECO_PATCH=$(3) FLOW_ECO_LAYERS=$(ECO_TEST_LAYERS) $(TOP_ROUTE_SETTINGS) $(PNR) flow/stages/metal_eco.tcl
+
+$(ECO_TEST_BUILD)/final.key: $(FLOW_BUILD)/home_agent/final.key $(ECO_TEST_PATCH) $(ECO_TEST_INPUTS) FORCE
+	$(call write_key,$(FLOW_THREADS) $(ECO_TEST_LAYERS))
+
+$(ECO_TEST_BUILD)/final.odb: $(ECO_TEST_BUILD)/final.key | $(FLOW_BUILD)/home_agent/final.odb abstract-filter_bank
+	$(call run_logged,$(call metal_eco,$(FLOW_BUILD)/home_agent/final.odb,$(ECO_TEST_BUILD)/final,$(ECO_TEST_PATCH)),\
+		$(ECO_TEST_BUILD)/logs/metal_eco.log)
+
+$(ECO_TEST_BUILD)/final.gds: $(ECO_TEST_BUILD)/final.odb $(FLOW_BUILD)/filter_bank/final.gds scripts/merge_gds.py
+	$(call run_logged,$(call merge_top_gds,$(ECO_TEST_BUILD)),$(ECO_TEST_BUILD)/logs/gds.log)
+
+# The stage must stop on a bad patch, name its fault and write no database.
+# $(call eco_bad_patch,CASE,START,FAULT)
+define eco_bad_patch
+	@mkdir -p $(ECO_TEST_BUILD)/bad
+	@if $(call metal_eco,$(2),$(ECO_TEST_BUILD)/bad/$(1),tests/cases/eco_$(1).eco) \
+		>$(ECO_TEST_BUILD)/bad/$(1).log 2>&1; then \
+		echo "the ECO stage applied tests/cases/eco_$(1).eco"; exit 1; fi
+	@grep 'eco patch: ' $(ECO_TEST_BUILD)/bad/$(1).log
+	@grep -q 'eco patch: line [0-9]*: $(3)' $(ECO_TEST_BUILD)/bad/$(1).log || \
+		{ echo "the ECO stage did not name the fault '$(3)'"; exit 1; }
+	@test ! -e $(ECO_TEST_BUILD)/bad/$(1).odb || { echo "the ECO stage wrote $(ECO_TEST_BUILD)/bad/$(1).odb"; exit 1; }
+	@echo "the ECO stage stops as it must on tests/cases/eco_$(1).eco"
+endef
+
+.PHONY: test-metal-eco
+
+test-metal-eco: $(ECO_TEST_BUILD)/final.gds
+	@head -n 1 $(ECO_TEST_BUILD)/reports/metal_eco_patch.txt
+	@rm -rf $(ECO_TEST_BUILD)/bad
+	$(call eco_bad_patch,missing_cell,$(FLOW_BUILD)/home_agent/final.odb,cell spare_99_inv is missing)
+	$(call eco_bad_patch,not_spare,$(FLOW_BUILD)/home_agent/final.odb,_24260_ is not a spare)
+	$(call eco_bad_patch,missing_net,$(FLOW_BUILD)/home_agent/final.odb,net _99999_ is missing)
+	$(call eco_bad_patch,in_use,$(ECO_TEST_BUILD)/final.odb,spare spare_12_inv is already in use)
 
 # POWER SOURCES
 # The points where the chip's grid lands on the top's M9 straps, written as sign-off's [power] sources
@@ -415,14 +367,15 @@ $(PICTURE_BUILD)/home_agent.png: $(FLOW_BUILD)/home_agent/$(PICTURE_STAGE).odb s
 	$(call run_logged,env PICTURE_LAYOUT=$(FLOW_BUILD)/home_agent/$(PICTURE_STAGE).def PICTURE_IMAGE=$@ \
 		FLOW_PLATFORM=$(FLOW_PLATFORM) $(TOP_SETTINGS) $(DRAW) scripts/layout_picture.tcl,$(PICTURE_BUILD)/home_agent.log)
 
-# The top's ECO: the patch's nets and cells over the spare cluster and the read data logic, from the final DEF
+# The ECO stage's test patch on the top: its nets and cells over the spare cluster and the read data logic, from the
+# test's DEF
 ECO_PICTURE_AREA := 0 240 100 262
 DRAW_HIGHLIGHTS := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
-$(PICTURE_BUILD)/home_agent_eco.png: $(FLOW_BUILD)/home_agent/final.odb scripts/eco_picture.tcl $(TOP_ECO_PATCH)
+$(PICTURE_BUILD)/home_agent_eco.png: $(ECO_TEST_BUILD)/final.odb scripts/eco_picture.tcl $(ECO_TEST_PATCH)
 	@mkdir -p $(@D)
-	$(call run_logged,env PICTURE_LAYOUT=$(FLOW_BUILD)/home_agent/final.def PICTURE_IMAGE=$@ \
-		PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_PATCH=$(TOP_ECO_PATCH) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	$(call run_logged,env PICTURE_LAYOUT=$(ECO_TEST_BUILD)/final.def PICTURE_IMAGE=$@ \
+		PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_PATCH=$(ECO_TEST_PATCH) FLOW_PLATFORM=$(FLOW_PLATFORM) \
 		$(TOP_SETTINGS) $(DRAW_HIGHLIGHTS) scripts/eco_picture.tcl,$(PICTURE_BUILD)/home_agent_eco.log)
 	@test -s $@
 

@@ -335,9 +335,7 @@ view_scan_home_agent = scan chains of the top as routed: each chain from scan_in
 view_scan = $(view_scan_$(1))
 
 flow_key = key $$(cut -c1-12 $(FLOW_BUILD)/$(1)/final.key)
-made_stage_filter_bank = flow final stage
-made_stage_home_agent = $(if $(TOP_ECO_BASE),flow metal_eco stage ($(TOP_ECO_PATCH) on release $(TOP_ECO_BASE)),flow final stage)
-made_gds = $(made_stage_$(1)), $(FLOW_BUILD)/$(1)/final.gds, $(flow_key)
+made_gds = flow final stage, $(FLOW_BUILD)/$(1)/final.gds, $(flow_key)
 made_lef_filter_bank = flow/stages/abstract.tcl on $(FLOW_BUILD)/filter_bank/final.odb, in $(BANK_VIEWS)
 made_lef_home_agent = flow/home_agent/abstract.tcl on $(FLOW_BUILD)/home_agent/final.odb, key \
 	$$(cut -c1-12 $(TOP_VIEWS)/abstract.key), checked against final.def by scripts/check_abstract.py
@@ -346,7 +344,7 @@ made_lib_filter_bank = $(made_lef_filter_bank)
 made_lib_home_agent = flow/stages/abstract.tcl on $(FLOW_BUILD)/home_agent/final.odb with the bank's routed \
 	views, key $$(cut -c1-12 $(TOP_VIEWS)/views.key)
 made_lib = $(made_lib_$(1))
-made_netlist = $(made_stage_$(1)), $(FLOW_BUILD)/$(1)/final.v, $(flow_key)
+made_netlist = flow final stage, $(FLOW_BUILD)/$(1)/final.v, $(flow_key)
 made_physical = flow/stages/views.tcl on $(FLOW_BUILD)/$(1)/final.odb, $(flow_key)
 made_spef = $$(cat $(VIEWS_WORK)/$(1)/signoff.txt), parasitics/$(call signoff_corner,$(2)).spef
 made_sdc = $$(cat $(VIEWS_WORK)/$(1)/signoff.txt), timing/$(2)/$(VIEWS_SDC_CORNER)/effective.sdc written in the \

@@ -7,7 +7,9 @@ top's own logic with its two retry-list SRAMs, 38 SRAM macros in all. It runs at
 slave on ``axi_clk`` at 450 MHz, divided from the same source. These notes give what the chip needs to place, feed,
 clock, constrain, reset and test it. Figures come from run ``signoff-5`` (`runs/signoff-5.rst
 <../runs/signoff-5.rst>`_), release 1.2, in which both levels give SIGNOFF PASS, unless the text says otherwise.
-Release 1.2 changes only the ID register, in the top's metal and via layers (section Steppings).
+Release 1.2 changes only the ID register, in the top's metal and via layers. Release 1.3 keeps 1.2's function and ID
+and is rebuilt in every layer, so it needs a new mask set (section Steppings). Its sign-off run is ``signoff-6``
+(TODO(signoff-6): bring the figures of these notes to that run).
 
 Outline
 -------
@@ -716,9 +718,9 @@ Every spare cell is named ``spare_<cluster>_<cell>``, with ``<cell>`` one of ``n
 ``spare_<cluster>_flop_tie``. They are fixed in place, and the gates and tie cells are marked don't-touch in the
 databases. ``spare_cells.tsv`` among the views lists each with its level, master, place in its level's coordinates,
 state and the nets on its pins, and ``spare_clusters.tsv`` what each cluster has free and in use. Release 1.2 uses
-two of the top's spares (section Steppings). A bank's spares are listed once in the bank's coordinates and stand in each of the four
-banks. The figures come from ``spare_cells.tsv`` and the flow's final reports in run ``signoff-5``. Each cluster also
-has its two tie cells, which the table doesn't count.
+two of the top's spares (section Steppings), and in release 1.3 every spare is free. A bank's spares are listed once
+in the bank's coordinates and stand in each of the four banks. The figures come from ``spare_cells.tsv`` and the
+flow's final reports in run ``signoff-5``. Each cluster also has its two tie cells, which the table doesn't count.
 
 Steppings
 ---------
@@ -751,6 +753,30 @@ constraints are the same files as 1.1's. ``spare_cells.tsv`` marks the two spare
 ``spare_clusters.tsv`` gives what each cluster has left: cluster 7 keeps its NOR2, inverter, buffer, AOI21, OAI21,
 AO22 and both flops.
 
+Release 1.3 has the function of release 1.2, and its ID register reads 0x53484102 as 1.2's does, so software can't
+tell the two apart and needn't. It is not a metal-only change. Both levels are built again from 1.2's RTL in every
+layer, with the scan chains stitched by clock leaf after the clock tree and hold repaired only where it misses, to
+cut the top's hold buffers. The cells, their places and their wires are new at both levels, so 1.3 needs a full new
+mask set, front-end layers included, and takes none of 1.2's masks. Release 1.2 remains the metal-only stepping of
+release 1.1 on 1.1's base layers. It is built from its own commit, ``7ca55bf``, whose make file rebuilds 1.1 from its
+commit and applies the patch, and 1.3's sources no longer hold that patch or the rebuild of a base release.
+
+The floorplan, the pin plan and the constraints did not change, so 1.3 keeps 1.2's outline, pins with their places
+and layers, supply straps and feed points, port budgets, clocks and resets. These change, and the chip must take
+them from 1.3's views:
+
+- the netlists, the Liberty views and the SPEF of both levels, and with them the insertion delays, the minimum periods
+  and the clock offset of section Clocks (TODO(signoff-6): figures)
+- the scan DEF of both levels: the chains keep their ports and clocks, but the flops on each chain and their order are
+  new (TODO(signoff-6): chain lengths)
+- the spare map: the top's two spares in use are free again, and its clusters stand at new places, since the trial
+  placement that puts them is new (TODO(signoff-6): cluster places)
+
+The top's abstract holds only the outline, the pins, the straps and the obstructions over the core, so it should
+come out as 1.2's file (TODO(signoff-6): compare the two abstracts). Which masks a metal-only ECO on 1.3 touches is
+shown by ``make mask-list``, which compares 1.3's top with the ECO stage's test patch on it (TODO(signoff-6): the
+list).
+
 Hand-off views
 --------------
 
@@ -767,7 +793,7 @@ manifest, and nothing else. All of them come from the layouts and whole sign-off
      - Made by
    * - ``home_agent.gds``
      - layout of the top with the four banks merged in, the SRAMs as black boxes
-     - the flow's metal-only ECO stage on release 1.1's top
+     - the flow's final stage
    * - ``filter_bank.gds``
      - layout of the bank alone, the SRAMs as black boxes
      - the flow's final stage
@@ -787,7 +813,7 @@ manifest, and nothing else. All of them come from the layouts and whole sign-off
      - as the bank's abstract
    * - ``home_agent.v``, ``filter_bank.v``
      - netlist of each level as routed, without taps and fillers
-     - the flow's ECO stage (top) and final stage (bank)
+     - the flow's final stage
    * - ``home_agent_physical.v``, ``filter_bank_physical.v``
      - netlist of each level as routed, with taps, fillers and the VDD and VSS connections
      - ``flow/stages/views.tcl`` on each final database

@@ -557,9 +557,10 @@ in every stepping.
      - The first stepping (releases 1.0 and 1.1)
    * - 0x02
      - 0x53484102
-     - The second stepping (release 1.2), a change in the metal and via layers of the top level alone
+     - The second stepping (release 1.2), a change in the metal and via layers of the top level alone, and
+       release 1.3, the same function rebuilt in every layer
 
 Software that must tell the steppings apart reads ID once after reset and compares bits 7:0. Nothing else differs
 between 0x01 and 0x02: the ports, their timing and protocols, every other register with its reset value and fields,
 the error codes and the behaviour of the home are the same. Software written for one stepping runs unchanged on the
-other.
+other. Releases 1.2 and 1.3 differ in their layout alone, so software can't tell them apart and needn't.

@@ -402,16 +402,27 @@ Metal-only ECO
 A change after release that the spare cells can carry is made on the released layout, as the next stepping of a
 chip is made, so that only the metal and via masks change. Release 1.2 is the first such change: the ID register's
 revision byte goes from 0x01 to 0x02, with two spare gates on release 1.1's top. A later functional fix takes the same
-path.
+path. Release 1.3 is not such a change: it rebuilds every layer of both levels from 1.2's RTL to cut the top's hold
+buffers, so it needs a full mask set of its own.
 
 The base is the released layout, rebuilt from the release's commit. ``runs/releases.tsv`` names each release by its
-commit, since tags are missing from some checkouts, and ``flow.mk`` names the base by its release (``TOP_ECO_BASE``).
-``make`` exports that commit with ``git archive`` into ``build/base/src`` and runs the export's own make file there, so
-the base's stages run on the base's own flow files and constraints, and ``check-base`` holds the base's final DEF, GDS
-and netlists to the hashes of its sign-off run (``runs/release-1.1.sha256``). We chose the export over holding the
-revision at 0x01 in the new sources because the export needs no switch in the RTL and can't drift: a flow file
-changed after the release would change the base silently, while the export rebuilds exactly what was signed off. The
-bank is then built from the new sources as in every release and must come out equal to the base's.
+commit, since tags are missing from some checkouts. Release 1.2's ``flow.mk`` names its base by its release
+(``TOP_ECO_BASE``), exports that commit with ``git archive`` into ``build/base/src`` and runs the export's own make
+file there, so the base's stages run on the base's own flow files and constraints, and ``check-base`` holds the base's
+final DEF, GDS and netlists to the hashes of its sign-off run. We chose the export over holding the revision at 0x01
+in the new sources because the export needs no switch in the RTL and can't drift: a flow file changed after the
+release would change the base silently, while the export rebuilds exactly what was signed off. The bank is then built
+from the new sources as in every release and must come out equal to the base's.
+
+These rules, the ID patch and the sign-off configurations' ``[frozen]`` tables belong to release 1.2. They stay in its
+commit ``7ca55bf``, from which 1.2 is still built, and release 1.3 builds from its own files alone. A metal-only
+stepping of 1.3 takes them back from that commit with 1.3 as its base.
+
+The ECO stage itself stays, and is tested on each release's own routed top. ``make test-metal-eco`` applies a test
+patch (``tests/cases/eco_spare_inverter.eco``), in which a spare inverter takes the place of a functional one with the
+same input and output, so that the function stays. It works in a folder of its own and merges the result to GDS as the
+final GDS is merged, and then runs the bad patches on the top and on that result. ``make mask-list`` compares the
+top's GDS with the test's, which shows the masks that a metal-only ECO on the release touches.
 
 The procedure for the next fix:
 
@@ -427,12 +438,12 @@ The procedure for the next fix:
    row gives a cell, a pin, the pin's net in the base and its new net, with ``-`` for an open pin. A spare's inputs
    move off its tie-low net onto functional nets and its output onto the net it now drives, and the old driver of that
    net comes off with a row of its own. No other row is allowed on a cell that is not a spare.
-5. Set ``TOP_ECO_BASE``, ``TOP_ECO_PATCH`` and ``TOP_ECO_LAYERS`` in ``flow.mk``, and run ``make``. The stage
-   ``flow/stages/metal_eco.tcl`` checks the whole patch before it changes anything, and stops on a cell or net that the
-   netlist lacks, a pin that is not on the net the row names, a cell that is not a spare and a spare already in use
-   (``test-metal-eco`` shows each on a bad patch in ``tests/cases``). It then moves the pins, removes the wires of the
-   nets whose pins changed, routes them again with their global routes on ``TOP_ECO_LAYERS``, and stops on a routing
-   violation, an open net or a cell that moved.
+5. Bring back release 1.2's base rules and ``[frozen]`` tables, set ``TOP_ECO_BASE``, ``TOP_ECO_PATCH`` and
+   ``TOP_ECO_LAYERS`` in ``flow.mk``, and run ``make``. The stage ``flow/stages/metal_eco.tcl`` checks the whole patch
+   before it changes anything, and stops on a cell or net that the netlist lacks, a pin that is not on the net the row
+   names, a cell that is not a spare and a spare already in use (``test-metal-eco`` shows each on a bad patch in
+   ``tests/cases``). It then moves the pins, removes the wires of the nets whose pins changed, routes them again with
+   their global routes on ``TOP_ECO_LAYERS``, and stops on a routing violation, an open net or a cell that moved.
 6. Sign-off must show ``frozen`` passing with no cell added, removed, resized or moved and the untouched layers
    listed, ``equiv`` against the new RTL resynthesized, ``rtl`` against the new RTL, and timing, drop, power, DRC and
    LVS as for any release. The gate-level test of step 1 must pass on the ECO'd netlist and fail on the base's, and

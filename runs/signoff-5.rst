@@ -227,6 +227,8 @@ The whole table, every front-end layer and V0, M1, V6 to V8, M7 to M9 and the pi
 M1 is not on the list, although the frozen check names it: the new V1 vias sit on the cells' M1 pins, whose shapes
 are unchanged. The stepping needs ten masks: M2 to M6 and V1 to V5.
 
+Correction: the frozen check does not name M1, since its ``layers`` (V0, V6 to Pad) do not hold it.
+
 Timing
 ------
 

@@ -6,15 +6,6 @@ synth = "build/flow/filter_bank/synth.v"
 def = "build/flow/filter_bank/final.def"
 gds = "build/flow/filter_bank/final.gds"
 
-# FROZEN
-# The bank of release 1.2 is release 1.1's, built from the same files. Sign-off takes no start that equals the
-# final layout, and the rebuilt DEF is equal to 1.1's byte for byte, so the start is 1.1's final netlist: ports,
-# connections and clock tree are compared here, and the layout itself by the hashes in the run record.
-[frozen]
-start = "build/base/src/build/flow/filter_bank/final.v"
-keep = ["ports", "netlist", "clock_tree"]
-reason = "release 1.2 changes the top alone"
-
 # MODES
 [[mode]]
 name = "func"

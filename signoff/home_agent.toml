@@ -7,17 +7,6 @@ synth = "build/flow/home_agent/synth.v"
 def = "build/flow/home_agent/final.def"
 gds = "build/flow/home_agent/final.gds"
 
-# FROZEN
-# Release 1.2 is a metal-only ECO on release 1.1's top, rebuilt from its commit: every cell keeps its master,
-# place and orientation, and only the nets that the patch changes are routed again. Their new wires stay on M1 to
-# M4, and their old wires come off the layers that 1.1 routed them on, up to M6. The layers listed here are
-# those that the ECO leaves as they were, V0 and everything from V6 up.
-[frozen]
-start = "build/base/src/build/flow/home_agent/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the ID register's revision, changed by spare cells in the metal and via layers alone"
-
 # MODES
 [[mode]]
 name = "func"

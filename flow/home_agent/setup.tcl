@@ -30,8 +30,8 @@ set hold_margin 10
 # The platform's adjustment: a quarter of each layer's tracks is kept from the global routes.
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Spare cells for metal-only fixes: 15 clusters of ten, about 0.5% of the routed top's 29,700 cells, nearest
-# where a trial placement puts the most logic.
+# Spare cells for metal-only fixes: 15 clusters of ten, about 0.5% of the routed top's cells, nearest where a
+# trial placement puts the most logic.
 set spare_clusters 15
 set spare_spread dense
 set spare_clock clk

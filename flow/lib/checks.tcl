@@ -100,3 +100,17 @@ proc check_supplies {} {
         check_power_grid -net $net
     }
 }
+
+# Routing must end clean: no violation in the router's report and no open or dead end in the wiring.
+proc check_routing {report} {
+    if {![file exists $report]} {
+        error "routing: the router wrote no report $report"
+    }
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    set wiring_faults [check_wiring]
+    if {$violations || $wiring_faults} {
+        error "routing: $violations violations and $wiring_faults wiring faults left, see $report"
+    }
+}

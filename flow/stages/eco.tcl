@@ -182,18 +182,7 @@ foreach name [dict keys $touched] {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $flow_reports/eco_drc.rpt -verbose 1
-
-# Routing must end clean: no violation in the router's report and no open or dead end in the wiring.
-if {![file exists $flow_reports/eco_drc.rpt]} {
-    error "eco: the router wrote no report"
-}
-set channel [open $flow_reports/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-set wiring_faults [check_wiring]
-if {$violations || $wiring_faults} {
-    error "eco: $violations routing violations and $wiring_faults wiring faults left, see $flow_reports/eco_drc.rpt"
-}
+check_routing $flow_reports/eco_drc.rpt
 save_stage
 
 extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules -for_timing

@@ -234,18 +234,9 @@ foreach name $touched {
 puts "eco: [llength $touched] nets routed again: [lsort $touched]"
 global_route -end_incremental
 detailed_route -output_drc $flow_reports/metal_eco_drc.rpt -verbose 1
+check_routing $flow_reports/metal_eco_drc.rpt
 
-# Routing must end clean, and every cell must stand as it came.
-if {![file exists $flow_reports/metal_eco_drc.rpt]} {
-    error "eco: the router wrote no report"
-}
-set channel [open $flow_reports/metal_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-set wiring_faults [check_wiring]
-if {$violations || $wiring_faults} {
-    error "eco: $violations routing violations and $wiring_faults wiring faults left, see $flow_reports/metal_eco_drc.rpt"
-}
+# Every cell must stand as it came.
 if {[cell_record] ne $cells_before} {
     error "eco: a cell was added, removed, moved or resized"
 }

@@ -16,6 +16,15 @@ to their replacements in [doc/memories.rst](doc/memories.rst), and the design re
 
 ## Status
 
+Release 1.3 rebuilds both levels in every layer from release 1.2's RTL, with the scan chains stitched by clock leaf
+after the clock tree and hold repaired only where it misses, to cut the top's 8,192 hold buffers to at most 4,096. For
+the chip it has the function of release 1.2 and the same ID register value, 0x53484102, so software can't tell the
+two apart. Its base layers are new, so it needs a full new mask set. Release 1.2 remains the metal-only stepping of
+release 1.1 and is built from its own commit `7ca55bf`, whose make file rebuilds 1.1 and applies the ECO (integration
+notes, section Steppings). `make signoff` now builds 1.3 from this commit's files alone, with no base release and no
+frozen check. Its run, `signoff-6`, has not been made (TODO(signoff-6): verdicts, figures and the hold buffer count),
+so the figures below are still those of release 1.2.
+
 Release 1.2 is the second stepping: the ID register reads 0x53484102 in place of 0x53484101, and nothing else changes
 at the ports or registers. It was made as a metal-only ECO on release 1.1's top, with two spare gates, so every cell
 keeps its place and only the metal and via layers change. From a clean checkout of commit `7ca55bf` with an empty
@@ -94,12 +103,11 @@ for the early sign-off, 179 s for the equivalence check's own test, and 101 s fo
 | `make place-filter_bank`, `make place-home_agent` | synthesis, floorplan, scan swap and placement of a level |
 | `make bench` | every bench run on the RTL with the simulator, outside sign-off |
 | `make model` | the Murphi protocol models (needs the Debian package `rumur`), outside CI |
-| `make gds-filter_bank`, `make gds-home_agent` | the bank from its RTL to routed GDS; the top from the base release's layout with the metal-only ECO |
-| `make base-layouts`, `make check-base` | the base release rebuilt from its commit by its own make file, and its final files held to its run's hashes |
-| `make test-metal-eco` | the ECO stage stopping on each bad patch in `tests/cases/` |
-| `make mask-list` | the GDS layers that differ between the base release's top and this one's |
+| `make gds-filter_bank`, `make gds-home_agent` | each level from its RTL to routed GDS |
+| `make test-metal-eco` | the metal-only ECO stage on the routed top: a test patch that leaves the function as it is, then each bad patch in `tests/cases/`, on which the stage must stop |
+| `make mask-list` | the GDS layers that differ between the top and the ECO stage's test patch on it, which a metal-only ECO on this release touches |
 | `make check-gatesim-registers` | the bench's register test on both levels' final netlists in the simulator |
-| `make picture-eco` | the top's ECO with the patch's nets highlighted |
+| `make picture-eco` | the ECO stage's test patch on the top, with its nets highlighted |
 | `make signoff` | both levels to GDS, the sign-off command on each, the hand-off views, then the project's own checks |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, scan DEF) and the spare-cell map in `build/views/`, after the abstract and scan DEF checks |
 | `make check-clock-offset` | the largest offset between the `clk` and `axi_clk` pins, shown by flat timing with `axi_clk` moved each way |
@@ -122,6 +130,6 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds ever
 | `tools/` | tool-specific make include, synthesis script and notes |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `tests/cases/` | inputs that the project's checks are seen to fail on, and the models' counterexamples |
+| `tests/cases/` | inputs that the project's checks are seen to fail on, the ECO stage's test patch, and the models' counterexamples |
 | `runs/` | run table and records |
 | `doc/` | specification, interface, partition, memory map and design review |
