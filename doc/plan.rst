@@ -283,7 +283,8 @@ this layout and are measured again with each one.
 
 In scan shift both clock pins are driven at 100 MHz. Every flop is a mux-D scan flop, the clock gates take ``scan_en``
 on their test enable, and the reset synchronizers are bypassed by ``test_mode``. No chain mixes clocks, so no lockup
-latch is needed. Chains are stitched by placement, spare flops included (see Spare cells). The bank has four chains
+latch is needed. Chains are stitched by placement, spare flops included (see Spare cells), and reordered by clock
+leaf once the tree stands (below). The bank has four chains
 of 1,324 or 1,325 flops, and the top has 20 chains:
 
 .. list-table::
@@ -318,6 +319,79 @@ and the RTL drives the bank's ``scan_in`` from the port. The top's 8,432 ``clk``
 the banks' 21,188, all 19 ``clk`` chains differ by one flop at most. A pattern then takes 1,559 shift cycles
 (15.6 us at 100 MHz), where it took 2,801 when the top's ``clk`` flops stood on three chains of their own. The
 ``axi_clk`` chain stays short, because joining it to the others would need lockup latches between the clocks.
+
+Chain order. The stitch stage orders each chain by place, before the clock tree exists, and that order serves CI's
+chain check and the early sign-off. Once the tree stands, the clock-tree stage reorders every chain ahead of any repair
+(``reorder_scan_chains`` in ``flow/lib/scan.tcl``). Each chain keeps its flops, so the lengths, the balance and the
+bank segments stay as the stitch made them, and only the order within the chain changes. A flop's main leaf is the
+tree net that feeds its clock gate, or its own clock net where it has no gate. The new order visits the main leaves
+one at a time, latest first by the mean early clock arrival of their flops at FF, so that a link between two leaves
+launches on the later clock and its skew adds to hold slack rather than taking from it. Within a main leaf the gated
+leaves follow the same rule, and within a leaf net each flop is followed by the nearest one left. A chain still never
+ends on a reset synchronizer's stage. The stage reads the tree, the placement and the timer's clock arrivals with
+parasitics estimated from placement, and it runs before setup and hold repair, so hold is repaired on the final links
+and global routing carries them once. Its report (``scan_links.txt``) gives the links across main leaves, their skew
+and the scan inputs that miss hold, before and after the reorder.
+
+Until release 1.2 the chains kept the order by place. About half of their links then joined flops under different
+main leaves, with up to 34 ps of skew against the capture, and 1,407 scan inputs of 1.1's top missed hold before
+repair. Hold repair spent 6,997 of the top's 8,192 hold buffers on scan inputs (run ``signoff-5``'s record traced
+this). Release 1.3 reorders as above (run ``signoff-6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan links, before hold repair
+     - Bank, 1.1
+     - Bank, 1.3
+     - Top, 1.1
+     - Top, 1.3 by place
+     - Top, 1.3
+   * - Links between flops
+     - 5,293
+     - 5,293
+     - 8,485
+     - 8,485
+     - 8,485
+   * - Across main leaves
+     - 1,928
+     - 121
+     - 4,401
+     - 3,082
+     - 242
+   * - Skew across them, median / max (ps, FF)
+     - 10.8 / 23.6
+     - 11.9 / 18.8
+     - 12.8 / 34.3
+     - 11.6 / 28.1
+     - 11.6 / 22.2
+   * - Skew over all links, median (ps, FF)
+     - 7.2
+     - 0.6
+     - 7.5
+     - 6.7
+     - 0.4
+   * - Scan inputs that miss hold
+     - 33
+     - 2
+     - 1,416
+     - 493
+     - 8
+
+Skew is the timer's view of a hold check at FF: the capture clock's late arrival less the launch clock's early
+arrival, with the common path's credit. The bank's tree is the same in both releases, so its 1.1 column is also its
+1.3 order by place. The top's tree is new, since its netlist changed with 1.2's RTL, so the top has both columns. The
+links that still cross leaves are those where a main leaf's flops are shared between chains, and the first and last
+leaf of each chain; their skew is as large as before, but it now runs the way that helps hold.
+
+Hold repair. The tree stage repairs hold to 10 ps past each check at both corners, and the global-route stage only at
+the ends that miss that aim (``-hold_missed_only``), as the ECO stage does. The 10 ps stays: hold inside a bank reads
+4 to 6 ps worse in flat timing than in the bank alone, and the margin leaves room for that. Each repair has a stated
+limit of 20% of the level's instances (``flow/lib/repair.tcl``), its figures go to the stage's
+``*_hold_repair.txt``, and a repair that reaches the limit fails the stage. In 1.1 the tree stage stopped at its
+default limit with a warning that went unnoticed. Setup repair aims 60 ps past each check, since it stops at the
+first slack that meets its aim: without the margin the top came out of the flow at +48 ps, 27 ps below 1.1, whose
+surplus was incidental.
 
 Each level's chains are handed off as a scan DEF, which ``make views`` compares flop by flop with the final netlist.
 Every scan flop passes on the complement of what it holds, so a chain inverts when its flops and the inverters on it

@@ -705,8 +705,7 @@ proc report_scan_links {label file} {
     close $channel
 }
 
-# A chain's run of this level's flops: the net that feeds its first scan input, its flops in order, and the
-# pins on its last flop's output that lead on to the next element of the chain
+# A chain's run of this level's flops: the net that feeds its first scan input and its flops in order
 proc scan_segments {} {
     global scan_chains
     set block [ord::get_db_block]
@@ -722,8 +721,7 @@ proc scan_segments {} {
                 continue
             }
             if {[llength $flops]} {
-                lappend segments [list $index [[[lindex $flops 0] findITerm SI] getNet] $flops \
-                    [scan_tail_pins $net [list $kind $object]]]
+                lappend segments [list $index [[[lindex $flops 0] findITerm SI] getNet] $flops]
                 set flops {}
             }
             if {$kind eq "port"} break
@@ -732,38 +730,6 @@ proc scan_segments {} {
         }
     }
     return $segments
-}
-
-# The loads of a net that lead to the given chain element, directly or through repeaters
-proc scan_tail_pins {net element} {
-    set pins {}
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT" && [list port [$bterm getName]] eq $element} {
-            lappend pins $bterm
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            if {[list block [list $inst [[$iterm getMTerm] getName]]] eq $element} {
-                lappend pins $iterm
-            }
-            continue
-        }
-        if {[scan_repeater_inverts $master] < 0} continue
-        foreach output [$inst getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            if {![catch {scan_next [$output getNet] 0} found] && [lrange $found 0 1] eq $element} {
-                lappend pins $iterm
-            }
-        }
-    }
-    if {[llength $pins] != 1} {
-        error "scan: [$net getName] has [llength $pins] pins towards the chain's next element, not one"
-    }
-    return $pins
 }
 
 # Flops in a path by place, each next the nearest of those left, from the given point
@@ -831,7 +797,7 @@ proc leaf_order {flops point} {
 
 # Repeaters that drive nothing once their scan input has left them go, and so do their nets.
 proc remove_idle_repeaters {block} {
-    set removed 0
+    set removed {}
     set again 1
     while {$again} {
         set again 0
@@ -847,11 +813,11 @@ proc remove_idle_repeaters {block} {
                 if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { set idle 0 }
             }
             if {!$idle || ![llength $outputs]} continue
+            lappend removed [$inst getName]
             odb::dbInst_destroy $inst
             foreach net $outputs {
                 odb::dbNet_destroy $net
             }
-            incr removed
             set again 1
         }
     }
@@ -874,30 +840,67 @@ proc net_source_point {net fallback} {
     inst_center $fallback
 }
 
+# Every pin but the scan inputs keeps its net through the reorder, apart from repeaters that it leaves idle.
+proc functional_connections {block} {
+    set connections {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "SI"} continue
+            dict set connections [list [$inst getName] [[$iterm getMTerm] getName]] [$net getName]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getNet] ne "NULL"} {
+            dict set connections [list port [$bterm getName]] [[$bterm getNet] getName]
+        }
+    }
+    return $connections
+}
+
+proc check_functional_connections {block before removed} {
+    set after [functional_connections $block]
+    set changed {}
+    dict for {pin net} $before {
+        if {[lindex $pin 0] in $removed} continue
+        if {![dict exists $after $pin] || [dict get $after $pin] ne $net} {
+            lappend changed [join $pin /]
+        }
+    }
+    dict for {pin net} $after {
+        if {![dict exists $before $pin]} {
+            lappend changed [join $pin /]
+        }
+    }
+    if {[llength $changed]} {
+        error "scan: the reorder changed [llength $changed] functional connections: [lrange $changed 0 4]"
+    }
+}
+
 proc reorder_scan_chains {report} {
     set block [ord::get_db_block]
+    set connections [functional_connections $block]
     close [open $report w]
     estimate_parasitics -placement
     report_scan_links "by place" $report
 
+    # Each run keeps its first net and its last flop, whose output may reach the next element through repeaters
+    # that also serve its functional loads.
     set moved 0
     foreach segment [scan_segments] {
-        lassign $segment index entry flops tail
-        set order [end_on_allowed [leaf_order $flops [net_source_point $entry [lindex $flops 0]]]]
+        lassign $segment index entry flops
+        set last [lindex $flops end]
+        set order [leaf_order [lrange $flops 0 end-1] [net_source_point $entry [lindex $flops 0]]]
+        lappend order $last
         if {[lsort $order] ne [lsort $flops]} {
             error "scan: chain $index lost flops in its new order"
         }
-        foreach pin $tail {
-            $pin disconnect
-        }
-        set last [connect_chain $block $entry $order]
-        foreach pin $tail {
-            $pin connect $last
-        }
+        connect_chain $block $entry $order
         incr moved [llength $order]
     }
     set removed [remove_idle_repeaters $block]
-    puts "scan: $moved flops reordered by clock leaf, $removed idle repeaters removed"
+    check_functional_connections $block $connections $removed
+    puts "scan: $moved flops reordered by clock leaf, [llength $removed] idle repeaters removed"
 
     estimate_parasitics -placement
     report_scan_links "by leaf" $report
