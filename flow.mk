@@ -87,8 +87,9 @@ synth-home_agent: $(FLOW_BUILD)/home_agent/synth.v
 # LAYOUT
 # Stages in order: floorplan (outline, macros, taps, power grid, pins), scan (flops swapped for their scan
 # twins), place (global placement), stitch (scan chains by location), repair (design rules, legal placement),
-# clock_tree (trees, setup and hold repair), global_route (routes, repair on their parasitics), detail_route,
-# eco (repair on extracted parasitics, changed nets routed again), final (fill, extraction, final reports).
+# clock_tree (trees, chains reordered by clock leaf, setup and hold repair), global_route (routes, repair on
+# their parasitics), detail_route, eco (repair on extracted parasitics, changed nets routed again), final (fill,
+# extraction, final reports).
 # Each saves a database and a DEF. A stage's key chains on its input's key and holds only the files that the
 # stage reads, so a change restarts the flow at the first stage that reads the changed file.
 FLOW_LIB := flow/lib/stage.tcl flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/repair.tcl
