@@ -169,6 +169,26 @@ crosses an SRAM an estimate too.
      - 0 (router), 0 (drc)
      - 32,757
      - 79.8%
+   * - ``signoff-6``
+     - filter_bank
+     - RTL to GDS, chains reordered by clock leaf after the tree; whole and release sign-off
+     - +122.1
+     - 0
+     - +7.1
+     - 2 edges, with free tracks
+     - 0 (router), 0 (drc)
+     - 24,750
+     - 53.4%
+   * - ``signoff-6``
+     - home_agent
+     - RTL to GDS, chains reordered by clock leaf after the tree; whole and release sign-off
+     - +106.1
+     - 0
+     - +9.3
+     - 12 edges, with free tracks
+     - 0 (router), 0 (drc)
+     - 25,757
+     - 79.2%
 
 In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
 with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.
@@ -195,3 +215,9 @@ commit ``11f7a22`` and changed the ID register's revision with two spare gates o
 layers alone. Both levels give SIGNOFF PASS in whole and release runs, the top with sign-off's frozen check, and every
 own check passes (`signoff-5.rst <signoff-5.rst>`_). Its figures are in ``signoff.csv``. ``releases.tsv`` names each
 release by its commit.
+
+``signoff-6`` is release 1.3: one clean ``make signoff`` on commit ``9b88b73``, which built both levels again from
+release 1.2's RTL with the scan chains reordered by clock leaf after the tree and hold repaired after global routing
+only where it misses. The top's hold buffers fell from 8,192 to 1,117 and the bank's from 2,956 to 918. Both levels
+give SIGNOFF PASS in whole and release runs, and every own check passes (`signoff-6.rst <signoff-6.rst>`_). Its figures
+are in ``signoff.csv``.
