@@ -5,11 +5,11 @@ Soapstone-HA integration notes
 chip places once at each of its 32 mesh stops. It holds four copies of the hardened partition ``filter_bank`` and the
 top's own logic with its two retry-list SRAMs, 38 SRAM macros in all. It runs at 900 MHz on ``clk``, with an AXI4-Lite
 slave on ``axi_clk`` at 450 MHz, divided from the same source. These notes give what the chip needs to place, feed,
-clock, constrain, reset and test it. Figures come from run ``signoff-5`` (`runs/signoff-5.rst
-<../runs/signoff-5.rst>`_), release 1.2, in which both levels give SIGNOFF PASS, unless the text says otherwise.
-Release 1.2 changes only the ID register, in the top's metal and via layers. Release 1.3 keeps 1.2's function and ID
-and is rebuilt in every layer, so it needs a new mask set (section Steppings). Its sign-off run is ``signoff-6``
-(TODO(signoff-6): bring the figures of these notes to that run).
+clock, constrain, reset and test it. Figures come from run ``signoff-6`` (`runs/signoff-6.rst
+<../runs/signoff-6.rst>`_), release 1.3, in which both levels give SIGNOFF PASS, unless the text says otherwise.
+Figures given for release 1.2 come from its run ``signoff-5``. Release 1.2 changes only the ID register, in the top's
+metal and via layers. Release 1.3 keeps 1.2's function and ID and is rebuilt in every layer, so it needs a new mask
+set (section Steppings).
 
 Outline
 -------
@@ -39,7 +39,7 @@ the abstract states no symmetry, so the chip places it unrotated and unmirrored,
 
 The south-east corner holds a keep-out of 30 x 30 um, from (366.144, 0) to (396.144, 30) um, for the tile's process
 monitor and thermal diode. The layout has a placement blockage and an obstruction on every routing layer there, and
-nothing of the block stands inside it (``make check-targets``, run ``signoff-5``). ``u_bank3`` is raised 32.4 um to
+nothing of the block stands inside it (``make check-targets``, run ``signoff-6``). ``u_bank3`` is raised 32.4 um to
 clear it, the M9 straps above it start at y = 31 um, and the M8 straps at its heights end by x = 361.92 um. The
 abstract holds no pin or obstruction there on any layer, so the chip can place the process monitor and thermal diode
 in the keep-out and reach them from the south and east edges. The layout's own blockages there are not part of the
@@ -53,7 +53,7 @@ west on the north edge and from north to south on the west edge, with its span i
 west edge. The pins' shapes in the abstract ``home_agent.lef`` and in the final DEF agree for all 486 signal pins.
 They are the pins of release 1.0. The floorplan places each from the pin plan ``flow/home_agent/pins.tsv``, which
 ``scripts/pin_plan.py`` wrote from that release's final layout, because a pin placer moves pins with every change of
-the netlist. A first layout of this release, placed by the pin placer, had moved 440 of them.
+the netlist. A first layout of release 1.1, placed by the pin placer, had moved 440 of them.
 
 .. list-table::
    :header-rows: 1
@@ -249,19 +249,20 @@ against 0.70 V at the typical corner.
      - 0.5%
      - VDD 0.484% (3.39 mV), VSS 0.492% (3.45 mV), at ``u_payload_ram``
      - its M5 pins
-     - ``signoff-5``
+     - ``signoff-6``
    * - ``home_agent``
      - 2.5%
      - VDD 2.229% (15.6 mV, at ``u_bank1``), VSS 1.719% (12.0 mV, at ``u_bank3``)
      - 270 M9 points a rail
-     - ``signoff-5``
+     - ``signoff-6``
 
 The two add to at most 2.71% of VDD and 2.21% of VSS, within the 3%. At the top each bank draws the 43.35 mW of its
-own sign-off run, so most of the top's drop lies on the way to the banks' pins.
+own sign-off run, so most of the top's drop lies on the way to the banks' pins. The grid and the SRAMs' power are
+those of release 1.2, and so is the drop of both levels, at the same places.
 
 Power is sign-off's, at the typical corner on the bench's sustained workload (``test=workload``, 14.9 us in which every
 pair reads lines that the filter tracks, one request offered a cycle). The activity comes from a simulation without cell
-delays, so glitch power is left out. Sign-off gives each level's power in these parts (run ``signoff-5``):
+delays, so glitch power is left out. Sign-off gives each level's power in these parts (run ``signoff-6``):
 
 .. list-table::
    :header-rows: 1
@@ -272,33 +273,36 @@ delays, so glitch power is left out. Sign-off gives each level's power in these 
      - ``home_agent``, with the four banks
    * - Clock
      - 0.97
-     - 2.64
+     - 2.11
    * - Sequential
-     - 1.53
-     - 2.22
+     - 1.54
+     - 2.23
    * - Combinational
-     - 1.17
-     - 1.07
+     - 1.15
+     - 1.09
    * - Macro
-     - 39.68
-     - 182.49
+     - 39.69
+     - 182.50
    * - Total
      - 43.35
-     - 188.42
+     - 187.92
    * - Leakage, within the parts above
-     - 1.21
+     - 1.20
      - 0.32
+
+Against release 1.2 (run ``signoff-5``) the top's clock power fell from 2.64 to 2.11 mW with its new tree, and the
+tile's total from 188.42 to 187.92 mW. The bank's total is 1.2's within 0.01 mW.
 
 For each SRAM, sign-off adds the specification's 2.0 mW per 256x64 and 0.5 mW per 32x46 to the power that its typical
 Liberty gives. A bank's macro part therefore holds 8 x 2.0 + 0.5 = 16.5 mW from the specification on top of
-39.68 - 16.5 = 23.18 mW from the Liberty. The top's macro part holds its two retry-list 256x64, with 4.0 mW from the
+39.69 - 16.5 = 23.19 mW from the Liberty. The top's macro part holds its two retry-list 256x64, with 4.0 mW from the
 specification and 5.10 mW from the Liberty, and each bank counted with the 43.35 mW total of its own run. Both figures
 are summed for every SRAM, and the static drop above follows from that sum, so the power and the drop are conservative
 estimates.
 
 Leakage is another view of the same power, not a part of its own. Sign-off also splits the power into internal,
-switching and leakage power (bank 24.06, 1.58 and 1.21 mW, top 8.64, 2.06 and 0.32 mW). These three add up to the
-Liberty's power alone, 26.85 mW in a bank and 11.02 mW at the top, without the specification's SRAM figures and, at
+switching and leakage power (bank 24.04, 1.60 and 1.20 mW, top 8.21, 1.99 and 0.32 mW). These three add up to the
+Liberty's power alone, 26.85 mW in a bank and 10.52 mW at the top, without the specification's SRAM figures and, at
 the top, without the banks.
 
 Clocks
@@ -325,25 +329,29 @@ worst paths between the clocks at FF limit the offset each way:
      - Limiting path (hold at FF)
      - Slack, pins aligned (ps)
    * - after ``clk``
-     - 39
-     - ``u_counters.count[6]`` (``clk``) to ``u_axi_slave.s_axi_rdata[6]`` (``axi_clk``)
-     - 39.97
-   * - before ``clk``
      - 37
-     - ``u_registers.register_active`` (``axi_clk``) to ``u_counters.count[164]`` (``clk``)
-     - 37.20
+     - ``scan_in[19]`` (port, budget on ``clk``) to the scan input of ``u_axi_slave.s_axi_rdata[11]`` (``axi_clk``)
+     - 37.45
+   * - before ``clk``
+     - 23
+     - ``u_registers.clear_toggle`` (``axi_clk``) to ``u_counters.clear_seen`` (``clk``)
+     - 23.90
 
-These figures come from ``make check-clock-offset`` in run ``signoff-5``. Each offset is the slack rounded down to a
-whole ps, with no margin. At SS the paths between the clocks have at least 76.0 ps of hold slack and 200.2 ps of
-setup slack, so FF sets both figures. The check derives both offsets and then times the design flat with ``axi_clk``
-moved by each. It passes setup and hold on every path at both corners, with 1.0 ps of hold slack left at FF for the
-later pin and 0.2 ps for the earlier one. The chip's clock generator and trees must keep ``axi_clk``
-within these bounds of ``clk`` at the pins. Scan shift was not timed with an offset.
+These figures come from ``make check-clock-offset`` in run ``signoff-6``. Each offset is the slack rounded down to a
+whole ps, with no margin. At SS the paths between the clocks have at least 66.8 ps of hold slack and 260.0 ps of
+setup slack, so FF sets both figures. Release 1.2 allowed 39 ps after and 37 ps before (run ``signoff-5``). The
+earlier pin lost most, because ``axi_clk`` now reaches the top's registers 9.8 ps ahead of ``clk`` at FF, where
+1.2's was 5.3 ps ahead. The later pin is now limited by a port path, whose input delay counts from ``clk``, and the
+worst path between registers from ``clk`` to ``axi_clk`` has 45.6 ps of hold slack at FF (``u_counters.count[263]``
+to ``u_axi_slave.s_axi_rdata[7]``). The check derives both offsets and then times the design flat with ``axi_clk``
+moved by each. It passes setup and hold on every path at both corners, with 0.4 ps of hold slack left at FF for the
+later pin and 0.9 ps for the earlier one. The chip's clock generator and trees must keep ``axi_clk`` within these
+bounds of ``clk`` at the pins. Scan shift was not timed with an offset.
 
 The ``clk`` tree runs along the band to the banks' clock pins and the top's registers. A chain of buffers at the
 ``axi_clk`` pin brings that clock's mean latency close to ``clk``'s (``flow/home_agent/clock.tcl``), so that paths
-between the two clocks see little more skew than paths within one. In run ``signoff-5`` it arrives 3.2 ps after
-``clk`` at the top's registers at SS.
+between the two clocks see little more skew than paths within one. In run ``signoff-6`` it arrives 9.3 ps before
+``clk`` at the top's registers at SS and 9.8 ps before it at FF (release 1.2: 3.2 ps after and 5.3 ps before).
 
 .. list-table::
    :header-rows: 1
@@ -353,27 +361,29 @@ between the two clocks see little more skew than paths within one. In run ``sign
      - ``clk``, pin to registers (ps)
      - ``axi_clk``, pin to registers (ps)
    * - SS, 0.63 V, 100 C
-     - 372.8 to 460.3
-     - 425.2 to 435.0
+     - 364.0 to 443.8
+     - 402.2 to 411.4
    * - TT, 0.70 V, 25 C
-     - 287.6 to 353.3
-     - 316.7 to 323.9
+     - 275.1 to 340.2
+     - 299.9 to 306.4
    * - FF, 0.77 V, 0 C
-     - 233.7 to 292.4
-     - 251.5 to 257.2
+     - 223.7 to 282.6
+     - 238.4 to 243.4
 
-These are the minimum and maximum clock tree paths of the top's Liberty views at an input transition of 20 ps, without
-the driver. At the slow corner the flat timing of run ``signoff-5``, with the constraints' driver
-(``BUFx4_ASAP7_75t_L``) and the 5% late derate, puts the mean arrival of ``clk`` at 450.9 ps at the top's registers and
-460.2 ps at the banks', and of ``axi_clk`` at 454.1 ps. Buffers ahead of each bank's clock pin (``flow/home_agent/clock.tcl``)
-hold the banks' registers to the top's. No run record gives the typical and fast corners, so for those
+These are the minimum and maximum clock tree paths of the top's Liberty views of run ``signoff-6`` at an input
+transition of 20 ps, without the driver. Release 1.2's were 9 to 24 ps longer. At the slow corner the flat timing of
+run ``signoff-6``, with the constraints' driver (``BUFx4_ASAP7_75t_L``) and the 5% late derate, puts the mean arrival
+of ``clk`` at 438.8 ps at the top's registers and 449.2 ps at the banks', and of ``axi_clk`` at 429.5 ps (release 1.2:
+450.9, 460.2 and 454.1 ps). Buffers ahead of each bank's clock pin (``flow/home_agent/clock.tcl``) hold the banks'
+registers to the top's. No run record gives the typical and fast corners, so for those
 the Liberty is the only source. We did not take figures from the flow's skew reports, which give only the worst pair at
 the slow corner.
 
 The top's Liberty views (``home_agent_slow.lib``, ``home_agent_typical.lib``, ``home_agent_fast.lib``) mark both clock
 pins ``clock : true`` and give each a ``min_clock_tree_path`` and a ``max_clock_tree_path`` table, a minimum pulse width
-and a minimum period. The minimum period of ``clk`` is 1,035.9 ps at SS, 757.1 ps at TT and 612.9 ps at FF, and of
-``axi_clk`` 721.4, 513.2 and 402.0 ps. Every port arc is related to one of the two clocks. The mesh ports,
+and a minimum period. In run ``signoff-6`` the minimum period of ``clk`` is 1,006.9 ps at SS, 744.8 ps at TT and
+604.6 ps at FF, and of ``axi_clk`` 747.5, 539.0 and 418.2 ps (release 1.2: 1,035.9, 757.1 and 612.9 ps, and 724.0,
+525.3 and 412.2 ps). Every port arc is related to one of the two clocks. The mesh ports,
 ``scan_in[18:0]`` and ``scan_out[18:0]`` relate to ``clk``, the AXI4-Lite ports, ``scan_in[19]`` and ``scan_out[19]`` to
 ``axi_clk``, and ``scan_en`` and ``test_mode`` to both. ``rst_n`` has setup checks against both clocks and ``axi_rst_n``
 against ``axi_clk``, with no hold checks. The Liberty says nothing of the phase between the clocks, so the chip's
@@ -440,9 +450,9 @@ the 10 ns cycle. The reset pins are asynchronous, so their paths are bounded wit
 Note that the budgets count from the mean arrival of the clock at the top's registers, not from the clock pin. The
 handed-off SDC names the clock pin of one register, which sign-off picked at the slow corner to stand for the mean, as
 the reference of every port delay. An input delay of 420 ps therefore assumes that the mesh stop launches on a clock
-that arrives with the home's registers' (421 ps after the ``clk`` pin at SS in sign-off's timing of run
-``signoff-5``). The chip must balance the mesh stop's and the AXI4-Lite master's clocks to the home's insertion
-delay, or take the difference out of these budgets.
+that arrives with the home's registers' (409 ps after the ``clk`` pin at SS in sign-off's timing of run
+``signoff-6``, against 421 ps in release 1.2). The chip must balance the mesh stop's and the AXI4-Lite master's
+clocks to the home's insertion delay, or take the difference out of these budgets.
 
 Resets
 ------
@@ -529,11 +539,12 @@ top through the bank's netlist, and compares it with the scan DEF element by ele
 (``scripts/check_scan_def.py``). ``make test-check-scan-def`` shows it failing on a copy of the bank's scan DEF with
 two flops of one chain swapped.
 
-Each flop passes on the complement of what it holds, and two of the bank's chains also pass inverters that
+Each flop passes on the complement of what it holds, and every chain of the bank also passes inverters that
 synthesis and timing repair put on flop outputs. A chain inverts when its flops and inverters together are odd. Every
 chain has an even number of inverters, so a chain inverts exactly when its length is odd. The tables give each
 chain's length, its inverters and whether ``scan_out`` carries the complement of the bit shifted in. The figures come
-from the check in ``make views`` in run ``signoff-5``.
+from the check in ``make views`` in run ``signoff-6``. The lengths and the inversions are those of release 1.2, and
+the inverters on the bank's chains went from 0, 2, 4 and 0 to 4, 2, 6 and 6, since the order of each chain changed.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +556,7 @@ from the check in ``make views`` in run ``signoff-5``.
      - Inverted at ``scan_out``
    * - 0
      - 1,324
-     - none
+     - 4
      - no
    * - 1
      - 1,324
@@ -553,11 +564,11 @@ from the check in ``make views`` in run ``signoff-5``.
      - no
    * - 2
      - 1,324
-     - 4
+     - 6
      - no
    * - 3
      - 1,325
-     - none
+     - 6
      - yes
 
 .. list-table::
@@ -572,7 +583,7 @@ from the check in ``make views`` in run ``signoff-5``.
    * - 0
      - ``u_bank0`` chain 0 (1,324), then 234 of the top's
      - 1,558
-     - none
+     - 4
      - no
    * - 1
      - ``u_bank0`` chain 1 (1,324), then 235 of the top's
@@ -582,17 +593,17 @@ from the check in ``make views`` in run ``signoff-5``.
    * - 2
      - ``u_bank0`` chain 2 (1,324), then 235 of the top's
      - 1,559
-     - 4
+     - 6
      - yes
    * - 3
      - ``u_bank0`` chain 3 (1,325), then 234 of the top's
      - 1,559
-     - none
+     - 6
      - yes
    * - 4
      - ``u_bank1`` chain 0 (1,324), then 235 of the top's
      - 1,559
-     - none
+     - 4
      - yes
    * - 5
      - ``u_bank1`` chain 1 (1,324), then 235 of the top's
@@ -602,17 +613,17 @@ from the check in ``make views`` in run ``signoff-5``.
    * - 6
      - ``u_bank1`` chain 2 (1,324), then 235 of the top's
      - 1,559
-     - 4
+     - 6
      - yes
    * - 7
      - ``u_bank1`` chain 3 (1,325), then 234 of the top's
      - 1,559
-     - none
+     - 6
      - yes
    * - 8
      - ``u_bank2`` chain 0 (1,324), then 235 of the top's
      - 1,559
-     - none
+     - 4
      - yes
    * - 9
      - ``u_bank2`` chain 1 (1,324), then 235 of the top's
@@ -622,17 +633,17 @@ from the check in ``make views`` in run ``signoff-5``.
    * - 10
      - ``u_bank2`` chain 2 (1,324), then 235 of the top's
      - 1,559
-     - 4
+     - 6
      - yes
    * - 11
      - ``u_bank2`` chain 3 (1,325), then 234 of the top's
      - 1,559
-     - none
+     - 6
      - yes
    * - 12
      - ``u_bank3`` chain 0 (1,324), then 235 of the top's
      - 1,559
-     - none
+     - 4
      - yes
    * - 13
      - ``u_bank3`` chain 1 (1,324), then 235 of the top's
@@ -642,12 +653,12 @@ from the check in ``make views`` in run ``signoff-5``.
    * - 14
      - ``u_bank3`` chain 2 (1,324), then 235 of the top's
      - 1,559
-     - 4
+     - 6
      - yes
    * - 15
      - ``u_bank3`` chain 3 (1,325), then 234 of the top's
      - 1,559
-     - none
+     - 6
      - yes
    * - 16
      - the top's ``clk`` flops
@@ -678,11 +689,12 @@ from ``scan_in``, holds the bit applied in cycle L + 1 - p. Whether it holds tha
 the flops and inverters ahead of it, which the scan DEF doesn't give. The netlist gives them, and the flow's chain
 records (``scan_chains.txt``) list each flop's polarity.
 
-``make check-scan-shift`` shifted a pattern through every chain of both levels' netlists in run ``signoff-5`` and
+``make check-scan-shift`` shifted a pattern through every chain of both levels' netlists in run ``signoff-6`` and
 found each ``scan_out`` as the table gives it. In a development run on the 1.0 layout we also read both
 ``SCANCHAINS`` sections, merged into each level's final DEF, with OpenROAD's DEF reader, which found every chain with
-all its elements. That reading was not repeated on the layouts of run ``signoff-5``. Before the chains were balanced,
-the top's ``clk`` flops stood on chains 16 to 18 alone (2,800 or 2,801 flops), and a pattern took 2,801 shift cycles.
+all its elements. That reading was not repeated on the layouts of runs ``signoff-5`` and ``signoff-6``. Before the
+chains were balanced, the top's ``clk`` flops stood on chains 16 to 18 alone (2,800 or 2,801 flops), and a pattern took
+2,801 shift cycles.
 
 Spare cells
 -----------
@@ -705,12 +717,12 @@ moves only the data input and the output's loads. The plan's section Spare cells
    * - ``filter_bank``
      - 14
      - 140, of which 28 flops
-     - 0.52% of 26,745
+     - 0.57% of 24,750
      - on an even lattice over the bank's rows
    * - ``home_agent``
      - 15
      - 150, of which 30 flops
-     - 0.46% of 32,757
+     - 0.58% of 25,757
      - in the band, where a trial placement put the most logic
 
 Every spare cell is named ``spare_<cluster>_<cell>``, with ``<cell>`` one of ``nand2``, ``nor2``, ``xor2``, ``inv``,
@@ -720,7 +732,7 @@ databases. ``spare_cells.tsv`` among the views lists each with its level, master
 state and the nets on its pins, and ``spare_clusters.tsv`` what each cluster has free and in use. Release 1.2 uses
 two of the top's spares (section Steppings), and in release 1.3 every spare is free. A bank's spares are listed once
 in the bank's coordinates and stand in each of the four banks. The figures come from ``spare_cells.tsv`` and the
-flow's final reports in run ``signoff-5``. Each cluster also has its two tie cells, which the table doesn't count.
+flow's final reports in run ``signoff-6``. Each cluster also has its two tie cells, which the table doesn't count.
 
 Steppings
 ---------
@@ -755,8 +767,9 @@ AO22 and both flops.
 
 Release 1.3 has the function of release 1.2, and its ID register reads 0x53484102 as 1.2's does, so software can't
 tell the two apart and needn't. It is not a metal-only change. Both levels are built again from 1.2's RTL in every
-layer, with the scan chains stitched by clock leaf after the clock tree and hold repaired only where it misses, to
-cut the top's hold buffers. The cells, their places and their wires are new at both levels, so 1.3 needs a full new
+layer, with the scan chains reordered by clock leaf after the clock tree and hold repaired only where it misses, to
+cut the top's hold buffers, which fell from 8,192 in release 1.2 to 1,117 in run ``signoff-6`` (the bank's from 2,956
+to 918). The cells, their places and their wires are new at both levels, so 1.3 needs a full new
 mask set, front-end layers included, and takes none of 1.2's masks. Release 1.2 remains the metal-only stepping of
 release 1.1 on 1.1's base layers. It is built from its own commit, ``7ca55bf``, whose make file rebuilds 1.1 from its
 commit and applies the patch, and 1.3's sources no longer hold that patch or the rebuild of a base release.
@@ -766,23 +779,155 @@ and layers, supply straps and feed points, port budgets, clocks and resets. Thes
 them from 1.3's views:
 
 - the netlists, the Liberty views and the SPEF of both levels, and with them the insertion delays, the minimum periods
-  and the clock offset of section Clocks (TODO(signoff-6): figures)
-- the scan DEF of both levels: the chains keep their ports and clocks, but the flops on each chain and their order are
-  new (TODO(signoff-6): chain lengths)
-- the spare map: the top's two spares in use are free again, and its clusters stand at new places, since the trial
-  placement that puts them is new (TODO(signoff-6): cluster places)
+  and the clock offset of section Clocks (first table below)
+- the scan DEF of both levels. Every chain keeps its ports, its clock, its length and its inversion at ``scan_out``
+  (section Test), but its order is new. Each bank chain holds the flops that it held in 1.2, while 4,743 of the top's
+  8,505 flops are on another chain than in 1.2, since the top's placement is new.
+- the spare map. The top's two spares in use are free again, and its 15 clusters stand at new places, since the trial
+  placement that puts them is new (second table below). The bank's 14 clusters stand where they stood in 1.2.
 
-The top's abstract holds only the outline, the pins, the straps and the obstructions over the core, so it should
-come out as 1.2's file (TODO(signoff-6): compare the two abstracts). Which masks a metal-only ECO on 1.3 touches is
-shown by ``make mask-list``, which compares 1.3's top with the ECO stage's test patch on it (TODO(signoff-6): the
-list).
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (ps)
+     - Release 1.2, ``signoff-5``
+     - Release 1.3, ``signoff-6``
+   * - Mean arrival of ``clk`` at the top's registers, SS, flat timing
+     - 450.9
+     - 438.8
+   * - Mean arrival of ``axi_clk`` at the top's registers, SS, flat timing
+     - 454.1
+     - 429.5
+   * - ``clk`` pin to registers, SS, Liberty
+     - 372.8 to 460.3
+     - 364.0 to 443.8
+   * - ``axi_clk`` pin to registers, SS, Liberty
+     - 425.2 to 435.0
+     - 402.2 to 411.4
+   * - Minimum period of ``clk``, SS / TT / FF
+     - 1,035.9 / 757.1 / 612.9
+     - 1,006.9 / 744.8 / 604.6
+   * - Minimum period of ``axi_clk``, SS / TT / FF
+     - 724.0 / 525.3 / 412.2
+     - 747.5 / 539.0 / 418.2
+   * - Largest offset of the ``axi_clk`` pin after ``clk``
+     - 39
+     - 37
+   * - Largest offset of the ``axi_clk`` pin before ``clk``
+     - 37
+     - 23
+   * - Reference of the port budgets, ``clk`` at the top's registers, SS, sign-off
+     - 421
+     - 409
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Top's spare cluster
+     - Lower-left corner in 1.3 (um)
+     - Lower-left corner in 1.2 (um)
+   * - 0
+     - (141.696, 236.52)
+     - (130.41, 236.52)
+   * - 1
+     - (243.324, 236.52)
+     - (254.61, 236.52)
+   * - 2
+     - (107.784, 247.59)
+     - (164.268, 236.52)
+   * - 3
+     - (173.934, 247.59)
+     - (232.038, 258.93)
+   * - 4
+     - (119.124, 213.84)
+     - (107.784, 258.93)
+   * - 5
+     - (220.752, 258.93)
+     - (186.84, 258.93)
+   * - 6
+     - (164.268, 213.84)
+     - (107.784, 213.84)
+   * - 7
+     - (265.896, 258.93)
+     - (73.926, 247.59)
+   * - 8
+     - (73.926, 247.59)
+     - (232.038, 213.84)
+   * - 9
+     - (267.246, 213.84)
+     - (277.236, 258.93)
+   * - 10
+     - (220.752, 213.84)
+     - (288.522, 225.18)
+   * - 11
+     - (288.522, 236.52)
+     - (17.442, 247.59)
+   * - 12
+     - (17.442, 247.59)
+     - (40.068, 225.18)
+   * - 13
+     - (85.212, 213.84)
+     - (333.666, 247.59)
+   * - 14
+     - (52.164, 225.18)
+     - (73.764, 213.84)
+
+The top's abstract holds only the outline, the pins, the straps and the obstructions, so we expected it to come out
+as 1.2's file. It doesn't quite. The outline, every signal and supply pin, the obstructions over the core and those on
+V8 are 1.2's, but six obstructions in the 2.16 um margin differ, since they follow the top's own wires to the pins
+there. All six stay inside the margin and inside the extents that section Hand-off views gives, so a chip floorplan
+made with 1.2's abstract still fits, but the chip must check against 1.3's file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layer, edge
+     - Release 1.2 (um)
+     - Release 1.3 (um)
+   * - M2, west
+     - (0.031, 210.672) to (2.16, 259.668)
+     - (0.031, 210.708) to (2.16, 259.668)
+   * - M2, north
+     - (2.16, 266.49) to (393.984, 266.769)
+     - (2.16, 266.49) to (393.984, 266.499)
+   * - M5, west
+     - (0.048, 212.724) to (0.84, 216.899)
+     - (0.048, 211.669) to (1.128, 218.243)
+   * - M6, west
+     - (0, 212.416) to (2.16, 239.52)
+     - (0, 211.904) to (2.16, 239.84)
+   * - M6, north
+     - (121.093, 266.752) to (233.987, 268.576)
+     - (121.045, 266.56) to (234.035, 268.576)
+   * - M7, west
+     - (0.576, 212.405) to (0.864, 237.611)
+     - (0.576, 211.893) to (1.056, 239.851)
+
+Which masks a metal-only ECO on 1.3 touches is shown by ``make mask-list``, which compares 1.3's top with the ECO
+stage's test patch on it. In that patch ``spare_12_inv`` takes the place of the inverter ``_24259_`` on the read data,
+with the same input and output, and three nets are routed again on M2 to M4. In run ``signoff-6`` the masks are those
+of release 1.2's stepping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks that change
+     - Masks that stay
+   * - M2, M3, M4, M5, M6, V1, V2, V3, V4, V5
+     - every front-end layer, V0, M1, V6, M7, V7, M8, V8, M9 and the pin and label layers
+
+As in 1.2, M5, M6, V4 and V5 change because the old wires of the changed nets, which reached up to M6, come off. A
+fix that changes other nets can reach other layers, so each stepping's own list stands.
 
 Hand-off views
 --------------
 
 ``make views`` builds the folder of views (``views.mk``) and its manifest, ``manifest.tsv``, which gives each file's
 SHA-256, what it serves and what made it, under the commit it was built from. The folder holds these 28 views and the
-manifest, and nothing else. All of them come from the layouts and whole sign-off runs of run ``signoff-5``.
+manifest, and nothing else. All of them come from the layouts and whole sign-off runs of run ``signoff-6``.
 
 .. list-table::
    :header-rows: 1
@@ -890,7 +1035,7 @@ either into the folder. The check fails on any pin or obstruction of the top in 
 layer, and any pin, signal or supply, whose shapes or layers differ from the layout's. The layout's supply pins are
 the bank's M5 terminals and the top's M8 and M9 straps. ``make test-check-abstract`` shows it failing on copies of the
 top's abstract with an obstruction on Pad, a rectangle in the keep-out, a signal pin moved by 0.128 um, and the VDD
-straps of M8 put on M7, and on a file that is missing. In run ``signoff-5`` both abstracts passed every item. In a
+straps of M8 put on M7, and on a file that is missing. In run ``signoff-6`` both abstracts passed every item. In a
 development run on the 1.0 layout the new abstract passed every item, and the 1.0 abstract failed four:
 
 .. list-table::

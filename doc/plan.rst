@@ -210,7 +210,7 @@ counts the synthesized netlist's cells with buffers and tie cells left out, and 
 
    * - Level
      - Estimate
-     - Sign-off's count (``signoff-4``)
+     - Sign-off's count (``signoff-6``)
      - Planned size
    * - ``filter_bank``
      - 22,000 (28 tracker entries)
@@ -218,7 +218,7 @@ counts the synthesized netlist's cells with buffers and tie cells left out, and 
      - 44,000
    * - ``home_agent``
      - 21,000 (14,000 before the corrections above)
-     - 21,056
+     - 21,075
      - 28,000
 
 Bank area. The first synthesis gave 3,320 um2 of cells, and we first sized the core for 10% growth by the routed
@@ -277,9 +277,9 @@ synchronous. Commands from the AXI domain into the ``clk`` domain are levels or 
 lasts two ``clk`` cycles, and the counters count in the ``clk`` domain.
 
 The chip's clock generator may leave an offset between the two pins. Flat timing of the functional mode at SS and FF,
-with ``axi_clk``'s pin moved each way, passes with ``axi_clk`` up to 39 ps after ``clk`` and up to 37 ps before it
-(run ``signoff-4``, ``make check-clock-offset``). Hold at FF between the clocks sets both figures, so they belong to
-this layout and are measured again with each one.
+with ``axi_clk``'s pin moved each way, passes with ``axi_clk`` up to 37 ps after ``clk`` and up to 23 ps before it
+(run ``signoff-6``, ``make check-clock-offset``; 39 and 37 ps in releases 1.1 and 1.2). Hold at FF between the clocks
+sets both figures, so they belong to this layout and are measured again with each one.
 
 In scan shift both clock pins are driven at 100 MHz. Every flop is a mux-D scan flop, the clock gates take ``scan_en``
 on their test enable, and the reset synchronizers are bypassed by ``test_mode``. No chain mixes clocks, so no lockup
@@ -323,7 +323,9 @@ the banks' 21,188, all 19 ``clk`` chains differ by one flop at most. A pattern t
 Chain order. The stitch stage orders each chain by place, before the clock tree exists, and that order serves CI's
 chain check and the early sign-off. Once the tree stands, the clock-tree stage reorders every chain ahead of any repair
 (``reorder_scan_chains`` in ``flow/lib/scan.tcl``). Each chain keeps its flops, so the lengths, the balance and the
-bank segments stay as the stitch made them, and only the order within the chain changes. A flop's main leaf is the
+bank segments stay as the stitch made them, and only the order within the chain changes. Each run of this level's
+flops also keeps its first net and its last flop, whose output may reach the next element through a repeater that
+serves its functional loads too; the stage stops if any pin but a scan input changed its net. A flop's main leaf is the
 tree net that feeds its clock gate, or its own clock net where it has no gate. The new order visits the main leaves
 one at a time, latest first by the mean early clock arrival of their flops at FF, so that a link between two leaves
 launches on the later clock and its skew adds to hold slack rather than taking from it. Within a main leaf the gated
@@ -355,34 +357,36 @@ this). Release 1.3 reorders as above (run ``signoff-6``):
      - 8,485
    * - Across main leaves
      - 1,928
-     - 121
+     - 124
      - 4,401
-     - 3,082
-     - 242
+     - 3,145
+     - 312
    * - Skew across them, median / max (ps, FF)
      - 10.8 / 23.6
-     - 11.9 / 18.8
+     - 11.9 / 20.2
      - 12.8 / 34.3
-     - 11.6 / 28.1
-     - 11.6 / 22.2
+     - 12.1 / 30.9
+     - 11.3 / 33.6
    * - Skew over all links, median (ps, FF)
      - 7.2
      - 0.6
      - 7.5
-     - 6.7
-     - 0.4
+     - 7.0
+     - 0.2
    * - Scan inputs that miss hold
      - 33
      - 2
      - 1,416
-     - 493
-     - 8
+     - 505
+     - 7
 
 Skew is the timer's view of a hold check at FF: the capture clock's late arrival less the launch clock's early
-arrival, with the common path's credit. The bank's tree is the same in both releases, so its 1.1 column is also its
+arrival, with the common path's credit. The 1.1 columns come from the same report on a replay of 1.1's tree stage
+from its placed database, which gave the same tree as 1.1's run (development run). The bank's tree is the same in both releases, so its 1.1 column is also its
 1.3 order by place. The top's tree is new, since its netlist changed with 1.2's RTL, so the top has both columns. The
-links that still cross leaves are those where a main leaf's flops are shared between chains, and the first and last
-leaf of each chain; their skew is as large as before, but it now runs the way that helps hold.
+links that still cross leaves are those where a main leaf's flops are shared between chains, and those into and out of
+each run's last flop, which stays where the stitch put it; their skew is as large as before, but most of it now runs
+the way that helps hold.
 
 Hold repair. The tree stage repairs hold to 10 ps past each check at both corners, and the global-route stage only at
 the ends that miss that aim (``-hold_missed_only``), as the ECO stage does. The 10 ps stays: hold inside a bank reads
@@ -391,7 +395,7 @@ limit of 20% of the level's instances (``flow/lib/repair.tcl``), its figures go 
 ``*_hold_repair.txt``, and a repair that reaches the limit fails the stage. In 1.1 the tree stage stopped at its
 default limit with a warning that went unnoticed. Setup repair aims 60 ps past each check, since it stops at the
 first slack that meets its aim: without the margin the top came out of the flow at +48 ps, 27 ps below 1.1, whose
-surplus was incidental.
+surplus was incidental (development run).
 
 Each level's chains are handed off as a scan DEF, which ``make views`` compares flop by flop with the final netlist.
 Every scan flop passes on the complement of what it holds, so a chain inverts when its flops and the inverters on it
@@ -416,7 +420,7 @@ The 3% static drop is shared between the levels, since their drops add: 0.5% ins
 why the top's drop is run in the first full pass.
 
 Sign-off adds these figures to each SRAM's typical Liberty power. At the typical corner on the bench's sustained
-workload it gives these parts (run ``signoff-4``):
+workload it gives these parts (run ``signoff-6``):
 
 .. list-table::
    :header-rows: 1
@@ -426,22 +430,22 @@ workload it gives these parts (run ``signoff-4``):
      - Top, with the four banks
    * - Clock
      - 0.97
-     - 2.64
+     - 2.11
    * - Sequential
-     - 1.53
-     - 2.22
+     - 1.54
+     - 2.23
    * - Combinational
-     - 1.17
-     - 1.07
+     - 1.15
+     - 1.09
    * - Macro
-     - 39.68
-     - 182.49
+     - 39.69
+     - 182.50
    * - Total
      - 43.35
-     - 188.42
+     - 187.92
 
-A bank's macro part is the specification's 16.5 mW over 23.18 mW from the Liberty. The top's holds its two retry-list
-macros and each bank at the 43.35 mW of its own run. Leakage (1.21 and 0.32 mW) lies within these parts. Since both
+A bank's macro part is the specification's 16.5 mW over 23.19 mW from the Liberty. The top's holds its two retry-list
+macros and each bank at the 43.35 mW of its own run. Leakage (1.20 and 0.32 mW) lies within these parts. Since both
 figures are summed for every SRAM, the power and the static drop that follows from it are conservative estimates.
 
 Cells are LVT, with SLVT only where timing repair needs it and at most 35% of cells at each level.
@@ -456,12 +460,12 @@ cluster is two rows, about 3.3 x 0.54 um:
   and every output open. The kit has no 2:1 mux, so the AO22 with the cluster's inverter on the select makes one.
 - two scan flops (``SDFHx1``, the design's own kind) on the row above, with their data input on the row's tie-low cell.
 
-The bank takes 14 clusters, 140 cells or about 0.5% of its 26,700 routed cells, on an even lattice over its rows. The
-top takes 15 clusters, 150 cells or about 0.46% of its 32,757 (run ``signoff-4``), at the points where a trial
-placement puts the most logic, kept one lattice pitch apart. The trial is discarded. The clusters are placed and fixed
-after the scan swap and ahead of global placement, so that the placer works around them, and their cells are named
-``spare_<cluster>_<cell>`` (``spare_3_nand2``, ``spare_3_flop0``) for a later ECO to find. Repair may neither size nor
-remove the gates and tie cells.
+The bank takes 14 clusters, 140 cells or about 0.57% of its 24,750 routed cells (run ``signoff-6``), on an even
+lattice over its rows. The top takes 15 clusters, 150 cells or about 0.58% of its 25,757 in the same run, at the
+points where a trial placement puts the most logic, kept one lattice pitch apart. The trial is discarded. The clusters
+are placed and fixed after the scan swap and ahead of global placement, so that the placer works around them, and
+their cells are named ``spare_<cluster>_<cell>`` (``spare_3_nand2``, ``spare_3_flop0``) for a later ECO to find.
+Repair may neither size nor remove the gates and tie cells.
 
 The spare flops hang on the clock tree and the scan enable like every other flop, and the stitch stage puts them on
 the chains. A flop that an ECO takes into use is then already clocked with the skew of its neighbours and is tested

@@ -6,7 +6,7 @@ each line homed at the stop, and answers with Comp, or with Retry and a later Gr
 snooped. A request that finds its set full evicts a tracked line by back-invalidating its sharers. The block is a top
 level, `home_agent`, over four copies of one hardened partition, `filter_bank`, with 38 SRAM macros in all.
 
-<img src="runs/signoff-5/home_agent.png" alt="Routed top level, signoff-5" width="480">
+<img src="runs/signoff-6/home_agent.png" alt="Routed top level, signoff-6" width="480">
 
 The specification is in [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers in
 [doc/interface.rst](doc/interface.rst), the bank's contract with the top in [doc/partition.rst](doc/partition.rst),
@@ -16,74 +16,67 @@ to their replacements in [doc/memories.rst](doc/memories.rst), and the design re
 
 ## Status
 
-Release 1.3 rebuilds both levels in every layer from release 1.2's RTL, with the scan chains stitched by clock leaf
-after the clock tree and hold repaired only where it misses, to cut the top's 8,192 hold buffers to at most 4,096. For
-the chip it has the function of release 1.2 and the same ID register value, 0x53484102, so software can't tell the
-two apart. Its base layers are new, so it needs a full new mask set. Release 1.2 remains the metal-only stepping of
-release 1.1 and is built from its own commit `7ca55bf`, whose make file rebuilds 1.1 and applies the ECO (integration
-notes, section Steppings). `make signoff` now builds 1.3 from this commit's files alone, with no base release and no
-frozen check. Its run, `signoff-6`, has not been made (TODO(signoff-6): verdicts, figures and the hold buffer count),
-so the figures below are still those of release 1.2.
+Release 1.3 rebuilds both levels in every layer from release 1.2's RTL, to give back the area and power that 1.1's
+hold buffers took. The scan chains are now reordered by clock leaf once the clock tree stands, and hold is repaired
+after global routing only where it misses (the plan, section Clocking). For the chip it has the function of release
+1.2 and the same ID register value, 0x53484102, so software can't tell the two apart, and its floorplan, pins and
+constraints are 1.2's. Its base layers are new, so it needs a full new mask set (integration notes, section
+Steppings). From a clean checkout of commit `9b88b73` with an empty `build/`, one `make signoff THREADS=8
+FLOW_THREADS=6` built both levels from RTL to GDS, ran the sign-off command `signoff` on each, built and checked the
+hand-off views, tested the metal-only ECO stage on the routed top and ran the project's own checks (run `signoff-6`).
+Both levels give SIGNOFF PASS, with the bench equal to the specification's copy, in the whole runs and in the
+`signoff run --release` runs that followed on the same build, and every own check passes. The release is tagged
+`v1.3`; releases are named by their commits in [runs/releases.tsv](runs/releases.tsv), since tags are missing from
+some checkouts. Later commits of the release change only documents and `runs/`. The pending list
+[signoff/pending](signoff/pending) is empty. The figures below come from that run; the run records are in
+[runs/](runs/README.rst).
 
-Release 1.2 is the second stepping: the ID register reads 0x53484102 in place of 0x53484101, and nothing else changes
-at the ports or registers. It was made as a metal-only ECO on release 1.1's top, with two spare gates, so every cell
-keeps its place and only the metal and via layers change. From a clean checkout of commit `7ca55bf` with an empty
-`build/`, one `make signoff THREADS=8 FLOW_THREADS=6` rebuilt release 1.1 from its commit `11f7a22` with its own
-make file, applied the patch to its top, ran the sign-off command `signoff` on each level, built and checked the
-hand-off views and ran the project's own checks (run `signoff-5`). Both levels give SIGNOFF PASS, the top with
-sign-off's frozen check passing, in the whole runs and in the `signoff run --release` runs that followed on the same
-build, and every own check passes. The release is tagged `v1.2`; releases are named by their commits in
-[runs/releases.tsv](runs/releases.tsv), since tags are missing from some checkouts. Later commits of the release
-change only documents and `runs/`. The pending list [signoff/pending](signoff/pending) is empty. The figures below
-come from that run; the run records are in [runs/](runs/README.rst).
+The top now holds 1,117 hold buffers, against 8,192 in release 1.1 and the target of at most 4,096, and the bank 918
+against 2,956. Of the top's, 833 serve data and SRAM inputs, about as many as in 1.1, and 284 serve scan inputs,
+against 6,997. The top has 25,757 placed cells against 32,757, and setup slack rose at both levels, as setup repair
+now aims 60 ps past each check. Release 1.2 remains the metal-only stepping of release 1.1 and is built from its own
+commit `7ca55bf`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 900 MHz (1.111 ns), 30 ps setup uncertainty | bank +98.7 ps, top +82.8 ps setup slack at sign-off; flat +89.8 ps | `signoff-5` |
-| Hold, 8 ps uncertainty, SS and FF | no violation | bank +9.7 ps, top +9.6 ps (fast corner); flat +9.6 ps | `signoff-5` |
-| AXI4-Lite clock | 450 MHz, synchronous | timed with the top; mean arrival of clk 450.9 ps and axi_clk 454.1 ps at the top's registers (SS); the pins may stand up to 39 ps apart with axi_clk later and 37 ps with it earlier | `signoff-5`, `make check-clock-offset` |
-| Clock arrival at the banks | within 30 ps of the top's registers | banks' registers 460.2 ps, 9.3 ps after the top's (SS) | `signoff-5`, `make check-targets` |
-| Scan shift | 100 MHz, every chain | 19 clk chains of 1,558 or 1,559 flops and one axi_clk chain of 73, all shifted through; 1,559 cycles a pattern; a scan DEF of each level | `signoff-5`, `make check-scan-shift` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 900 MHz (1.111 ns), 30 ps setup uncertainty | bank +122.1 ps, top +106.1 ps setup slack at sign-off; flat +113.9 ps | `signoff-6` |
+| Hold, 8 ps uncertainty, SS and FF | no violation | bank +7.1 ps, top +9.3 ps (fast corner); flat +9.3 ps, and +11.0 ps in shift mode | `signoff-6` |
+| AXI4-Lite clock | 450 MHz, synchronous | timed with the top; mean arrival of clk 438.8 ps and axi_clk 429.5 ps at the top's registers (SS); the pins may stand up to 37 ps apart with axi_clk later and 23 ps with it earlier | `signoff-6`, `make check-clock-offset` |
+| Clock arrival at the banks | within 30 ps of the top's registers | banks' registers 449.2 ps, 10.4 ps after the top's (SS) | `signoff-6`, `make check-targets` |
+| Scan shift | 100 MHz, every chain | 19 clk chains of 1,558 or 1,559 flops and one axi_clk chain of 73, all shifted through; 1,559 cycles a pattern; a scan DEF of each level | `signoff-6`, `make check-scan-shift` |
+| Hold buffers | the top at most 4,096, half of 1.1's; the bank below 1.1's 2,956 | top 1,117, bank 918 | `signoff-6` |
 | Request to Retry or first snoop | at most 9 cycles | 7 cycles, also to the requester's own pair | bench `test=latency` |
 | Last acknowledge to Grant | at most 9 cycles | 8 cycles | bench `test=latency` |
 | Throughput on hit traffic | at least 990 requests in 1,000 cycles | 1,000 | bench `test=workload` |
-| SLVT share | at most 35% of cells | bank 0.8%, top 1.1% | `signoff-5`, `make check-targets` |
-| Bank utilization | 54% of the routed bank | 54.2%, 54.1% without its spare cells | `signoff-5` |
-| Die area | bank at most 18,900 um2, top at most 106,500 um2 | 18,892 and 106,424 um2 | `signoff-5` |
+| SLVT share | at most 35% of cells | bank 0.7%, top 4.6% | `signoff-6`, `make check-targets` |
+| Bank utilization | 54% of the routed bank | 53.4%, 53.3% without its spare cells | `signoff-6` |
+| Die area | bank at most 18,900 um2, top at most 106,500 um2 | 18,892 and 106,424 um2 | `signoff-6` |
 | Channels between banks | at most 12 um | 8.2 um | `make check-targets` |
 | Keep-out | 30 x 30 um at the south-east corner | empty in the layout and free on every layer of the abstract | `make check-targets`, `make views` |
-| Static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.484% VDD, 0.492% VSS; top 2.229% VDD, 1.719% VSS | `signoff-5` |
-| Power at the workload (TT) | reported | bank 43.35 mW, tile 188.4 mW; parts in the integration notes | `signoff-5` |
-| DRC, LVS | no class of error beyond a stock block's | clean at both levels | `signoff-5` |
+| Static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.484% VDD, 0.492% VSS; top 2.229% VDD, 1.719% VSS | `signoff-6` |
+| Power at the workload (TT) | reported | bank 43.35 mW, tile 187.9 mW, of which the top's own 14.5 mW; parts in the integration notes | `signoff-6` |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels | `signoff-6` |
 | Macros | 38, no 256x128 | 38, none in any netlist, DEF or GDS | `make check-targets` |
-| Cells | bank about 22,000, top about 14,000 | bank 21,859, top 21,075 at synthesis of the new RTL (the top's counts for each core explain the rest, see the plan's Sizes) | `signoff-5` |
-| Spare cells | about 0.5% of each level, for metal-only fixes | bank 140 in 14 clusters (0.52%), top 150 in 15 clusters (0.46% of 32,757), of which 2 now in use | `signoff-5` |
-| ID register | tells the steppings apart | 0x53484102 on the RTL and on the ECO'd top's netlist; 1.1's netlist reads 0x53484101 | bench, `make check-gatesim-registers` |
-| Base layers | the top's cells, fill and places as in release 1.1; the banks unchanged | frozen PASS: 0 cells added, removed, resized or moved, 6 nets routed again; the bank's DEF, GDS and netlist are 1.1's by hash | `signoff-5`, `make check-base` |
-| Masks | metal and via only | M2 to M6 and V1 to V5 differ from 1.1's GDS | `make mask-list` |
+| Cells | bank about 22,000, top about 14,000 | bank 21,859, top 21,075 at synthesis (the top's counts for each core explain the rest, see the plan's Sizes); placed bank 24,750, top 25,757 | `signoff-6` |
+| Spare cells | about 0.5% of each level, for metal-only fixes | bank 140 in 14 clusters (0.57% of 24,750), top 150 in 15 clusters (0.58% of 25,757), all free | `signoff-6` |
+| ID register | tells the steppings apart | 0x53484102 on the RTL and on both final netlists; a netlist with two read data bits swapped reads 0x53484101 and fails | bench, `make check-gatesim-registers` |
+| Masks | a full set for new base layers | every layer new; a metal-only ECO on 1.3, as `make test-metal-eco` makes one, touches M2 to M6 and V1 to V5 | `make mask-list` |
 
 The SRAM views are typical only, so every slack that crosses an SRAM, and the power and drop, are estimates, with a
 10% derate on the SRAMs' delays.
 
-Release 1.2 against 1.1: the top's read data logic takes an XOR2 and a NAND2 from spare cluster 7 in place of two
-inverters, and six nets are routed again on M1 to M4. Every slack, drop and power figure is that of run `signoff-4`,
-and the worst paths through the changed nets lost at most 34 ps of setup and 13 ps of hold against margins of
-hundreds of picoseconds. The hand-off views of the top were written again from the new layout; its abstract, scan
-DEF and constraints are the same files as 1.1's (integration notes, section Steppings). The cause of the top's 8,192
-hold buffers is traced in the run record `signoff-5`, with the fixes it points to for a later release.
-
 Closed: the specification and its protocol models, the RTL of both levels, the bench with every run passing on the
 RTL and on both levels' netlists, coverage (100% of lines and branches at both levels, two unreachable arms excluded
 at the top) and mutants (bank 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20), constraints for both modes, both
-levels routed with spare cells, no router violation and an ECO stage, the metal-only ECO with sign-off's frozen,
-equiv and rtl checks, DRC and LVS clean, power and static drop at both levels, flat timing in both modes at both
-corners, the clock offset, clock arrival at the banks, balanced scan chains, the scan shift, four-state reset,
-gate-level core reset and register checks, the target checks, the mask list, and the hand-off views with their
-abstract and scan DEF checks (`make views`).
+levels routed with spare cells, no router violation and an ECO stage, scan chains ordered by clock leaf, hold
+repaired only where it misses, DRC and LVS clean, power and static drop at both levels, flat timing in both modes at
+both corners, the clock offset, clock arrival at the banks, balanced scan chains, the scan shift, four-state reset,
+gate-level core reset and register checks, the target checks, the metal-only ECO stage with its test patch, bad
+patches and mask list, and the hand-off views with their abstract and scan DEF checks (`make views`).
 
 Open: nothing at sign-off. The design is not tested by ATPG, and its drop is static only. No chip-level tool has read
-the abstract or the scan DEF files. The top's hold buffers wait for a change of the base layers. Known weaknesses
-that stay in the design, and mutants that no test of the specification can catch, are listed in the plan.
+the abstract or the scan DEF files. Power in shift mode is not reported. Known weaknesses that stay in the design, and
+mutants that no test of the specification can catch, are listed in the plan.
 
 ## Using it
 
@@ -94,9 +87,9 @@ The test command, which CI runs:
 It runs `make check`: the bench, coverage and mutants on the RTL through sign-off at both levels, the flow through
 placement of the bank with the floorplan and 256x128 checks, the equivalence proof of the placed bank against its RTL,
 the early sign-off of both placed levels, and the tests that the project's own checks fail on bad inputs. On a clean
-clone with 8 threads and an empty `HOME` it took 1,056 s (commit `7ca55bf`, beside that commit's sign-off run on the
-same machine): 538 s for sign-off's bench, coverage and mutants at both levels, where the mutants run longest, 238 s
-for the early sign-off, 179 s for the equivalence check's own test, and 101 s for the rest. Other targets:
+clone with 8 threads and an empty `HOME` it took 948 s (commit `9b88b73`, beside that commit's sign-off run on the
+same machine): 486 s for sign-off's bench, coverage and mutants at both levels, where the mutants run longest, 253 s
+for the early sign-off, 118 s for the equivalence check's own test, and 91 s for the rest. Other targets:
 
 | Target | What it does |
 |---|---|
