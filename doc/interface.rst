@@ -343,7 +343,11 @@ Snoops and acknowledges
 - Each core has at most one request outstanding for any one line and at most 63 at the home, so that fewer than 128
   completions to one core are ever on their way and the modulo-256 compare is exact. A snoop that waits in the mesh
   while 128 or more completions pass it to the same core is not defined.
-- An acknowledge that names a tracker entry past the bank's 28 is dropped.
+- An acknowledge that names a tracker entry past the bank's 28 is dropped. From stepping 0x03 on, an acknowledge of
+  the current epoch that names entry 28 to 31 is also an error with code 5, and it is not counted in ACKS. Each flit
+  is one error at most, so a reserved opcode with such an entry stays error 2 (and is not counted in ACKS either), a
+  GrantAck with such an entry stays error 3, and an acknowledge of an old epoch is a stale acknowledge, counted in
+  STALE_ACKS and no error.
 
 Latency and throughput
 ----------------------
@@ -445,8 +449,8 @@ register answer SLVERR, and reads of them return 0. Write strobes select bytes.
    * - 0x000
      - ID
      - RO
-     - 0x53484102
-     - Block identifier: [31:8] 0x534841 ("SHA"), [7:0] the stepping's revision
+     - 0x53484103
+     - Block identifier: [31:8] 0x534841 ("SHA"), [7:0] the stepping's revision (see Steppings)
    * - 0x004
      - CONFIG
      - RO
@@ -497,7 +501,7 @@ register answer SLVERR, and reads of them return 0. Write strobes select bytes.
      - ACKS
      - RO
      - 0
-     - Acknowledges taken with the current epoch
+     - Acknowledges taken with the current epoch; from stepping 0x03 on, those that name entry 28 to 31 are left out
    * - 0x038
      - STALE_ACKS
      - RO
@@ -526,18 +530,30 @@ Error codes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 92
+   :widths: 8 14 78
 
    * - Code
+     - Steppings
      - Error and what the home does
    * - 1
+     - All
      - A request with a reserved opcode; it is handled by its opcode bit 0
    * - 2
+     - All
      - A snoop response with a reserved opcode; it is taken as an acknowledge
    * - 3
+     - All
      - A GrantAck of the current epoch for an entry that waits for none; it is dropped
    * - 4
+     - All
      - A retry-list word read for a Grant or a replay holds another bank or an old epoch; the word is used as read
+   * - 5
+     - 0x03 on
+     - An acknowledge of the current epoch for tracker entry 28 to 31; it is dropped and not counted in ACKS
+
+Errors of the three sources can meet in one cycle. Each is counted in ERROR_COUNT, and ERROR_LOG, if empty, takes the
+request's error first, then the snoop response's (codes 2, 3 and 5), then the retry-list word's. A snoop response is
+one error at most, with the lowest of its codes.
 
 Steppings
 ---------
@@ -559,8 +575,17 @@ in every stepping.
      - 0x53484102
      - The second stepping (release 1.2), a change in the metal and via layers of the top level alone, and
        release 1.3, the same function rebuilt in every layer
+   * - 0x03
+     - 0x53484103
+     - The third stepping (release 1.4), a change in the metal and via layers of release 1.3's top level: an
+       acknowledge of the current epoch for entry 28 to 31 is error 5 and is left out of ACKS
 
 Software that must tell the steppings apart reads ID once after reset and compares bits 7:0. Nothing else differs
 between 0x01 and 0x02: the ports, their timing and protocols, every other register with its reset value and fields,
 the error codes and the behaviour of the home are the same. Software written for one stepping runs unchanged on the
 other. Releases 1.2 and 1.3 differ in their layout alone, so software can't tell them apart and needn't.
+
+Stepping 0x03 differs from 0x02 only in the acknowledge for entry 28 to 31 (section Snoops and acknowledges, error
+code 5). Such an acknowledge comes only from a corrupted route field or a faulty core, so software that never reads
+ERROR_LOG, or that treats any logged error as fatal, runs unchanged. Software that counts acknowledges reads ACKS one
+lower for each such flit, and finds it in ERROR_COUNT instead.
