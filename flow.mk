@@ -256,18 +256,17 @@ $(ECO_TEST_BUILD)/final.odb: $(ECO_TEST_BUILD)/final.key | $(FLOW_BUILD)/home_ag
 $(ECO_TEST_BUILD)/final.gds: $(ECO_TEST_BUILD)/final.odb $(FLOW_BUILD)/filter_bank/final.gds scripts/merge_gds.py
 	$(call run_logged,$(call merge_top_gds,$(ECO_TEST_BUILD)),$(ECO_TEST_BUILD)/logs/gds.log)
 
-# The stage must stop on a bad patch, name its fault and write no database.
-# $(call eco_bad_patch,CASE,START,FAULT)
-define eco_bad_patch
-	@mkdir -p $(ECO_TEST_BUILD)/bad
-	@if $(call metal_eco,$(2),$(ECO_TEST_BUILD)/bad/$(1),tests/cases/eco_$(1).eco) \
-		>$(ECO_TEST_BUILD)/bad/$(1).log 2>&1; then \
-		echo "the ECO stage applied tests/cases/eco_$(1).eco"; exit 1; fi
-	@grep 'eco patch: ' $(ECO_TEST_BUILD)/bad/$(1).log
-	@grep -q 'eco patch: line [0-9]*: $(3)' $(ECO_TEST_BUILD)/bad/$(1).log || \
-		{ echo "the ECO stage did not name the fault '$(3)'"; exit 1; }
-	@test ! -e $(ECO_TEST_BUILD)/bad/$(1).odb || { echo "the ECO stage wrote $(ECO_TEST_BUILD)/bad/$(1).odb"; exit 1; }
-	@echo "the ECO stage stops as it must on tests/cases/eco_$(1).eco"
+# A stage must stop on a bad patch, name its fault and write no database.
+# $(call bad_patch,STAGE,FOLDER,CASE,START,FAULT): STAGE is the make function that runs the stage
+define bad_patch
+	@mkdir -p $(2)
+	@if $(call $(1),$(4),$(2)/$(3),tests/cases/eco_$(3).eco) >$(2)/$(3).log 2>&1; then \
+		echo "the ECO stage applied tests/cases/eco_$(3).eco"; exit 1; fi
+	@grep 'eco patch: ' $(2)/$(3).log
+	@grep -q 'eco patch: line [0-9]*: $(5)' $(2)/$(3).log || \
+		{ echo "the ECO stage did not name the fault '$(5)'"; exit 1; }
+	@test ! -e $(2)/$(3).odb || { echo "the ECO stage wrote $(2)/$(3).odb"; exit 1; }
+	@echo "$(1) stops as it must on tests/cases/eco_$(3).eco"
 endef
 
 .PHONY: test-metal-eco
@@ -275,10 +274,10 @@ endef
 test-metal-eco: $(ECO_TEST_BUILD)/final.gds
 	@head -n 1 $(ECO_TEST_BUILD)/reports/metal_eco_patch.txt
 	@rm -rf $(ECO_TEST_BUILD)/bad
-	$(call eco_bad_patch,missing_cell,$(FLOW_BUILD)/home_agent/final.odb,cell spare_99_inv is missing)
-	$(call eco_bad_patch,not_spare,$(FLOW_BUILD)/home_agent/final.odb,_24260_ is not a spare)
-	$(call eco_bad_patch,missing_net,$(FLOW_BUILD)/home_agent/final.odb,net _99999_ is missing)
-	$(call eco_bad_patch,in_use,$(ECO_TEST_BUILD)/final.odb,spare spare_12_inv is already in use)
+	$(call bad_patch,metal_eco,$(ECO_TEST_BUILD)/bad,missing_cell,$(FLOW_BUILD)/home_agent/final.odb,cell spare_99_inv is missing)
+	$(call bad_patch,metal_eco,$(ECO_TEST_BUILD)/bad,not_spare,$(FLOW_BUILD)/home_agent/final.odb,_24260_ is not a spare)
+	$(call bad_patch,metal_eco,$(ECO_TEST_BUILD)/bad,missing_net,$(FLOW_BUILD)/home_agent/final.odb,net _99999_ is missing)
+	$(call bad_patch,metal_eco,$(ECO_TEST_BUILD)/bad,in_use,$(ECO_TEST_BUILD)/final.odb,spare spare_12_inv is already in use)
 
 # POWER SOURCES
 # The points where the chip's grid lands on the top's M9 straps, written as sign-off's [power] sources

@@ -7,8 +7,9 @@ read_def $::env(PICTURE_LAYOUT)
 # net is hidden. Highlights need the GUI, which runs without a display here.
 set channel [open $::env(PICTURE_PATCH)]
 foreach line [split [read $channel] \n] {
-    if {[llength $line] != 4 || [string index $line 0] eq "#" || [lindex $line 0] eq "group"} continue
-    lassign $line cell pin old new
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 4 || [string index $line 0] eq "#" || [lindex $fields 0] eq "group"} continue
+    lassign $fields cell pin old new
     select -type Inst -name $cell -highlight 1
     foreach net [list $old $new] {
         if {$net ne "-"} {
