@@ -19,10 +19,11 @@ FORCE:
 # A step is redone when the content of its inputs changes, whatever their dates. Its key holds a hash of
 # the inputs (files and words) and is rewritten only when that hash changes; the step's result depends on
 # the key alone, and on earlier results only for their order.
+# Each make writes its own temporary file, so that two makes that check one key side by side don't meet.
 define write_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum >$@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum >$$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # A step's log stays in build/flow/BLOCK/logs; a failed step shows its end.
