@@ -5,11 +5,18 @@
 CHECK_BUILD := build/checks
 CHECK_THREADS ?= 3
 
+# The top's layout and sources, which check-eco points at the ECO'd top
+CHECK_TOP_LAYOUT ?= $(FLOW_BUILD)/home_agent
+CHECK_TOP_SYNTH ?= $(CHECK_TOP_LAYOUT)/synth.v
+CHECK_TOP_DESIGN ?= design.json
+CHECK_RTL ?= rtl
+CHECK_BENCH ?= tb
+
 include tools/checks.mk
 
 .PHONY: check-scan-shift check-reset-x check-flat-timing check-clock-offset check-targets \
 	test-check-scan-shift test-check-reset-x test-check-flat-timing test-check-clock-offset test-check-targets \
-	$(foreach check,scan-shift reset-x targets,$(check)-filter_bank $(check)-home_agent)
+	$(foreach check,scan-shift reset-x targets,$(check)-filter_bank $(check)-home_agent) check-eco
 
 # Each level is judged, and the target fails if any level fails.
 # $(call each_level,TARGET_PREFIX)
@@ -64,7 +71,7 @@ scan-shift-filter_bank: $(CHECK_MODELS)
 
 scan-shift-home_agent: $(CHECK_MODELS)
 	@$(call scan_shift,$(CHECK_BUILD)/scan/home_agent,home_agent,\
-		$(FLOW_BUILD)/filter_bank/final.v $(FLOW_BUILD)/home_agent/final.v,$(FLOW_BUILD)/home_agent/scan_chains.txt,\
+		$(FLOW_BUILD)/filter_bank/final.v $(CHECK_TOP_LAYOUT)/final.v,$(CHECK_TOP_LAYOUT)/scan_chains.txt,\
 		--block-chains $(FLOW_BUILD)/filter_bank/scan_chains.txt --clocks clk$(comma)axi_clk)
 
 # The check must fail on a netlist whose second chain skips a flop that its record lists.
@@ -90,13 +97,14 @@ define reset_x
 	test $$status -eq 0 && grep -q '^RESET X PASS' $(1)/simulation.log
 endef
 
-TOP_RTL_FILES = $(call design_files,design.json)
+# A missing design file stands for its files, so that the check names it.
+TOP_RTL_FILES = $(or $(call design_files,$(CHECK_TOP_DESIGN)),$(CHECK_TOP_DESIGN))
 
 check-reset-x:
 	$(call each_level,reset-x)
 
 reset-x-home_agent: $(CHECK_MODELS)
-	@$(call reset_x,$(CHECK_BUILD)/reset/home_agent,home_agent,rtl/home_agent.sv,\
+	@$(call reset_x,$(CHECK_BUILD)/reset/home_agent,home_agent,$(CHECK_RTL)/home_agent.sv,\
 		$(CHECK_MODELS) $(TOP_RTL_FILES),clk$(comma)axi_clk)
 
 reset-x-filter_bank: $(CHECK_MODELS)
@@ -156,14 +164,14 @@ define flat_timing
 	test $$status -eq 0
 endef
 
-# $(call flat_runs,CHECK): both sign-off runs are there and hold the flow's layouts.
+# $(call flat_runs,CHECK): both sign-off runs are there and hold the layouts that the checks judge.
 define flat_runs
 	$(call require,$(1),$(FLAT_TOP_RUN)/layout/final.v $(FLAT_BANK_RUN)/layout/final.v \
-		$(FLOW_BUILD)/home_agent/final.def $(FLOW_BUILD)/filter_bank/final.def) && \
-	for level in "$(FLAT_TOP_RUN) home_agent" "$(FLAT_BANK_RUN) filter_bank"; do \
+		$(CHECK_TOP_LAYOUT)/final.def $(FLOW_BUILD)/filter_bank/final.def) && \
+	for level in "$(FLAT_TOP_RUN) $(CHECK_TOP_LAYOUT)" "$(FLAT_BANK_RUN) $(FLOW_BUILD)/filter_bank"; do \
 		set -- $$level; \
-		if ! cmp -s $(FLOW_BUILD)/$$2/final.def $$1/layout/final.def; then \
-			echo "FAIL $(1): $$1 holds another layout than the flow's $$2; run sign-off on it first"; exit 1; fi; \
+		if ! cmp -s $$2/final.def $$1/layout/final.def; then \
+			echo "FAIL $(1): $$1 holds another layout than $$2; run sign-off on it first"; exit 1; fi; \
 	done
 endef
 
@@ -245,8 +253,8 @@ targets-filter_bank: | $(FLOW_BUILD)/platform.done
 	@scripts/check_no_256x128.sh $(foreach file,synth.v final.v final.def final.gds,$(FLOW_BUILD)/filter_bank/$(file))
 
 targets-home_agent: | $(FLOW_BUILD)/platform.done
-	@$(call targets,home_agent,$(FLOW_BUILD)/home_agent/final.odb)
-	@scripts/check_no_256x128.sh $(foreach file,synth.v final.v final.def final.gds,$(FLOW_BUILD)/home_agent/$(file))
+	@$(call targets,home_agent,$(CHECK_TOP_LAYOUT)/final.odb)
+	@scripts/check_no_256x128.sh $(CHECK_TOP_SYNTH) $(foreach file,final.v final.def final.gds,$(CHECK_TOP_LAYOUT)/$(file))
 
 # The check must fail on a top whose second bank stands 28 um from the first, with an SLVT buffer in the
 # keep-out.
@@ -265,13 +273,17 @@ test-check-targets: | $(FLOW_BUILD)/platform.done
 REGISTERS_BUILD := $(CHECK_BUILD)/gatesim_registers
 REGISTERS_TEST_BUILD := $(CHECK_BUILD)/test_gatesim_registers
 REGISTERS_TIMEOUT_S := 900
+REGISTERS_PACKAGES = $(patsubst rtl/%,$(CHECK_RTL)/%,$(BENCH_PACKAGES))
+REGISTERS_SOURCES = $(patsubst tb/%,$(CHECK_BENCH)/%,$(BENCH_SOURCES))
+REGISTERS_TEST_BITS ?= 0 1
+REGISTERS_TEST_MESSAGE ?= ID reads 53484101, expected 53484102
 
 # $(call gatesim_registers,FOLDER,BANK_NETLIST,TOP_NETLIST)
 define gatesim_registers
 	$(call require,gate-level registers,$(2) $(3)) && \
 	rm -rf $(1) && \
 	mkdir -p $(1) && \
-	{ echo -Itb; printf '%s\n' $(BENCH_PACKAGES) $(CHECK_MODELS) $(2) $(3) $(BENCH_SOURCES); } >$(1)/files.f && \
+	{ echo -I$(CHECK_BENCH); printf '%s\n' $(REGISTERS_PACKAGES) $(CHECK_MODELS) $(2) $(3) $(REGISTERS_SOURCES); } >$(1)/files.f && \
 	status=0 && \
 	{ timeout $(REGISTERS_TIMEOUT_S) $(call check_gatesim,home_agent_tb,$(1)/files.f,home_agent,random:1,1) \
 		+test=registers +period_ns=$(BENCH_PERIOD_NS) >$(1)/run.log 2>$(1)/run.messages || status=$$?; } && \
@@ -285,23 +297,24 @@ endef
 .PHONY: check-gatesim-registers test-check-gatesim-registers
 
 check-gatesim-registers: $(CHECK_MODELS)
-	@$(call gatesim_registers,$(REGISTERS_BUILD),$(FLOW_BUILD)/filter_bank/final.v,$(FLOW_BUILD)/home_agent/final.v)
+	@$(call gatesim_registers,$(REGISTERS_BUILD),$(FLOW_BUILD)/filter_bank/final.v,$(CHECK_TOP_LAYOUT)/final.v)
 
-# The check must fail on a copy of the top's final netlist whose read data flops of bits 0 and 1 trade their data
-# inputs, so that the ID reads 0x53484101.
+# The check must fail on a copy of the top's final netlist whose read data flops of two bits trade their data
+# inputs, so that the ID reads another value. Bits 0 and 1 turn 0x53484102 into 0x53484101, but leave the ECO's
+# 0x53484103 as it is, so check-eco swaps bits 1 and 2 (0x53484105).
 test-check-gatesim-registers: $(CHECK_MODELS)
-	@$(call require,test-check-gatesim-registers,$(FLOW_BUILD)/home_agent/final.v)
+	@$(call require,test-check-gatesim-registers,$(CHECK_TOP_LAYOUT)/final.v)
 	@mkdir -p $(REGISTERS_TEST_BUILD)
 	@awk 'FNR == 1 { pass++ } \
 		/^ [A-Za-z]/ { bit = "" } \
-		index($$0, "\\u_axi_slave.s_axi_rdata[0]$$") { bit = 0 } \
-		index($$0, "\\u_axi_slave.s_axi_rdata[1]$$") { bit = 1 } \
+		index($$0, "\\u_axi_slave.s_axi_rdata[$(firstword $(REGISTERS_TEST_BITS))]$$") { bit = 0 } \
+		index($$0, "\\u_axi_slave.s_axi_rdata[$(lastword $(REGISTERS_TEST_BITS))]$$") { bit = 1 } \
 		bit != "" && match($$0, /\.D\([^)]*\)/) { \
 			if (pass == 1) net[bit] = substr($$0, RSTART, RLENGTH); \
 			else sub(/\.D\([^)]*\)/, net[1 - bit]) } \
-		pass == 2 { print }' $(FLOW_BUILD)/home_agent/final.v $(FLOW_BUILD)/home_agent/final.v \
+		pass == 2 { print }' $(CHECK_TOP_LAYOUT)/final.v $(CHECK_TOP_LAYOUT)/final.v \
 		>$(REGISTERS_TEST_BUILD)/home_agent.v
-	@{ diff $(FLOW_BUILD)/home_agent/final.v $(REGISTERS_TEST_BUILD)/home_agent.v || true; } \
+	@{ diff $(CHECK_TOP_LAYOUT)/final.v $(REGISTERS_TEST_BUILD)/home_agent.v || true; } \
 		>$(REGISTERS_TEST_BUILD)/edit.diff && cat $(REGISTERS_TEST_BUILD)/edit.diff
 	@if [ $$(grep -c '^>' $(REGISTERS_TEST_BUILD)/edit.diff) -ne 2 ]; then \
 		echo "test-check-gatesim-registers: the edit is not two lines"; exit 1; fi
@@ -309,16 +322,17 @@ test-check-gatesim-registers: $(CHECK_MODELS)
 		$(REGISTERS_TEST_BUILD)/home_agent.v) ) >$(REGISTERS_TEST_BUILD)/check.log 2>&1; then \
 		cat $(REGISTERS_TEST_BUILD)/check.log; echo "the gate-level register check passed a netlist that reads the old ID"; exit 1; fi
 	@cat $(REGISTERS_TEST_BUILD)/check.log
-	@grep -q 'ID reads 53484101, expected 53484102' $(REGISTERS_TEST_BUILD)/run/run.log
-	@echo "the gate-level register check fails as it must on a netlist whose read data bits 0 and 1 are swapped"
+	@grep -q '$(REGISTERS_TEST_MESSAGE)' $(REGISTERS_TEST_BUILD)/run/run.log
+	@echo "the gate-level register check fails as it must on a netlist whose read data bits $(firstword $(REGISTERS_TEST_BITS)) and $(lastword $(REGISTERS_TEST_BITS)) are swapped"
 
 # MASK LIST
 # The GDS layers whose shapes differ between two layouts of the top, from a XOR of each layer, which a
 # metal-only ECO's fab order names. By default the top is compared with the ECO stage's test on it, which shows
-# the masks that a metal-only ECO on this release touches.
+# the masks that a metal-only ECO on this release touches. check-eco lists the ECO'd top's masks beside it.
 MASK_LIST := python3 scripts/mask_list.py
 MASK_LIST_OLD ?= $(FLOW_BUILD)/home_agent/final.gds
 MASK_LIST_NEW ?= $(ECO_TEST_BUILD)/final.gds
+MASK_LIST_OUTPUT ?= $(CHECK_BUILD)/mask_list.rst
 MASK_LIST_MAP = $(FLOW_PLATFORM)/KLayout/asap7.lyt
 MASK_LIST_TEST = $(CHECK_BUILD)/test_mask_list
 
@@ -329,9 +343,9 @@ MASK_LIST_LAYERS := --layer PLACEMENT_BLK=31/0
 
 mask-list: | $(FLOW_BUILD)/platform.done
 	@$(call require,mask list,$(MASK_LIST_OLD) $(MASK_LIST_NEW))
-	@mkdir -p $(CHECK_BUILD)
+	@mkdir -p $(dir $(MASK_LIST_OUTPUT))
 	$(MASK_LIST) --old $(MASK_LIST_OLD) --new $(MASK_LIST_NEW) --top home_agent --layer_map $(MASK_LIST_MAP) \
-		$(MASK_LIST_LAYERS) --output $(CHECK_BUILD)/mask_list.rst
+		$(MASK_LIST_LAYERS) --output $(MASK_LIST_OUTPUT)
 
 # $(call mask_list_case,CASE,EXPECTED,OPTIONS): EXPECTED is the summary's list of layers, or "fails"
 define mask_list_case
@@ -361,3 +375,26 @@ test-mask-list: | $(FLOW_BUILD)/platform.done
 	$(call mask_list_case,missing_map,fails,--old $$cases/base.gds --new $$cases/same.gds \
 		--layer_map $$cases/missing.lyt); \
 	test $$status -eq 0
+
+# ECO
+# The top's checks once more on the ECO'd top, over this release's banks: the patched RTL and bench, the ECO's
+# sign-off run for flat timing, and its GDS against this release's for the mask list. Every check runs, and the
+# target fails if any failed.
+FLAT_ECO_RUN ?= build/signoff/home_agent_eco
+ECO_CHECKS := scan-shift-home_agent reset-x-home_agent check-flat-timing check-clock-offset targets-home_agent \
+	check-gatesim-registers test-check-gatesim-registers mask-list
+ECO_CHECK_SETTINGS = CHECK_BUILD=$(CHECK_BUILD)/eco CHECK_TOP_LAYOUT=$(ECO_TOP) CHECK_TOP_SYNTH=$(ECO_BUILD)/synth.v \
+	CHECK_TOP_DESIGN=$(ECO_SOURCE)/design.json CHECK_RTL=$(ECO_SOURCE)/rtl CHECK_BENCH=$(ECO_SOURCE)/tb \
+	FLAT_TOP_RUN=$(FLAT_ECO_RUN) REGISTERS_TEST_BITS="1 2" REGISTERS_TEST_MESSAGE="ID reads 53484105, expected 53484103" \
+	MASK_LIST_NEW=$(ECO_TOP)/final.gds MASK_LIST_OUTPUT=$(CHECK_BUILD)/mask_list_eco.rst
+
+check-eco:
+	@status=0; \
+	for check in $(ECO_CHECKS); do \
+		start=$$(date +%s); \
+		verdict=pass; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_CHECK_SETTINGS) $$check \
+			|| { verdict=FAIL; status=1; }; \
+		echo "$$verdict $$check on the ECO'd top: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
