@@ -1,6 +1,6 @@
 # SETTINGS
 # The views of both levels that chip integration takes, in one folder with a manifest. Each level's parasitics
-# and the constraints of each mode come from its last sign-off run, whose copy of the layout must be the flow's.
+# and the constraints of each mode come from its last sign-off run, whose copy of the layout must be the level's.
 # Keys, logs and the top's working files stay beside the folder, in VIEWS_WORK.
 VIEWS_BUILD ?= $(BUILD)/views
 VIEWS_WORK = $(VIEWS_BUILD)_work
@@ -8,6 +8,27 @@ VIEWS_SIGNOFF ?= $(BUILD)/signoff
 VIEWS_THREADS ?= $(FLOW_THREADS)
 VIEWS_LEVELS := filter_bank home_agent
 VIEWS_MODES := func shift
+
+# Each level's layout folder (final.odb, .def, .v, .gds, .key and scan_chains.txt), the stage that made it, and its
+# sign-off run. The top is the metal-only ECO of the routed top. The bank is the flow's, whose views the top was
+# routed with.
+VIEWS_BANK_LAYOUT = $(FLOW_BUILD)/filter_bank
+VIEWS_BANK_STAGE = flow final stage
+VIEWS_BANK_RUN = $(VIEWS_SIGNOFF)/filter_bank
+VIEWS_TOP_LAYOUT ?= $(ECO_TOP)
+VIEWS_TOP_STAGE ?= ECO stage flow/stages/spare_eco.tcl with $(ECO_NETLIST_PATCH) on $(FLOW_BUILD)/home_agent/final.odb
+VIEWS_TOP_RUN ?= $(VIEWS_SIGNOFF)/home_agent_eco
+VIEWS_LAYOUT_filter_bank = $(VIEWS_BANK_LAYOUT)
+VIEWS_LAYOUT_home_agent = $(VIEWS_TOP_LAYOUT)
+VIEWS_STAGE_filter_bank = $(VIEWS_BANK_STAGE)
+VIEWS_STAGE_home_agent = $(VIEWS_TOP_STAGE)
+VIEWS_RUN_filter_bank = $(VIEWS_BANK_RUN)
+VIEWS_RUN_home_agent = $(VIEWS_TOP_RUN)
+
+# The manifest's first line names the commit, and any local changes. make signoff writes this line to a file
+# before its first sign-off run, whose --record rewrites runs/signoff.csv, and gives that file as VIEWS_COMMIT.
+VIEWS_COMMIT ?=
+commit_line = echo "\# commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with local changes')"
 
 # Each corner of the views with sign-off's name for it, which names the run's parasitics and timing folders
 VIEWS_CORNERS := slow:SS typical:TT fast:FF
@@ -92,16 +113,26 @@ define check_views_folder
 	if [ -n "$$stray" ]; then echo "FAIL views: $(1) holds files that no rule makes:" $$stray; exit 1; fi
 endef
 
+# $(call check_commit_line,FILE): FILE holds the manifest's first line for the commit checked out
+define check_commit_line
+	$(call require,views,$(1)); \
+	line="$$(cat $(1))"; \
+	commit=$$(git rev-parse --short HEAD); \
+	if [ "$$line" != "# commit $$commit" ] && [ "$$line" != "# commit $$commit, with local changes" ]; then \
+		echo "FAIL views: $(1) does not record the commit checked out, $$commit"; exit 1; fi
+endef
+
 # $(call check_signoff_run,LEVEL,RUN,KEY): the run holds a report, its copy of the layout, the parasitics of each
-# corner and the constraints of each mode and corner; its layout is the flow's, and it timed the committed
-# constraints. The key holds a hash of what the views take from the run, and RUN.txt names the run.
+# corner and the constraints of each mode and corner; its layout is the level's final DEF, and it timed the
+# committed constraints. The key holds a hash of what the views take from the run, and RUN.txt names the run.
 define check_signoff_run
 	files="$(2)/report.json $(2)/layout/final.def \
 		$(foreach corner,$(VIEWS_SIGNOFF_CORNERS),$(2)/parasitics/$(corner).spef) \
 		$(foreach mode,$(VIEWS_MODES),$(addprefix $(2)/timing/$(mode)/,$(addsuffix /effective.sdc,$(VIEWS_SIGNOFF_CORNERS))))"; \
 	$(call require,views of $(1),$$files); \
-	if ! cmp -s $(FLOW_BUILD)/$(1)/final.def $(2)/layout/final.def; then \
-		echo "FAIL views: $(2) holds another layout than the flow's $(1); run sign-off on it first"; exit 1; fi; \
+	if ! cmp -s $(VIEWS_LAYOUT_$(1))/final.def $(2)/layout/final.def; then \
+		echo "FAIL views: $(2) holds another layout than $(VIEWS_LAYOUT_$(1))/final.def; run sign-off on it first"; \
+		exit 1; fi; \
 	read -r verdict skipped timed < <(python3 -c 'import json, sys; run = json.load(open(sys.argv[1])); \
 		print(run["verdict"], len(run["not_run"]), run["inputs"].get(sys.argv[2], "none"))' \
 		$(2)/report.json constraints/$(1).sdc); \
@@ -146,26 +177,26 @@ TOP_ABSTRACT = $(TOP_VIEWS)/abstract/home_agent.lef
 # The specification's keep-out at the south-east corner of the die, in um
 TOP_KEEPOUT := 30
 
-$(TOP_VIEWS)/views.key: $(FLOW_BUILD)/home_agent/final.key $(BANK_VIEWS)/views.key flow/stages/abstract.tcl \
+$(TOP_VIEWS)/views.key: $(VIEWS_TOP_LAYOUT)/final.key $(BANK_VIEWS)/views.key flow/stages/abstract.tcl \
 		$(FLOW_LIB) FORCE
 	$(call write_key,$(VIEWS_THREADS))
 
 $(TOP_VIEWS)/home_agent.sdc: $(TOP_VIEWS)/views.key
 	grep -v '^set_driving_cell' constraints/home_agent.sdc >$@
 
-$(TOP_VIEWS)/home_agent_%.lib: $(TOP_VIEWS)/views.key $(TOP_VIEWS)/home_agent.sdc | $(FLOW_BUILD)/home_agent/final.odb \
+$(TOP_VIEWS)/home_agent_%.lib: $(TOP_VIEWS)/views.key $(TOP_VIEWS)/home_agent.sdc | $(VIEWS_TOP_LAYOUT)/final.odb \
 		$(BANK_VIEWS)/filter_bank_%.lib
 	$(call run_logged,env FLOW_BLOCK=home_agent FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(VIEWS_THREADS) \
-		FLOW_SDC=$(TOP_VIEWS)/home_agent.sdc FLOW_INPUT=$(FLOW_BUILD)/home_agent/final.odb FLOW_VIEW_STAGE=final \
+		FLOW_SDC=$(TOP_VIEWS)/home_agent.sdc FLOW_INPUT=$(VIEWS_TOP_LAYOUT)/final.odb FLOW_VIEW_STAGE=final \
 		FLOW_OUTPUT=$(TOP_VIEWS)/home_agent FLOW_CORNER=$* FLOW_REPORTS=$(TOP_VIEWS)/reports $(TOP_ROUTE_SETTINGS) \
 		$(PNR) flow/stages/abstract.tcl,$(TOP_VIEWS)/logs/abstract_$*.log)
 
-$(TOP_VIEWS)/abstract.key: $(FLOW_BUILD)/home_agent/final.key flow/home_agent/abstract.tcl FORCE
+$(TOP_VIEWS)/abstract.key: $(VIEWS_TOP_LAYOUT)/final.key flow/home_agent/abstract.tcl FORCE
 	$(call write_key,$(TOP_KEEPOUT))
 
-$(TOP_ABSTRACT): $(TOP_VIEWS)/abstract.key | $(FLOW_BUILD)/home_agent/final.odb
+$(TOP_ABSTRACT): $(TOP_VIEWS)/abstract.key | $(VIEWS_TOP_LAYOUT)/final.odb
 	@mkdir -p $(@D)
-	$(call run_logged,env FLOW_INPUT=$(FLOW_BUILD)/home_agent/final.odb FLOW_OUTPUT=$@.new \
+	$(call run_logged,env FLOW_INPUT=$(VIEWS_TOP_LAYOUT)/final.odb FLOW_OUTPUT=$@.new \
 		ABSTRACT_KEEPOUT=$(TOP_KEEPOUT) $(PNR) flow/home_agent/abstract.tcl,$(TOP_VIEWS)/logs/abstract_lef.log)
 	@grep '^abstract: ' $(TOP_VIEWS)/logs/abstract_lef.log
 	@mv $@.new $@
@@ -176,11 +207,11 @@ $(TOP_ABSTRACT): $(TOP_VIEWS)/abstract.key | $(FLOW_BUILD)/home_agent/final.odb
 # M8 and M9 straps.
 # $(call check_abstract,BANK_LEF,TOP_LEF)
 check_abstract = python3 scripts/check_abstract.py --feed-layer Pad --keep-out home_agent $(TOP_KEEPOUT) \
-	--level filter_bank $(1) $(FLOW_BUILD)/filter_bank/final.def M5 \
-	--level home_agent $(2) $(FLOW_BUILD)/home_agent/final.def M8,M9
+	--level filter_bank $(1) $(VIEWS_BANK_LAYOUT)/final.def M5 \
+	--level home_agent $(2) $(VIEWS_TOP_LAYOUT)/final.def M8,M9
 
 $(VIEWS_WORK)/abstracts.txt: $(BANK_VIEWS)/filter_bank.lef $(TOP_ABSTRACT) scripts/check_abstract.py \
-		$(FLOW_BUILD)/filter_bank/final.odb $(FLOW_BUILD)/home_agent/final.odb
+		$(VIEWS_BANK_LAYOUT)/final.odb $(VIEWS_TOP_LAYOUT)/final.odb
 	@mkdir -p $(@D)
 	@$(call check_abstract,$(BANK_VIEWS)/filter_bank.lef,$(TOP_ABSTRACT)) | tee $@.new
 	@mv $@.new $@
@@ -193,7 +224,7 @@ $(VIEWS_BUILD)/filter_bank.lef: $(BANK_VIEWS)/abstract.checked
 # go to its layout sessions, BEFORE must exist before them, and ABSTRACT is the level's LEF. Both abstracts pass
 # the abstract check before either is copied.
 define level_views
-$(VIEWS_BUILD)/$(1).gds: $(FLOW_BUILD)/$(1)/final.gds
+$(VIEWS_BUILD)/$(1).gds: $(VIEWS_LAYOUT_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -211,39 +242,40 @@ $(VIEWS_BUILD)/$(1)_%.lib: $(2)/$(1)_%.lib $(VIEWS_WORK)/$(1)/liberty.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1).v: $(FLOW_BUILD)/$(1)/final.odb
+$(VIEWS_BUILD)/$(1).v: $(VIEWS_LAYOUT_$(1))/final.odb
 	@mkdir -p $$(@D)
-	cp $(FLOW_BUILD)/$(1)/final.v $$@
+	cp $(VIEWS_LAYOUT_$(1))/final.v $$@
 
-$(VIEWS_WORK)/$(1)/netlist.key: $(FLOW_BUILD)/$(1)/final.key flow/stages/views.tcl $(FLOW_LIB) FORCE
+$(VIEWS_WORK)/$(1)/netlist.key: $(VIEWS_LAYOUT_$(1))/final.key flow/stages/views.tcl $(FLOW_LIB) FORCE
 	$$(call write_key,$(VIEWS_THREADS))
 
-$(VIEWS_BUILD)/$(1)_physical.v: $(VIEWS_WORK)/$(1)/netlist.key | $(FLOW_BUILD)/$(1)/final.odb $(4)
+$(VIEWS_BUILD)/$(1)_physical.v: $(VIEWS_WORK)/$(1)/netlist.key | $(VIEWS_LAYOUT_$(1))/final.odb $(4)
 	@mkdir -p $$(@D)
 	$$(call run_logged,env FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(VIEWS_THREADS) \
-		FLOW_INPUT=$(FLOW_BUILD)/$(1)/final.odb VIEWS_NETLIST=$$@.new $(3) \
+		FLOW_INPUT=$(VIEWS_LAYOUT_$(1))/final.odb VIEWS_NETLIST=$$@.new $(3) \
 		$(PNR) flow/stages/views.tcl,$(VIEWS_WORK)/$(1)/logs/netlist.log)
-	@$$(call check_netlist_cells,$$@.new,$(FLOW_BUILD)/$(1)/final.def)
+	@$$(call check_netlist_cells,$$@.new,$(VIEWS_LAYOUT_$(1))/final.def)
 	@mv $$@.new $$@
 
-$(VIEWS_WORK)/$(1)/signoff.key: FORCE | $(FLOW_BUILD)/$(1)/final.odb
-	@$$(call check_signoff_run,$(1),$(VIEWS_SIGNOFF)/$(1),$$@)
+$(VIEWS_WORK)/$(1)/signoff.key: FORCE | $(VIEWS_LAYOUT_$(1))/final.odb
+	@$$(call check_signoff_run,$(1),$(VIEWS_RUN_$(1)),$$@)
 
 $(VIEWS_BUILD)/$(1)_%.spef: $(VIEWS_WORK)/$(1)/signoff.key
 	@mkdir -p $$(@D)
-	cp $(VIEWS_SIGNOFF)/$(1)/parasitics/$$(call signoff_corner,$$*).spef $$@
+	cp $(VIEWS_RUN_$(1))/parasitics/$$(call signoff_corner,$$*).spef $$@
 
-$(VIEWS_WORK)/$(1)/sdc.key: $(VIEWS_WORK)/$(1)/signoff.key $(FLOW_BUILD)/$(1)/final.key flow/stages/views.tcl \
+$(VIEWS_WORK)/$(1)/sdc.key: $(VIEWS_WORK)/$(1)/signoff.key $(VIEWS_LAYOUT_$(1))/final.key flow/stages/views.tcl \
 		$(FLOW_LIB) FORCE
 	$$(call write_key,$(VIEWS_THREADS))
 
-$(VIEWS_BUILD)/$(1)_%.sdc: $(VIEWS_WORK)/$(1)/sdc.key | $(FLOW_BUILD)/$(1)/final.odb $(4)
+$(VIEWS_BUILD)/$(1)_%.sdc: $(VIEWS_WORK)/$(1)/sdc.key | $(VIEWS_LAYOUT_$(1))/final.odb $(4)
 	@mkdir -p $$(@D)
-	@$$(call check_sdc_corners,$(VIEWS_SIGNOFF)/$(1)/timing/$$*)
+	@$$(call check_sdc_corners,$(VIEWS_RUN_$(1))/timing/$$*)
 	$$(call run_logged,env FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(VIEWS_THREADS) \
-		FLOW_INPUT=$(FLOW_BUILD)/$(1)/final.odb VIEWS_SDC=$(VIEWS_SIGNOFF)/$(1)/timing/$$*/$(VIEWS_SDC_CORNER)/effective.sdc \
+		FLOW_INPUT=$(VIEWS_LAYOUT_$(1))/final.odb \
+		VIEWS_SDC=$(VIEWS_RUN_$(1))/timing/$$*/$(VIEWS_SDC_CORNER)/effective.sdc \
 		VIEWS_SDC_OUTPUT=$$@.written $(3) $(PNR) flow/stages/views.tcl,$(VIEWS_WORK)/$(1)/logs/sdc_$$*.log)
-	@$$(call check_sdc_written,$(VIEWS_SIGNOFF)/$(1)/timing/$$*/$(VIEWS_SDC_CORNER)/effective.sdc,$$@.written)
+	@$$(call check_sdc_written,$(VIEWS_RUN_$(1))/timing/$$*/$(VIEWS_SDC_CORNER)/effective.sdc,$$@.written)
 	@{ echo 'set_units -time ps -capacitance fF'; cat $$@.written; } >$$@
 	@rm $$@.written
 endef
@@ -256,7 +288,7 @@ $(eval $(call level_views,home_agent,$(TOP_VIEWS),$(TOP_ROUTE_SETTINGS),$(BANK_V
 # Each level's chains as routed, traced from its final database. A top chain shows the bank chain that it
 # crosses as the bank instance, with the bank chain's length from the bank's chain record. Both files are
 # checked against the final netlists, flop by flop, before either is copied into the folder.
-SCAN_DEF_BLOCKS_home_agent := SCAN_DEF_BLOCK_RECORDS="filter_bank $(FLOW_BUILD)/filter_bank/scan_chains.txt"
+SCAN_DEF_BLOCKS_home_agent := SCAN_DEF_BLOCK_RECORDS="filter_bank $(VIEWS_BANK_LAYOUT)/scan_chains.txt"
 
 # $(call check_scan_def,NETLIST,TOP,SCAN_DEF,BLOCK,BLOCK_NETLIST,BLOCK_SCAN_DEF): the block's arguments are given
 # where the top's chains cross a block.
@@ -264,22 +296,25 @@ check_scan_def = $(call require,scan DEF of $(2),$(1) $(3) $(5) $(6)) && \
 	python3 scripts/check_scan_def.py --netlist $(1) --top $(2) --def $(3) \
 		$(if $(4),--block $(4) --block-netlist $(5) --block-def $(6))
 
-$(VIEWS_WORK)/filter_bank/scan_def.key: $(FLOW_BUILD)/filter_bank/final.key flow/stages/scan_def.tcl \
+$(VIEWS_WORK)/filter_bank/scan_def.key: $(VIEWS_BANK_LAYOUT)/final.key flow/stages/scan_def.tcl \
 		flow/lib/scan.tcl FORCE
 	$(call write_key,)
 
-$(VIEWS_WORK)/home_agent/scan_def.key: $(FLOW_BUILD)/home_agent/final.key $(FLOW_BUILD)/filter_bank/final.key \
+$(VIEWS_WORK)/home_agent/scan_def.key: $(VIEWS_TOP_LAYOUT)/final.key $(VIEWS_BANK_LAYOUT)/final.key \
 		flow/stages/scan_def.tcl flow/lib/scan.tcl FORCE
 	$(call write_key,)
 
-$(VIEWS_WORK)/%/scan.def: $(VIEWS_WORK)/%/scan_def.key | $(FLOW_BUILD)/%/final.odb
-	$(call run_logged,env FLOW_INPUT=$(FLOW_BUILD)/$*/final.odb SCAN_DEF_OUTPUT=$@.new $(SCAN_DEF_BLOCKS_$*) \
+$(VIEWS_WORK)/filter_bank/scan.def: | $(VIEWS_BANK_LAYOUT)/final.odb
+$(VIEWS_WORK)/home_agent/scan.def: | $(VIEWS_TOP_LAYOUT)/final.odb
+
+$(VIEWS_WORK)/%/scan.def: $(VIEWS_WORK)/%/scan_def.key
+	$(call run_logged,env FLOW_INPUT=$(VIEWS_LAYOUT_$*)/final.odb SCAN_DEF_OUTPUT=$@.new $(SCAN_DEF_BLOCKS_$*) \
 		$(PNR) flow/stages/scan_def.tcl,$(VIEWS_WORK)/$*/logs/scan_def.log)
 	@mv $@.new $@
 
 $(VIEWS_WORK)/scan_def.txt: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_WORK)/$(level)/scan.def) scripts/check_scan_def.py
-	@$(call check_scan_def,$(FLOW_BUILD)/home_agent/final.v,home_agent,$(VIEWS_WORK)/home_agent/scan.def,\
-		filter_bank,$(FLOW_BUILD)/filter_bank/final.v,$(VIEWS_WORK)/filter_bank/scan.def) | tee $@.new
+	@$(call check_scan_def,$(VIEWS_TOP_LAYOUT)/final.v,home_agent,$(VIEWS_WORK)/home_agent/scan.def,\
+		filter_bank,$(VIEWS_BANK_LAYOUT)/final.v,$(VIEWS_WORK)/filter_bank/scan.def) | tee $@.new
 	@mv $@.new $@
 
 $(VIEWS_BUILD)/%_scan.def: $(VIEWS_WORK)/scan_def.txt
@@ -290,10 +325,9 @@ $(VIEWS_BUILD)/%_scan.def: $(VIEWS_WORK)/scan_def.txt
 # Every spare cell of both levels with its master, place, state and the nets on its pins, for a later
 # metal-only ECO, and what each cluster has left. Places are in each level's own coordinates, so a bank's spares
 # stand once for all four banks.
-$(VIEWS_BUILD)/spare_cells.tsv: $(FLOW_BUILD)/filter_bank/final.odb $(FLOW_BUILD)/home_agent/final.odb \
-		scripts/spare_map.py
+$(VIEWS_BUILD)/spare_cells.tsv: $(VIEWS_BANK_LAYOUT)/final.odb $(VIEWS_TOP_LAYOUT)/final.odb scripts/spare_map.py
 	@mkdir -p $(@D)
-	python3 scripts/spare_map.py $(foreach level,$(VIEWS_LEVELS),--level $(level) $(FLOW_BUILD)/$(level)/final.def) \
+	python3 scripts/spare_map.py $(foreach level,$(VIEWS_LEVELS),--level $(level) $(VIEWS_LAYOUT_$(level))/final.def) \
 		--output $@.new --clusters $(VIEWS_BUILD)/spare_clusters.tsv.new
 	@mv $(VIEWS_BUILD)/spare_clusters.tsv.new $(VIEWS_BUILD)/spare_clusters.tsv
 	@mv $@.new $@
@@ -334,22 +368,23 @@ view_scan_home_agent = scan chains of the top as routed: each chain from scan_in
 	the bank chain that it crosses shown as the bank instance
 view_scan = $(view_scan_$(1))
 
-flow_key = key $$(cut -c1-12 $(FLOW_BUILD)/$(1)/final.key)
-made_gds = flow final stage, $(FLOW_BUILD)/$(1)/final.gds, $(flow_key)
-made_lef_filter_bank = flow/stages/abstract.tcl on $(FLOW_BUILD)/filter_bank/final.odb, in $(BANK_VIEWS)
-made_lef_home_agent = flow/home_agent/abstract.tcl on $(FLOW_BUILD)/home_agent/final.odb, key \
+layout_key = key $$(cut -c1-12 $(VIEWS_LAYOUT_$(1))/final.key)
+made_gds = $(VIEWS_STAGE_$(1)), $(VIEWS_LAYOUT_$(1))/final.gds, $(layout_key)
+made_lef_filter_bank = flow/stages/abstract.tcl on $(VIEWS_BANK_LAYOUT)/final.odb, in $(BANK_VIEWS)
+made_lef_home_agent = flow/home_agent/abstract.tcl on $(VIEWS_TOP_LAYOUT)/final.odb, key \
 	$$(cut -c1-12 $(TOP_VIEWS)/abstract.key), checked against final.def by scripts/check_abstract.py
 made_lef = $(made_lef_$(1))
 made_lib_filter_bank = $(made_lef_filter_bank)
-made_lib_home_agent = flow/stages/abstract.tcl on $(FLOW_BUILD)/home_agent/final.odb with the bank's routed \
+made_lib_home_agent = flow/stages/abstract.tcl on $(VIEWS_TOP_LAYOUT)/final.odb with the bank's routed \
 	views, key $$(cut -c1-12 $(TOP_VIEWS)/views.key)
 made_lib = $(made_lib_$(1))
-made_netlist = flow final stage, $(FLOW_BUILD)/$(1)/final.v, $(flow_key)
-made_physical = flow/stages/views.tcl on $(FLOW_BUILD)/$(1)/final.odb, $(flow_key)
+made_netlist = $(VIEWS_STAGE_$(1)), $(VIEWS_LAYOUT_$(1))/final.v, $(layout_key)
+made_physical = flow/stages/views.tcl on $(VIEWS_LAYOUT_$(1))/final.odb, $(layout_key)
 made_spef = $$(cat $(VIEWS_WORK)/$(1)/signoff.txt), parasitics/$(call signoff_corner,$(2)).spef
 made_sdc = $$(cat $(VIEWS_WORK)/$(1)/signoff.txt), timing/$(2)/$(VIEWS_SDC_CORNER)/effective.sdc written in the \
 	libraries' units by flow/stages/views.tcl
-made_scan = flow/stages/scan_def.tcl on $(FLOW_BUILD)/$(1)/final.odb, $(flow_key), checked against final.v by \
+made_spare = scripts/spare_map.py on $(VIEWS_BANK_LAYOUT)/final.def and $(VIEWS_TOP_LAYOUT)/final.def
+made_scan = flow/stages/scan_def.tcl on $(VIEWS_LAYOUT_$(1))/final.odb, $(layout_key), checked against final.v by \
 	scripts/check_scan_def.py
 
 # $(call manifest_row,KIND,LEVEL,FILE,CORNER_OR_MODE)
@@ -366,16 +401,18 @@ manifest_level = \
 	$(foreach corner,$(VIEWS_CORNER_NAMES),$(call manifest_row,spef,$(1),$(1)_$(corner).spef,$(corner))) \
 	$(foreach mode,$(VIEWS_MODES),$(call manifest_row,sdc,$(1),$(1)_$(mode).sdc,$(mode)))
 
-$(VIEWS_BUILD)/manifest.tsv: $(views_files) $(foreach level,$(VIEWS_LEVELS),$(VIEWS_WORK)/$(level)/signoff.key)
-	@{ echo "# commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with local changes')"; \
+$(VIEWS_BUILD)/manifest.tsv: $(views_files) $(foreach level,$(VIEWS_LEVELS),$(VIEWS_WORK)/$(level)/signoff.key) \
+		$(VIEWS_COMMIT)
+	$(if $(VIEWS_COMMIT),@$(call check_commit_line,$(VIEWS_COMMIT)))
+	@{ $(if $(VIEWS_COMMIT),cat $(VIEWS_COMMIT),$(commit_line)); \
 		printf 'file\tsha256\tpurpose\tmade by\n'; \
 		$(foreach level,$(VIEWS_LEVELS),$(call manifest_level,$(level))) \
 		printf '%s\t%s\t%s\t%s\n' spare_cells.tsv "$$(sha256sum <$(VIEWS_BUILD)/spare_cells.tsv | cut -c1-64)" \
 			"spare cells of both levels for metal-only ECOs: instance, master, place in the level's coordinates, state, pin nets" \
-			"scripts/spare_map.py on the final DEF of each level"; \
+			"$(made_spare)"; \
 		printf '%s\t%s\t%s\t%s\n' spare_clusters.tsv "$$(sha256sum <$(VIEWS_BUILD)/spare_clusters.tsv | cut -c1-64)" \
 			"spare clusters of both levels: the kinds that each has free and in use" \
-			"scripts/spare_map.py on the final DEF of each level"; \
+			"$(made_spare)"; \
 	} >$@.new
 	@mv $@.new $@
 	@cut -f 1,4 $@
@@ -383,8 +420,8 @@ $(VIEWS_BUILD)/manifest.tsv: $(views_files) $(foreach level,$(VIEWS_LEVELS),$(VI
 # TESTS
 # Each check of the views must fail on a bad input: the slow Liberty given for every corner, the top's abstract
 # without its VDD pin, the netlist without fillers against the layout, sign-off runs that are empty, hold another
-# layout or timed other constraints, constraints whose corners differ in a period, a rewrite that lost a line, and
-# a folder with a file that no rule makes.
+# layout or timed other constraints, constraints whose corners differ in a period, a rewrite that lost a line,
+# a folder with a file that no rule makes, and a manifest line recorded for another commit.
 VIEWS_TEST = $(VIEWS_WORK)/test
 
 # $(call expect_failure,LOG,COMMAND,PATTERN): COMMAND fails, with a line that matches PATTERN
@@ -399,7 +436,7 @@ fake_run = mkdir -p $(1)/layout $(1)/parasitics \
 	touch $(1)/report.json $(foreach corner,$(VIEWS_SIGNOFF_CORNERS),$(1)/parasitics/$(corner).spef \
 		$(foreach mode,$(VIEWS_MODES),$(1)/timing/$(mode)/$(corner)/effective.sdc))
 
-test-views: $(BANK_VIEWS)/filter_bank_slow.lib $(TOP_ABSTRACT) | $(FLOW_BUILD)/filter_bank/final.odb
+test-views: $(BANK_VIEWS)/filter_bank_slow.lib $(TOP_ABSTRACT) | $(VIEWS_BANK_LAYOUT)/final.odb
 	@rm -rf $(VIEWS_TEST) && mkdir -p $(VIEWS_TEST)/empty_run $(VIEWS_TEST)/corners/SS $(VIEWS_TEST)/corners/TT \
 		$(VIEWS_TEST)/corners/FF
 
@@ -413,7 +450,7 @@ test-views: $(BANK_VIEWS)/filter_bank_slow.lib $(TOP_ABSTRACT) | $(FLOW_BUILD)/f
 		^FAIL views: .* has no VDD pin)
 
 	@$(call expect_failure,$(VIEWS_TEST)/netlist.log,\
-		$(call check_netlist_cells,$(FLOW_BUILD)/filter_bank/final.v,$(FLOW_BUILD)/filter_bank/final.def),\
+		$(call check_netlist_cells,$(VIEWS_BANK_LAYOUT)/final.v,$(VIEWS_BANK_LAYOUT)/final.def),\
 		^FAIL views: .* instances and .* components)
 
 	@$(call expect_failure,$(VIEWS_TEST)/empty_run.log,\
@@ -421,13 +458,13 @@ test-views: $(BANK_VIEWS)/filter_bank_slow.lib $(TOP_ABSTRACT) | $(FLOW_BUILD)/f
 		^FAIL views of filter_bank: .* is missing)
 
 	@$(call fake_run,$(VIEWS_TEST)/other_layout)
-	@head -n 1000 $(FLOW_BUILD)/filter_bank/final.def >$(VIEWS_TEST)/other_layout/layout/final.def
+	@head -n 1000 $(VIEWS_BANK_LAYOUT)/final.def >$(VIEWS_TEST)/other_layout/layout/final.def
 	@$(call expect_failure,$(VIEWS_TEST)/other_layout.log,\
 		$(call check_signoff_run,filter_bank,$(VIEWS_TEST)/other_layout,$(VIEWS_TEST)/other_layout.key),\
 		^FAIL views: .* holds another layout)
 
 	@$(call fake_run,$(VIEWS_TEST)/other_constraints)
-	@ln -sf $(abspath $(FLOW_BUILD)/filter_bank/final.def) $(VIEWS_TEST)/other_constraints/layout/final.def
+	@ln -sf $(abspath $(VIEWS_BANK_LAYOUT)/final.def) $(VIEWS_TEST)/other_constraints/layout/final.def
 	@echo '{"verdict": "PASS", "not_run": [], "inputs": {"constraints/filter_bank.sdc": "0"}}' \
 		>$(VIEWS_TEST)/other_constraints/report.json
 	@$(call expect_failure,$(VIEWS_TEST)/other_constraints.log,\
@@ -453,13 +490,17 @@ test-views: $(BANK_VIEWS)/filter_bank_slow.lib $(TOP_ABSTRACT) | $(FLOW_BUILD)/f
 	@$(call expect_failure,$(VIEWS_TEST)/folder.log,$(call check_views_folder,$(VIEWS_TEST)/folder),\
 		^FAIL views: .* holds files that no rule makes: filter_bank_worst.lib$$)
 
+	@echo '# commit 0000000' >$(VIEWS_TEST)/commit.txt
+	@$(call expect_failure,$(VIEWS_TEST)/commit.log,$(call check_commit_line,$(VIEWS_TEST)/commit.txt),\
+		^FAIL views: .* does not record the commit checked out)
+
 	@echo "the views' checks fail as they must on each bad input"
 
 # The scan DEF check must fail on a copy of the bank's scan DEF in which the 10th and 20th flops of chain1
 # trade places.
 SCAN_DEF_TEST = $(VIEWS_WORK)/test_scan_def
 
-test-check-scan-def: $(VIEWS_WORK)/filter_bank/scan.def | $(FLOW_BUILD)/filter_bank/final.odb
+test-check-scan-def: $(VIEWS_WORK)/filter_bank/scan.def | $(VIEWS_BANK_LAYOUT)/final.odb
 	@rm -rf $(SCAN_DEF_TEST) && mkdir -p $(SCAN_DEF_TEST)
 	@awk -v chain=chain1 -v first=10 -v second=20 ' \
 		$$1 == "-" { current = $$2; count = 0 } \
@@ -472,14 +513,15 @@ test-check-scan-def: $(VIEWS_WORK)/filter_bank/scan.def | $(FLOW_BUILD)/filter_b
 	@{ diff $< $(SCAN_DEF_TEST)/swapped.def || true; } >$(SCAN_DEF_TEST)/edit.diff && cat $(SCAN_DEF_TEST)/edit.diff
 	@if [ $$(grep -c '^>' $(SCAN_DEF_TEST)/edit.diff) -ne 2 ]; then echo "test-check-scan-def: the edit is not two lines"; exit 1; fi
 	@$(call expect_failure,$(SCAN_DEF_TEST)/check.log,\
-		$(call check_scan_def,$(FLOW_BUILD)/filter_bank/final.v,filter_bank,$(SCAN_DEF_TEST)/swapped.def),\
+		$(call check_scan_def,$(VIEWS_BANK_LAYOUT)/final.v,filter_bank,$(SCAN_DEF_TEST)/swapped.def),\
 		^FAIL scan DEF filter_bank chain1 element (10|20): )
 	@test $$(grep -c '^FAIL scan DEF filter_bank chain1 element' $(SCAN_DEF_TEST)/check.log) -eq 2
 	@echo "the scan DEF check fails as it must on a scan DEF with two flops of chain1 swapped"
 
 # The abstract check must fail on copies of the top's abstract with an obstruction on Pad, a rectangle on M3 in
 # the keep-out, the first signal pin moved 0.128 um north and the VDD straps of M8 put on M7, and on an abstract
-# that can't be read.
+# that can't be read. The top is the handed-off one, so that each bad copy differs in one edit from an abstract
+# that the check passes against the same DEF.
 ABSTRACT_TEST = $(VIEWS_WORK)/test_abstract
 
 # $(call abstract_edit,NAME,LINES): the copy NAME.lef differs from the top's abstract in LINES lines
@@ -490,8 +532,8 @@ endef
 
 .PHONY: test-check-abstract
 
-test-check-abstract: $(BANK_VIEWS)/filter_bank.lef $(TOP_ABSTRACT) | $(FLOW_BUILD)/filter_bank/final.odb \
-		$(FLOW_BUILD)/home_agent/final.odb
+test-check-abstract: $(BANK_VIEWS)/filter_bank.lef $(TOP_ABSTRACT) | $(VIEWS_BANK_LAYOUT)/final.odb \
+		$(VIEWS_TOP_LAYOUT)/final.odb
 	@rm -rf $(ABSTRACT_TEST) && mkdir -p $(ABSTRACT_TEST)
 
 	@awk '{ print } $$1 == "OBS" { print "    LAYER Pad ;"; print "     RECT  100 100 110 110 ;" }' \
