@@ -478,64 +478,68 @@ Metal-only ECO
 --------------
 
 A change after release that the spare cells can carry is made on the released layout, as the next stepping of a
-chip is made, so that only the metal and via masks change. Release 1.2 is the first such change: the ID register's
-revision byte goes from 0x01 to 0x02, with two spare gates on release 1.1's top. A later functional fix takes the same
-path. Release 1.3 is not such a change: it rebuilds every layer of both levels from 1.2's RTL to cut the top's hold
-buffers, so it needs a full mask set of its own.
+chip is made, so that only the metal and via masks change. Release 1.2 was the first such change (the ID register's
+revision byte on release 1.1's top). Release 1.3 rebuilt every layer and needs a full mask set. Release 1.4 is the
+first functional change made this way: an acknowledge of the current epoch for tracker entry 28 to 31 is logged as
+error 5 and left out of ACKS (the interface's sections Snoops and acknowledges, Error codes and Steppings), wired
+from spare gates of clusters 2 and 8 on release 1.3's routed top.
 
-The base is the released layout, rebuilt from the release's commit. ``runs/releases.tsv`` names each release by its
-commit, since tags are missing from some checkouts. Release 1.2's ``flow.mk`` names its base by its release
-(``TOP_ECO_BASE``), exports that commit with ``git archive`` into ``build/base/src`` and runs the export's own make
-file there, so the base's stages run on the base's own flow files and constraints, and ``check-base`` holds the base's
-final DEF, GDS and netlists to the hashes of its sign-off run. We chose the export over holding the revision at 0x01
-in the new sources because the export needs no switch in the RTL and can't drift: a flow file changed after the
-release would change the base silently, while the export rebuilds exactly what was signed off. The bank is then built
-from the new sources as in every release and must come out equal to the base's.
+The frozen design is release 1.3, and its RTL, bench, constraints and flow stay as they are, so that ``make`` still
+rebuilds 1.3's database at both levels, bit for bit. The ECO is kept apart from it:
 
-These rules, the ID patch and the sign-off configurations' ``[frozen]`` tables belong to release 1.2. They stay in its
-commit ``7ca55bf``, from which 1.2 is still built, and release 1.3 builds from its own files alone. A metal-only
-stepping of 1.3 takes them back from that commit with 1.3 as its base.
+- ``eco/ack_entry_error/rtl.patch`` and ``bench.patch`` change the RTL and the bench. ``eco.mk`` copies ``rtl/``,
+  ``tb/`` and the design file to ``build/eco/src``, applies both patches there, and points the copy's design file at
+  the copy, with the new directed test (``test=ack_entry``) added to the bench's runs. ``tb/`` itself stays equal to
+  the locked bench.
+- The copy's RTL is synthesized as the top is (``build/eco/synth.v``). Nothing is placed from that netlist: sign-off
+  proves the ECO'd layout equal to it and to the patched RTL.
+- ``eco/ack_entry_error/spares.eco`` is the netlist patch, by hand, in the base's net names. The stage
+  ``flow/stages/spare_eco.tcl`` applies it to 1.3's final database and writes ``build/eco/home_agent``.
+- ``signoff/home_agent_eco.toml`` is the ECO's sign-off configuration. It includes the top's locked limits and the
+  parts it shares with ``signoff/home_agent.toml``, reads the patched copy and the ECO'd layout, holds a ``[frozen]``
+  table against 1.3's routed top and sets goals of its own: no cell added, removed, resized or moved, and at most the
+  nets that the patch touches routed again. The banks are 1.3's.
 
-The ECO stage itself stays, and is tested on each release's own routed top. ``make test-metal-eco`` applies a test
-patch (``tests/cases/eco_spare_inverter.eco``), in which a spare inverter takes the place of a functional one with the
-same input and output, so that the function stays. It works in a folder of its own and merges the result to GDS as the
-final GDS is merged, and then runs the bad patches on the top and on that result. ``make mask-list`` compares the
-top's GDS with the test's, which shows the masks that a metal-only ECO on the release touches.
+``make signoff`` builds 1.3 at both levels, then the ECO, runs sign-off on ``filter_bank``, ``home_agent`` and
+``home_agent_eco``, writes the hand-off views from the ECO'd top with 1.3's bank, and runs the project's checks on
+1.3 and on the ECO'd top (``check-eco``).
 
-The procedure for the next fix:
+The stage extends release 1.2's ``flow/stages/metal_eco.tcl``, which stays as it was and is still tested on each
+release's own top (``make test-metal-eco``). A patch may now declare new nets (``net NAME``), wire a spare's inputs
+and output onto new or existing nets, move an input of a functional cell onto a net that a spare drives, and take the
+old driver off a net that a spare takes over. Any other row on a cell that is not a spare is refused, as are a cell
+or net that the netlist lacks, a pin that is not on the net that its row names, a new net that the netlist already
+holds and a spare already in use. ``make test-spare-eco`` shows each on a bad patch in ``tests/cases``. The stage
+checks the whole patch before it changes anything, removes the wires of the nets whose pins changed, routes them again
+with their global routes on M2 to M4, and stops on a routing violation, an open net, a net without a driver or load,
+or a cell that moved.
 
-1. Change the RTL and the bench, and run the bench, coverage and mutants as for any change. Add a short test that
-   shows the fix and runs on a gate-level netlist, as ``test=registers`` does for the ID.
-2. Find the patch. No tool computes one: synthesize the new RTL, compare the cones of the registers whose next state
-   changes with the same cones in the base's final netlist, and express the difference in the spare kinds. A patch
-   changes as few nets as it can, since each changed net is routed again whole. Nets are named by the base's
-   netlist, so a patch belongs to its base.
-3. Choose clusters from ``spare_clusters.tsv`` among the views: the nearest cluster that has the kinds, by the mean
-   distance to the cells whose nets the patch reads and drives. A spare flop is taken only if the fix needs state.
-4. Write the patch in ``flow/home_agent/patches/``. Each group starts with ``group`` and a line of intent, and each
-   row gives a cell, a pin, the pin's net in the base and its new net, with ``-`` for an open pin. A spare's inputs
-   move off its tie-low net onto functional nets and its output onto the net it now drives, and the old driver of that
-   net comes off with a row of its own. No other row is allowed on a cell that is not a spare.
-5. Bring back release 1.2's base rules and ``[frozen]`` tables, set ``TOP_ECO_BASE``, ``TOP_ECO_PATCH`` and
-   ``TOP_ECO_LAYERS`` in ``flow.mk``, and run ``make``. The stage ``flow/stages/metal_eco.tcl`` checks the whole patch
-   before it changes anything, and stops on a cell or net that the netlist lacks, a pin that is not on the net the row
-   names, a cell that is not a spare and a spare already in use (``test-metal-eco`` shows each on a bad patch in
-   ``tests/cases``). It then moves the pins, removes the wires of the nets whose pins changed, routes them again with
-   their global routes on ``TOP_ECO_LAYERS``, and stops on a routing violation, an open net or a cell that moved.
-6. Sign-off must show ``frozen`` passing with no cell added, removed, resized or moved and the untouched layers
-   listed, ``equiv`` against the new RTL resynthesized, ``rtl`` against the new RTL, and timing, drop, power, DRC and
-   LVS as for any release. The gate-level test of step 1 must pass on the ECO'd netlist and fail on the base's, and
-   the mask list (``make mask-list``) gives the layers that the stepping changes.
+Finding the patch
+~~~~~~~~~~~~~~~~~
 
-A fix on a release that was itself an ECO takes that release as its base, so that its mask list is the change from
-the previous stepping. The base's own make file then builds its base in turn.
+No tool computes a functional patch. We read the cones of the registers whose next state changes in 1.3's final
+netlist, wrote the new next state in terms of nets that exist there, and expressed the difference in the spare
+kinds (NAND2, NOR2, XOR2, inverter, buffer, AOI21, OAI21, AO22). For release 1.4 the changed registers are the
+counters' event register of ACKS, the error-seen and error-count registers, and bit 0 of the logged code, and the
+logged flit follows the new error through the error log's mux selects. Synthesis had built those selects, the count
+and bit 0 from one net that holds the inverse of the response error, so a spare inverter drives the new response
+error to all four of that net's loads. Bits 2 and 1 of the code took the same net, but code 5 sets them as the old
+response error does, so each gets a spare gate that still reads the old net. Flit bit 1 came from the GrantAck
+decode, which matched the opcode's bit 1 only while every response error was a GrantAck or a reserved opcode, and now
+comes from that bit. Nine gates of clusters 8 and 2, the two nearest to the response ingress and the counters,
+carry the change. Run ``signoff-7`` records the patch with its gates, nets and slacks.
 
-The global router puts each changed net's new route on ``TOP_ECO_LAYERS``, and the detailed router follows the
-guides. With M2 to M3 alone the router had to move five neighbouring nets to make room (a development run), with M2
-to M4 it moved none, so release 1.2 routes on M2 to M4. Removing a changed net's wires also removes its old shapes
-on the layers above, up to M6 for release 1.2's nets, so those masks change too. Keeping the wires of the nets that
-only gain a load did not help: the router then tapped their M6 trunks and added shapes on M5 and M6 (a development
-run).
+A patch names nets by its base's netlist, so it belongs to its base. A fix on a release that was itself an ECO takes
+that release's database as its start, so that its mask list is the change from the previous stepping.
+
+Routing
+~~~~~~~
+
+The global router puts each changed net's new route on M2 to M4, and the detailed router follows the guides. With
+M2 to M3 alone the router had to move five neighbouring nets to make room (a development run on release 1.1), with M2
+to M4 it moved none. Removing a changed net's wires also removes its old shapes on the layers above, up to M6, so
+those masks change too. Keeping the wires of the nets that only gain a load did not help: the router then tapped
+their M6 trunks and added shapes on M5 and M6 (a development run on release 1.1).
 
 RTL freeze
 ----------
