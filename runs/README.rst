@@ -189,6 +189,36 @@ crosses an SRAM an estimate too.
      - 0 (router), 0 (drc)
      - 25,757
      - 79.2%
+   * - ``signoff-7``
+     - filter_bank
+     - 1.3's bank rebuilt, byte for byte as in ``signoff-6``; whole and release sign-off
+     - +122.1
+     - 0
+     - +7.1
+     - as ``signoff-6``
+     - 0 (router), 0 (drc)
+     - 24,750
+     - 53.4%
+   * - ``signoff-7``
+     - home_agent
+     - 1.3's top rebuilt, byte for byte as in ``signoff-6``; whole and release sign-off
+     - +106.1
+     - 0
+     - +9.3
+     - as ``signoff-6``
+     - 0 (router), 0 (drc)
+     - 25,757
+     - 79.2%
+   * - ``signoff-7``
+     - home_agent_eco
+     - functional metal-only ECO on 1.3's routed top, 28 nets routed again; whole and release sign-off
+     - +106.1
+     - 0
+     - +9.3
+     - not run again (incremental route of 26 nets)
+     - 0 (router), 0 (drc)
+     - 25,757
+     - 79.2%
 
 In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
 with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.
@@ -221,3 +251,10 @@ release 1.2's RTL with the scan chains reordered by clock leaf after the tree an
 only where it misses. The top's hold buffers fell from 8,192 to 1,117 and the bank's from 2,956 to 918. Both levels
 give SIGNOFF PASS in whole and release runs, and every own check passes (`signoff-6.rst <signoff-6.rst>`_). Its figures
 are in ``signoff.csv``.
+
+``signoff-7`` is release 1.4: one clean ``make -j3 signoff`` on commit ``85ecb3f``, which rebuilt release 1.3 at both
+levels byte for byte and applied a functional metal-only ECO to its routed top: an acknowledge past the tracker is
+logged as error 5 and left out of ACKS, and the ID reads 0x53484103, with ten spare gates of clusters 2 and 8. The
+ECO has its own sign-off configuration, ``home_agent_eco``, with a frozen table against 1.3's top. All three
+configurations give SIGNOFF PASS in whole and release runs, and every own check passes on 1.3 and on the ECO'd top
+(`signoff-7.rst <signoff-7.rst>`_). Its figures are in ``signoff.csv``.

@@ -40,3 +40,24 @@ home_agent,setup_slack_ns,0.10613
 home_agent,synth_cells,21075
 home_agent,timed_endpoints,35892
 home_agent,wire_length_um,295079
+home_agent_eco,bench_accepted_per_kcycle,1000
+home_agent_eco,bench_burst_cycles,64
+home_agent_eco,bench_comp_latency_cycles,7
+home_agent_eco,bench_eviction_accepted_per_kcycle,327
+home_agent_eco,bench_eviction_retries_per_krequest,803
+home_agent_eco,bench_grant_latency_cycles,8
+home_agent_eco,bench_request_latency_cycles,7
+home_agent_eco,bench_retries_per_krequest,0
+home_agent_eco,cell_area_um2,5035.35
+home_agent_eco,core_area_um2,22745.4
+home_agent_eco,die_area_um2,106424
+home_agent_eco,excepted_endpoints,140
+home_agent_eco,exceptions,6
+home_agent_eco,hold_slack_ns,0.009279
+home_agent_eco,max_delays_ns,13.333
+home_agent_eco,period_ns,1.111
+home_agent_eco,power_mw,187.925
+home_agent_eco,setup_slack_ns,0.10613
+home_agent_eco,synth_cells,21079
+home_agent_eco,timed_endpoints,35892
+home_agent_eco,wire_length_um,295450
