@@ -5,11 +5,15 @@ Soapstone-HA integration notes
 chip places once at each of its 32 mesh stops. It holds four copies of the hardened partition ``filter_bank`` and the
 top's own logic with its two retry-list SRAMs, 38 SRAM macros in all. It runs at 900 MHz on ``clk``, with an AXI4-Lite
 slave on ``axi_clk`` at 450 MHz, divided from the same source. These notes give what the chip needs to place, feed,
-clock, constrain, reset and test it. Figures come from run ``signoff-6`` (`runs/signoff-6.rst
-<../runs/signoff-6.rst>`_), release 1.3, in which both levels give SIGNOFF PASS, unless the text says otherwise.
-Figures given for release 1.2 come from its run ``signoff-5``. Release 1.2 changes only the ID register, in the top's
-metal and via layers. Release 1.3 keeps 1.2's function and ID and is rebuilt in every layer, so it needs a new mask
-set (section Steppings).
+clock, constrain, reset and test it. Release 1.4 is release 1.3 with one functional change at the top, made in the
+top's metal and via layers alone: an acknowledge for a tracker entry past the bank's 28 is logged as error 5, and the
+ID register reads 0x53484103 (section Steppings). Its bank and every place, pin and strap are 1.3's. Figures come from
+run ``signoff-6`` (`runs/signoff-6.rst <../runs/signoff-6.rst>`_), release 1.3, in which both levels give SIGNOFF
+PASS, unless the text says otherwise. Section Steppings gives release 1.4's figures from run ``signoff-7``
+(`runs/signoff-7.rst <../runs/signoff-7.rst>`_), in which ``filter_bank``, ``home_agent`` and the ECO'd top give
+SIGNOFF PASS, where they differ from 1.3's. Figures given for release 1.2 come from its run ``signoff-5``. Release 1.2
+changes only the ID register, in the top's metal and via layers. Release 1.3 keeps 1.2's function and ID and is rebuilt
+in every layer, so it needs a new mask set.
 
 Outline
 -------
@@ -730,7 +734,8 @@ Every spare cell is named ``spare_<cluster>_<cell>``, with ``<cell>`` one of ``n
 ``spare_<cluster>_flop_tie``. They are fixed in place, and the gates and tie cells are marked don't-touch in the
 databases. ``spare_cells.tsv`` among the views lists each with its level, master, place in its level's coordinates,
 state and the nets on its pins, and ``spare_clusters.tsv`` what each cluster has free and in use. Release 1.2 uses
-two of the top's spares (section Steppings), and in release 1.3 every spare is free. A bank's spares are listed once
+two of the top's spares (section Steppings), in release 1.3 every spare is free, and release 1.4 uses ten gates of the
+top's clusters 2 and 8. A bank's spares are listed once
 in the bank's coordinates and stand in each of the four banks. The figures come from ``spare_cells.tsv`` and the
 flow's final reports in run ``signoff-6``. Each cluster also has its two tie cells, which the table doesn't count.
 
@@ -922,12 +927,93 @@ of release 1.2's stepping:
 As in 1.2, M5, M6, V4 and V5 change because the old wires of the changed nets, which reached up to M6, come off. A
 fix that changes other nets can reach other layers, so each stepping's own list stands.
 
+Release 1.4 is the block's third stepping, revision 0x03, and its ID register reads 0x53484103. An acknowledge of the
+current epoch for tracker entry 28 to 31 is now error 5, and ACKS leaves it out (the interface's sections Snoops and
+acknowledges, Error codes and Steppings). Such an acknowledge comes only from a corrupted route field or a faulty core.
+Nothing else changes for the chip: the outline, the pins, the abstract, the straps and feed points, the port budgets,
+the clocks and resets, the scan chains and the test procedure are release 1.3's, and the banks are 1.3's banks.
+
+The change was made on release 1.3's routed top in its metal and via layers alone, with ten spare gates of the two
+clusters nearest to the response ingress and the error log (the plan's section Metal-only ECO gives the logic). Every
+cell keeps its master, place and orientation, fill included. The patch adds nine nets and moves pins of seventeen
+more, and those 26 nets are routed again with two neighbours that the router moved to make room. The inverter
+``_24244_``, whose net a spare now drives, keeps its input and drives nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Top's cluster
+     - In use in 1.4
+     - Left free
+   * - 2
+     - NAND2, NOR2, inverter, AOI21, OAI21, AO22
+     - XOR2, buffer, both flops
+   * - 8
+     - NAND2, NOR2, inverter, AOI21 (used as a NAND2, its third input left tied low)
+     - XOR2, buffer, OAI21, AO22, both flops
+   * - the other 13
+     - nothing
+     - everything
+
+The masks of the stepping are the GDS layers whose shapes differ between 1.3's top and 1.4's (``make check-eco``, run
+``signoff-7``). 1.4 takes 1.3's front-end masks, V0 and M1, and needs new M2 to M6 and V1 to V5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks that change
+     - Masks that stay
+   * - M2, M3, M4, M5, M6, V1, V2, V3, V4, V5
+     - every front-end layer, V0, M1, V6, M7, V7, M8, V8, M9 and the pin and label layers
+
+1.4's GDS holds nine more M1 shapes than 1.3's, all inside M1 shapes that 1.3 already has, so the M1 mask, which is
+their union, is the same (its XOR is empty). The chip takes these of 1.4's views in place of 1.3's: the top's GDS,
+netlists, SPEF, Liberty views and constraints, and the spare tables. The top's abstract, its scan DEF and every view
+of the bank are 1.3's files, byte for byte, but for the date line of the bank's SPEF files. In the top's Liberty views
+the arcs moved by at most 0.51 ps (the setup arc of ``mesh_srsp_flit[47]`` at SS), and the minimum period of
+``axi_clk``, which the read data paths set, grew by 0.18 to 0.34 ps (747.5 to 747.8 ps at SS, 539.0 to 539.3 ps at
+TT, 418.2 to 418.4 ps at FF), while that of ``clk`` stayed. The constraints count the port budgets from another
+register (``u_snoop_egress.g_bank[3].g_slot[1].word[27]`` in place of ``u_completion_counts.g_core[26].value[3]``),
+since sign-off takes the register nearest the mean arrival and the changed wires moved some arrivals by a fraction of
+a ps. The mean stays at 409.2 ps at SS.
+The top's worst slacks, its power and the clock offset of section Clocks are 1.3's to within 1 ps and 0.01 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Release 1.3, ``signoff-6``
+     - Release 1.4, ``signoff-7``
+   * - Top's setup slack, SS / TT / FF (ps)
+     - +106.1 / +349.6 / +448.7
+     - +106.1 / +349.7 / +447.9
+   * - Top's hold slack, SS / TT / FF (ps)
+     - +27.4 / +15.6 / +9.3
+     - +27.4 / +15.6 / +9.3
+   * - Flat timing, functional mode: setup at SS, hold at FF (ps)
+     - +113.9 / +9.3
+     - +113.9 / +9.3
+   * - Largest offset of the ``axi_clk`` pin after and before ``clk`` (ps)
+     - 37 / 23
+     - 37 / 23
+   * - Tile's power at the workload, TT (mW)
+     - 187.92
+     - 187.93
+
+Release 1.4 is built from release 1.3's sources with the patches of ``eco/ack_entry_error`` applied to a copy, so that
+the same commit rebuilds 1.3 bit for bit and 1.4 from it (the plan's section Metal-only ECO).
+
 Hand-off views
 --------------
 
 ``make views`` builds the folder of views (``views.mk``) and its manifest, ``manifest.tsv``, which gives each file's
 SHA-256, what it serves and what made it, under the commit it was built from. The folder holds these 28 views and the
-manifest, and nothing else. All of them come from the layouts and whole sign-off runs of run ``signoff-6``.
+manifest, and nothing else. All of them come from the layouts and whole sign-off runs of run ``signoff-7``: the bank's
+from release 1.3's bank and its run, the top's from the ECO'd top (``build/eco/home_agent``) and the run of its own
+sign-off configuration, ``home_agent_eco``. The manifest names the commit as it stood before the first sign-off run of
+``make signoff``, since sign-off's ``--record`` then rewrites ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -938,30 +1024,30 @@ manifest, and nothing else. All of them come from the layouts and whole sign-off
      - Made by
    * - ``home_agent.gds``
      - layout of the top with the four banks merged in, the SRAMs as black boxes
-     - the flow's final stage
+     - the ECO stage ``flow/stages/spare_eco.tcl`` on the flow's final top
    * - ``filter_bank.gds``
      - layout of the bank alone, the SRAMs as black boxes
      - the flow's final stage
    * - ``home_agent.lef``
      - abstract of the top for the chip, with pins, VDD and VSS as the M8 and M9 straps, obstructions on M1 to M7
        and V8, and the keep-out and Pad free
-     - ``flow/home_agent/abstract.tcl`` on the top's final database, checked by ``scripts/check_abstract.py``
+     - ``flow/home_agent/abstract.tcl`` on the ECO'd top's database, checked by ``scripts/check_abstract.py``
    * - ``filter_bank.lef``
      - abstract of the bank as the top places it, with pins, VDD and VSS on M5, and obstructions on M1 to M5
      - ``flow/stages/abstract.tcl`` on the bank's final database
    * - ``home_agent_slow.lib``, ``home_agent_typical.lib``, ``home_agent_fast.lib``
      - timing of the top at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with its clock tree and
        extracted wires, one corner loaded in each session, without ``set_driving_cell``
-     - ``flow/stages/abstract.tcl`` on the top's final database, with the bank's routed views
+     - ``flow/stages/abstract.tcl`` on the ECO'd top's database, with the bank's routed views
    * - ``filter_bank_slow.lib``, ``filter_bank_typical.lib``, ``filter_bank_fast.lib``
      - timing of the bank at the same corners, as the top was timed with it
      - as the bank's abstract
    * - ``home_agent.v``, ``filter_bank.v``
      - netlist of each level as routed, without taps and fillers
-     - the flow's final stage
+     - the ECO stage for the top, the flow's final stage for the bank
    * - ``home_agent_physical.v``, ``filter_bank_physical.v``
      - netlist of each level as routed, with taps, fillers and the VDD and VSS connections
-     - ``flow/stages/views.tcl`` on each final database
+     - ``flow/stages/views.tcl`` on each level's database
    * - ``home_agent_slow.spef``, ``home_agent_typical.spef``, ``home_agent_fast.spef``, and the same three of
        ``filter_bank``
      - parasitics of each level's own nets at sign-off's corners SS, TT and FF, one extraction in all three
@@ -972,7 +1058,7 @@ manifest, and nothing else. All of them come from the layouts and whole sign-off
      - the level's whole sign-off run, written in the libraries' units by ``flow/stages/views.tcl``
    * - ``home_agent_scan.def``, ``filter_bank_scan.def``
      - scan chains of each level as routed (section Test)
-     - ``flow/stages/scan_def.tcl`` on each final database, checked by ``scripts/check_scan_def.py``
+     - ``flow/stages/scan_def.tcl`` on each level's database, checked by ``scripts/check_scan_def.py``
    * - ``spare_cells.tsv``
      - every spare cell of both levels with its master, place, state (free or used) and pin nets (section Spare
        cells)
@@ -1035,7 +1121,8 @@ either into the folder. The check fails on any pin or obstruction of the top in 
 layer, and any pin, signal or supply, whose shapes or layers differ from the layout's. The layout's supply pins are
 the bank's M5 terminals and the top's M8 and M9 straps. ``make test-check-abstract`` shows it failing on copies of the
 top's abstract with an obstruction on Pad, a rectangle in the keep-out, a signal pin moved by 0.128 um, and the VDD
-straps of M8 put on M7, and on a file that is missing. In run ``signoff-6`` both abstracts passed every item. In a
+straps of M8 put on M7, and on a file that is missing. In runs ``signoff-6`` and ``signoff-7`` (on the ECO'd top) both
+abstracts passed every item. In a
 development run on the 1.0 layout the new abstract passed every item, and the 1.0 abstract failed four:
 
 .. list-table::

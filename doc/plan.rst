@@ -520,14 +520,19 @@ Finding the patch
 No tool computes a functional patch. We read the cones of the registers whose next state changes in 1.3's final
 netlist, wrote the new next state in terms of nets that exist there, and expressed the difference in the spare
 kinds (NAND2, NOR2, XOR2, inverter, buffer, AOI21, OAI21, AO22). For release 1.4 the changed registers are the
-counters' event register of ACKS, the error-seen and error-count registers, and bit 0 of the logged code, and the
-logged flit follows the new error through the error log's mux selects. Synthesis had built those selects, the count
-and bit 0 from one net that holds the inverse of the response error, so a spare inverter drives the new response
-error to all four of that net's loads. Bits 2 and 1 of the code took the same net, but code 5 sets them as the old
-response error does, so each gets a spare gate that still reads the old net. Flit bit 1 came from the GrantAck
-decode, which matched the opcode's bit 1 only while every response error was a GrantAck or a reserved opcode, and now
-comes from that bit. Nine gates of clusters 8 and 2, the two nearest to the response ingress and the counters,
-carry the change. Run ``signoff-7`` records the patch with its gates, nets and slacks.
+counters' event register of ACKS, the error-seen and error-count registers, bit 0 of the logged code, the logged flit
+(through the error log's mux selects) and bit 0 of the AXI4-Lite read data, for the ID. Synthesis had built the
+selects, the count and, through the selects, bit 0 of the code from one net that holds the inverse of the response
+error, so a spare inverter drives the new response error to all four of that net's loads. Bits 2 and 1 of the code
+read the same selects, but code 5 sets them as the old response error does, so each gets a spare gate that still
+reads the old net. Flit bit 1 came from the GrantAck decode, which matched the opcode's bit 1 only while every response
+error was a GrantAck or a reserved opcode, and now comes from that bit. The ID's bit 0 is a NAND of the read data
+term and the select that is low at offset 0x000 alone, made from a spare AOI21 whose third input stays tied low. Ten
+gates of clusters 8 and 2, the two nearest to the response ingress and the counters, carry the change. A first
+version of the patch moved bit 1 of the code by taking over its net, which also fed eight flit bits' selects, and left
+the ID as it was: sign-off's equivalence check named the nine registers whose next state differed from the patched
+RTL's (a development run), and the final patch fixed both. Run ``signoff-7`` records the patch with its gates, nets and
+slacks.
 
 A patch names nets by its base's netlist, so it belongs to its base. A fix on a release that was itself an ECO takes
 that release's database as its start, so that its mask list is the change from the previous stepping.
