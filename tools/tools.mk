@@ -6,6 +6,11 @@ SYNTH_SCRIPT := tools/synth.tcl
 # A layout script runs as: $(PNR) SCRIPT
 PNR = laypnr -no_splash -threads $(FLOW_THREADS) -exit
 
+# EXTRACTION
+# The router's own extraction reads up to 16% less capacitance on long clock wires than sign-off's, so the routed
+# layout is extracted for the eco stage as sign-off extracts it, by OpenROAD: $(RCX) SCRIPT
+RCX = openroad -no_splash -threads $(FLOW_THREADS) -exit
+
 # SIMULATION AND EQUIVALENCE
 SIM := poppy
 EQUIV := eqcheck
@@ -16,6 +21,7 @@ EQUIV := eqcheck
 # exit 0 passes: 1 is a difference, 2 an undecided proof or a spent budget.
 EQUIV_BUILD := build/equiv
 EQUIV_WALL_S := 1200
+EQUIV_THREADS ?= $(FLOW_THREADS)
 EQUIV_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)))
@@ -25,7 +31,7 @@ prepare_equivalence = env EQUIV_DIR=$(1) EQUIV_TOP=filter_bank EQUIV_RTL="$(BANK
 	EQUIV_LAYOUT=$(FLOW_BUILD)/filter_bank/repair.odb EQUIV_HINTS=$(FLOW_BUILD)/filter_bank/synth/stages \
 	EQUIV_LIBS="$(EQUIV_CELL_LIBS) $(BANK_MACRO_LIBS)" \
 	EQUIV_REFERENCE_LIBS="$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(BANK_MACRO_LIBS)" \
-	EQUIV_CLOCKS=clk EQUIV_HOLD=scan_en=0 EQUIV_REMOVE_PORTS=scan_out EQUIV_THREADS=$(FLOW_THREADS) \
+	EQUIV_CLOCKS=clk EQUIV_HOLD=scan_en=0 EQUIV_REMOVE_PORTS=scan_out EQUIV_THREADS=$(EQUIV_THREADS) \
 	EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_PNR="$(PNR)" tools/equivalence.sh
 
 # $(call prove_equivalence,FOLDER): leaves eqcheck's exit status in the shell variable status
@@ -53,5 +59,5 @@ test-check-equivalence: place-filter_bank
 	echo "check-equivalence fails as it must on a netlist with one XOR made an XNOR"
 
 # PICTURES
-# OpenROAD draws a layout from its DEF without a display.
-DRAW := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+# OpenROAD draws a layout from its DEF without a display, in the session of its GUI.
+DRAW := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
