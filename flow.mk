@@ -99,7 +99,7 @@ stage_files_scan = flow/lib/scan.tcl
 stage_files_place = flow/lib/spares.tcl
 stage_files_stitch = flow/lib/scan.tcl
 stage_files_clock_tree = flow/lib/clock.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl
-stage_files_eco = flow/$(1)/eco.tcl
+stage_files_eco = flow/$(1)/eco.tcl $(FLOW_BUILD)/$(1)/detail_route.spef
 stage_files_final = flow/lib/scan.tcl
 
 # $(call layout_stage,BLOCK,STAGE,INPUT,INPUT_KEY,SETTINGS)
@@ -145,6 +145,20 @@ $(eval $(call layout_place,filter_bank,,))
 $(eval $(call layout_route,filter_bank,,))
 $(eval $(call layout_place,home_agent,$(TOP_SETTINGS),$(BANK_PLACED_VIEWS)/views.key))
 $(eval $(call layout_route,home_agent,$(TOP_ROUTE_SETTINGS),$(BANK_VIEWS)/views.key $(BANK_VIEWS)/filter_bank_insertion.txt))
+
+# EXTRACTION
+# The eco stage times the routed layout on parasitics extracted from its DEF as sign-off extracts them. The
+# key of the eco stage holds the parasitics' content.
+# $(call extraction,BLOCK,SETTINGS)
+define extraction
+$(FLOW_BUILD)/$(1)/detail_route.spef: $(FLOW_BUILD)/$(1)/detail_route.odb flow/stages/extract.tcl
+	$$(call run_logged,env FLOW_BLOCK=$(1) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
+		FLOW_INPUT=$(FLOW_BUILD)/$(1)/detail_route.def FLOW_OUTPUT=$$@ $(2) $(RCX) flow/stages/extract.tcl,\
+		$(FLOW_BUILD)/$(1)/logs/extract.log)
+endef
+
+$(eval $(call extraction,filter_bank,))
+$(eval $(call extraction,home_agent,$(TOP_ROUTE_SETTINGS)))
 
 place-filter_bank: $(FLOW_BUILD)/filter_bank/repair.odb
 place-home_agent: $(FLOW_BUILD)/home_agent/repair.odb

@@ -12,8 +12,11 @@ set placement_density 0.65
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
 set scan_chain_tail_exclude {}
 
-# Hold repair aims 16 ps past each check. Sign-off reads the bank's hold up to 4.5 ps below the flow's aim at FF.
-set hold_margin 16
+# Hold repair aims at the 10 ps that sign-off must read, and the eco stage 1 ps past it. The eco stage times the
+# routed layout on sign-off's own extraction, with the port budgets counted from the register that sign-off
+# takes, so that only the wires that it routes again stand between its figure and sign-off's.
+set hold_margin 10
+set eco_hold_margin 11
 
 # The platform's adjustment: a quarter of each layer's tracks is kept from the global routes.
 set_global_routing_layer_adjustment M2-M5 0.25

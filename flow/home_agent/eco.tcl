@@ -16,7 +16,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # REPAIR
-# As in the bank: hold buffers only where an end misses the margin, and no cell moves that repair keeps.
+# As in the bank: hold buffers only where an end misses the margin, no cell moves that repair keeps, and a
+# resized cell keeps its footprint.
 eco_repair design repair_design
-eco_repair setup repair_timing -setup -skip_cell_moves
-eco_repair hold repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+eco_repair setup repair_timing -setup -skip_cell_moves -match_cell_footprint
+allow_delay_cells 1
+eco_repair hold repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -match_cell_footprint

@@ -24,8 +24,10 @@ set scan_chains {
 }
 set scan_chain_tail_exclude {*_sync.stage*}
 
-# Hold repair aims 15 ps past each check, which leaves 10 ps at sign-off.
-set hold_margin 15
+# Hold repair aims at the 10 ps that sign-off must read, and the eco stage, which times on sign-off's own
+# extraction as in the bank, 0.5 ps past it.
+set hold_margin 10
+set eco_hold_margin 10.5
 
 # The platform's adjustment: a quarter of each layer's tracks is kept from the global routes.
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -63,6 +63,20 @@ proc allow_slvt {} {
     set_dont_use [lsearch -all -inline -not -exact $flow_dont_use *_ASAP7_75t_SL]
 }
 
+# Hold repair may use the kit's delay cells, which the rule against the slow xp sizes bars elsewhere: one delay
+# cell mends an end that would take two to four buffers.
+set flow_delay_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc allow_delay_cells {allowed} {
+    global flow_delay_cells
+    set cells [get_lib_cells [lmap cell $flow_delay_cells { string cat */ $cell }]]
+    if {$allowed} {
+        unset_dont_use $cells
+    } else {
+        set_dont_use $cells
+    }
+}
+
 proc read_parasitic_settings {} {
     global flow_platform
     source $flow_platform/setRC.tcl

@@ -24,7 +24,9 @@ proc repair_hold {stage args} {
     }
     set limit [expr {int($hold_buffer_percent * [llength [[ord::get_db_block] getInsts]] / 100.0)}]
     set before [llength [hold_buffers]]
+    allow_delay_cells 1
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$args
+    allow_delay_cells 0
     set after [llength [hold_buffers]]
     set session [expr {$after - $::hold_buffers_at_open}]
     set line [format "%s: %d hold buffers inserted, %d in this session against a limit of %d (%d%%), worst hold %.1f ps" \
@@ -38,11 +40,59 @@ proc repair_hold {stage args} {
     }
 }
 
-# Each hold buffer by what it finally drives through repeaters: scan inputs alone, or functional ends
+# Each hold buffer by what it finally drives through repeaters: scan inputs alone, or functional ends. A buffer
+# whose worst hold path starts and ends on different clocks (clk and axi_clk at the top, which repair holds apart
+# by the clock offset's uncertainty) is counted apart.
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set trees {}
+    foreach clock [all_clocks] {
+        set queue [list [[$block findBTerm [get_name $clock]] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[dict exists $trees [$net getName]]} continue
+            dict set trees [$net getName] [get_name $clock]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $trees
+}
+
+proc pin_clock {trees pin} {
+    if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> name]} { return "" }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { return "" }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [dict exists $trees [[$iterm getNet] getName]]} {
+            return [dict get $trees [[$iterm getNet] getName]]
+        }
+    }
+    return ""
+}
+
 proc report_hold_buffers {stage} {
     global flow_reports
-    set kinds {scan 0 functional 0}
+    set kinds {scan 0 functional 0 crossing 0}
+    set trees [clock_tree_nets]
     foreach inst [hold_buffers] {
+        set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set path [lindex [find_timing_paths -path_delay min -sort_by_slack \
+            -through [get_pins [$inst getName]/[[$input getMTerm] getName]]] 0]
+        if {$path ne ""} {
+            set launch [pin_clock $trees [get_property $path startpoint]]
+            set capture [pin_clock $trees [get_property $path endpoint]]
+            if {$launch ne "" && $capture ne "" && $launch ne $capture} {
+                dict incr kinds crossing
+                continue
+            }
+        }
         set scan 0
         set functional 0
         set queue [list $inst]
@@ -69,7 +119,7 @@ proc report_hold_buffers {stage} {
         dict incr kinds [expr {$functional ? "functional" : "scan"}]
     }
     set line "$stage: [llength [hold_buffers]] hold buffers, [dict get $kinds scan] on scan inputs alone,\
-        [dict get $kinds functional] on functional ends"
+        [dict get $kinds functional] on functional ends, [dict get $kinds crossing] between clocks"
     puts "hold buffers: $line"
     set channel [open $flow_reports/${stage}_hold_buffers.txt w]
     puts $channel $line

@@ -35,6 +35,15 @@ proc open_stage {{corners slow}} {
     set_extraction_rules_file $::flow_platform/rcx_patterns.rules
 }
 
+# The constraints choose the port delays' reference register, the one nearest the mean clock arrival, as they are
+# read. Read before any parasitics, they chose one 2 ps late of the mean at FF, so they are read again on the
+# stage's parasitics, which are then made again for the loads that the constraints set.
+proc constrain_on_parasitics {command} {
+    uplevel #0 $command
+    read_constraints $::env(FLOW_SDC)
+    uplevel #0 $command
+}
+
 proc save_stage {} {
     write_db $::env(FLOW_OUTPUT).odb
     write_def $::env(FLOW_OUTPUT).def

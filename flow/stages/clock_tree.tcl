@@ -8,8 +8,7 @@ source $flow_block_dir/clock.tcl
 
 # The port budgets count from the mean clock arrival, which the constraints find once the tree stands.
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-estimate_parasitics -placement
+constrain_on_parasitics {estimate_parasitics -placement}
 report_clock_skew > $flow_reports/cts_skew.txt
 report_stage tree
 
@@ -18,7 +17,8 @@ report_stage tree
 # repair, so that hold is repaired on the new links and the global routes carry them once.
 reorder_scan_chains $flow_reports/scan_links.txt
 write_scan_chains $flow_reports/tree_chains.txt
-report_checks -path_delay min -group_path_count 1000 -format end > $flow_reports/tree_hold_ends.txt
+# Every end's hold at the fast corner before repair, which scripts/hold_bins.py bins
+report_checks -path_delay min -corner fast -group_path_count 100000 -format end > $flow_reports/tree_hold_ends.txt
 
 # REPAIR
 # Setup first, with SLVT cells allowed, then hold at both corners. The margin covers the few picoseconds

@@ -82,7 +82,7 @@ set eco_reasons {}
 set eco_kept_cells {}
 file delete -force $flow_reports/eco_drc.rpt
 
-extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules -for_timing
+constrain_on_parasitics [list read_spef [file rootname $::env(FLOW_INPUT)].spef]
 set slacks_before [worst_slacks]
 set cells_before [cell_record]
 set nets_before [net_record]
@@ -90,7 +90,19 @@ set nets_before [net_record]
 # REPAIR
 # Repair runs inside an incremental session of the global router, which then routes again only what changed.
 global_route -start_incremental
+
+# Every cell stands locked while repair runs, since a new or resized cell would otherwise nudge its neighbours
+# by a site or two to find room.
+set statuses {}
+foreach inst [$block getInsts] {
+    lappend statuses [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+}
 source $flow_block_dir/eco.tcl
+foreach entry $statuses {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
 
 set added {}
 set resized {}

@@ -19,7 +19,7 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $::env(FLOW_OU
 write_scan_chains [file dirname $::env(FLOW_OUTPUT)]/scan_chains.txt
 
 # REPORTS
-extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules -for_timing
+constrain_on_parasitics {extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules -for_timing}
 report_stage final
 report_hold_buffers final
 report_clock_skew > $flow_reports/final_skew.txt

@@ -7,7 +7,7 @@ allow_slvt
 
 # ROUTES
 global_route -congestion_report_file $flow_reports/global_route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+constrain_on_parasitics {estimate_parasitics -global_routing}
 report_stage routes
 
 # REPAIR
