@@ -86,11 +86,15 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # POWER GRID
 # Rails and M5 straps serve the band's cells. M6 straps cross the whole die and land on the banks' M5 supply
 # pins; M7 straps join them to an M8 and M9 mesh, where the chip's grid lands on each M9 strap every 40 um.
-# Each bank draws 43 mW through this grid, and with M7 every 21.6 um and M8 and M9 every 20 um the drop at
-# the banks reached 4.6% of VDD, most of it along the thin M9 and M7 straps. Straps twice as dense on M7 to
-# M9 bring it under the top's 2.5% share; M8 and M9 carry no signal, and the deck allows them no wider than
-# 2 um. Vias between M6 and M7, and between M8 and M9, need a wider cut pitch than pdngen's default to meet
-# the spacing rules of those via layers.
+# Each bank draws 46 mW through this grid. With M7 every 21.6 um and M8 and M9 every 20 um the drop at the
+# banks reached 4.6% of VDD, most of it along the thin M9 and M7 straps, so those straps stand twice as dense.
+# M8 and M9 carry no signal, and the deck allows them no wider than 2 um. Vias between M6 and M7, and between
+# M8 and M9, need a wider cut pitch than pdngen's default to meet the spacing rules of those via layers.
+#
+# Sign-off feeds each bank's current into the middle and the two ends of every M5 supply pin, so the drop at a
+# bank also grows with the length of pin between those points and the nearest M6 strap of its rail. Each VSS
+# and VDD pair of M6 straps is centred on the banks' mid-height, which leaves every rail 0.19 um from the
+# middle of the pins. u_bank3 keeps that phase only while its raise is a whole number of M6 pitches.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -100,7 +104,14 @@ define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+set m6_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+if {abs($bank_raise / $m6_pitch - round($bank_raise / $m6_pitch)) > 1e-6} {
+    error "power grid: the raise of u_bank3 is not a whole number of M6 pitches"
+}
+set m6_offset [format %.3f [expr {fmod($bank_height / 2 - ($m6_width + $m6_spacing) / 2, $m6_pitch)}]]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 4.0
