@@ -197,7 +197,8 @@ test-check-flat-timing:
 # between the two clocks must stand that much each way in functional mode at both corners. The worst slacks
 # of those paths in flat timing with the pins aligned give the largest offset each way, rounded down to a
 # whole ps, and neither may be under the minimum. Flat timing with axi_clk moved by each derived offset, and
-# by exactly the minimum each way, must then pass on every path.
+# by exactly the minimum each way, must then pass on every path. Those four runs go side by side, each into a
+# file of its own, and their lines are printed in order once all have ended.
 CLOCK_OFFSET_MIN ?= 30 # ps each way
 CLOCK_OFFSET_PAST ?= 0 # ps added to both derived offsets, to see the check fail
 
@@ -212,12 +213,19 @@ define clock_offset
 		$(foreach corner,$(FLAT_CORNERS),$(1)/aligned/func_$(corner).figures) || status=1; } && \
 	{ test -s $(1)/offsets || { echo "CLOCK OFFSET FAIL: no offsets from flat timing with the pins aligned"; exit 1; }; } && \
 	read -r after before <$(1)/offsets && \
-	{ ( $(call flat_timing,$(1)/after,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func,axi_clk +$$after) ) || status=1; } && \
-	{ ( $(call flat_timing,$(1)/before,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func,axi_clk -$$before) ) || status=1; } && \
-	{ ( $(call flat_timing,$(1)/after_minimum,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func,axi_clk +$(strip $(10))) ) \
-		|| status=1; } && \
-	{ ( $(call flat_timing,$(1)/before_minimum,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func,axi_clk -$(strip $(10))) ) \
-		|| status=1; } && \
+	{ { ( $(call flat_timing,$(1)/after,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func,axi_clk +$$after) ) \
+			>$(1)/after.txt 2>&1 || touch $(1)/after.failed; } & \
+		{ ( $(call flat_timing,$(1)/before,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func,axi_clk -$$before) ) \
+			>$(1)/before.txt 2>&1 || touch $(1)/before.failed; } & \
+		{ ( $(call flat_timing,$(1)/after_minimum,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func,axi_clk +$(strip $(10))) ) \
+			>$(1)/after_minimum.txt 2>&1 || touch $(1)/after_minimum.failed; } & \
+		{ ( $(call flat_timing,$(1)/before_minimum,$(2),$(3),$(4),$(5),$(6),$(7),$(8),func,axi_clk -$(strip $(10))) ) \
+			>$(1)/before_minimum.txt 2>&1 || touch $(1)/before_minimum.failed; } & \
+		wait; } && \
+	for run in after before after_minimum before_minimum; do \
+		cat $(1)/$$run.txt; \
+		if [ -e $(1)/$$run.failed ]; then status=1; fi; \
+	done && \
 	verdict=$$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) && \
 	echo "CLOCK OFFSET $$verdict: flat timing with axi_clk $$after ps after clk and $$before ps before it," \
 		"and with the minimum of $(strip $(10)) ps each way" && \

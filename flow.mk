@@ -379,20 +379,24 @@ ci-flow: check-floorplan-filter_bank test-check-floorplan test-check-no-256x128
 
 # EARLY SIGN-OFF
 # Constraints and taps of both placed levels, judged against the sign-off limits. An early run's best verdict
-# is SIGNOFF PARTIAL, and no check may fail. The levels run one after the other, each on the flow's threads,
-# and both are judged before the target fails.
+# is SIGNOFF PARTIAL, and no check may fail. The levels run side by side, each on EARLY_THREADS, and both are
+# judged before the target fails.
 EARLY_BUILD := build/signoff
+EARLY_THREADS ?= $(FLOW_THREADS)
 
 .PHONY: check-early
 
 check-early: place-filter_bank place-home_agent
 	@mkdir -p $(EARLY_BUILD)
-	@status=0; \
+	@for block in filter_bank home_agent; do \
+		signoff run signoff/$$block.toml --early $(FLOW_BUILD)/$$block/repair.def -j $(EARLY_THREADS) \
+			--out $(EARLY_BUILD)/$$block.early >$(EARLY_BUILD)/$$block.early.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
 	for block in filter_bank home_agent; do \
 		log=$(EARLY_BUILD)/$$block.early.log; \
 		echo "$$log"; \
-		signoff run signoff/$$block.toml --early $(FLOW_BUILD)/$$block/repair.def -j $(FLOW_THREADS) \
-			--out $(EARLY_BUILD)/$$block.early >$$log 2>&1 || true; \
 		grep -E '^(FAIL|ERROR|SIGNOFF) |^ +(fail|error) ' $$log || tail -n 20 $$log; \
 		if grep -qE '^(FAIL|ERROR) ' $$log || ! tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL '; then \
 			echo "check-early: $$block is not SIGNOFF PARTIAL without a failed check"; status=1; fi; \

@@ -92,8 +92,9 @@ The test command, which CI runs:
 
 It runs `make check`: the bench, coverage and mutants on the RTL through sign-off at both levels, the flow through
 placement of the bank with the floorplan and 256x128 checks, the equivalence proof of the placed bank against its RTL,
-the early sign-off of both placed levels, and the tests that the project's own checks fail on bad inputs. On a clean
-clone of commit `a070180` with 8 threads and an empty `HOME` it gave "11 passed, 0 failed" in 1,232 s.
+the early sign-off of both placed levels, and the tests that the project's own checks fail on bad inputs. The steps
+go in two lanes side by side with half of the threads each, and their logs are printed in order at the end (also in
+`build/check/`). On a clean clone with 8 threads and an empty `HOME` it gave "12 passed, 0 failed" in 694 s.
 Other targets:
 
 | Target | What it does |
