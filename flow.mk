@@ -404,7 +404,9 @@ check-early: place-filter_bank place-home_agent
 	exit $$status
 
 # PICTURES
-# A picture of each level's layout, from the DEF of its last stage
+# A picture of each level's layout, from the DEF of its last stage. Each script loads its layout inside the GUI's
+# session, which runs without a display here. Started after a layout is loaded, the GUI begins drawing it in the
+# background, and a picture saved meanwhile can come out with the outline alone.
 PICTURE_BUILD := build/pictures
 PICTURE_STAGE ?= repair
 
@@ -421,13 +423,12 @@ $(PICTURE_BUILD)/home_agent.png: $(FLOW_BUILD)/home_agent/$(PICTURE_STAGE).odb s
 # The ECO stage's test patch on the top: its nets and cells over the spare cluster and the read data logic, from the
 # test's DEF
 ECO_PICTURE_AREA := 0 240 100 262
-DRAW_HIGHLIGHTS := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
 $(PICTURE_BUILD)/home_agent_eco.png: $(ECO_TEST_BUILD)/final.odb scripts/eco_picture.tcl $(ECO_TEST_PATCH)
 	@mkdir -p $(@D)
 	$(call run_logged,env PICTURE_LAYOUT=$(ECO_TEST_BUILD)/final.def PICTURE_IMAGE=$@ \
 		PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_PATCH=$(ECO_TEST_PATCH) FLOW_PLATFORM=$(FLOW_PLATFORM) \
-		$(TOP_SETTINGS) $(DRAW_HIGHLIGHTS) scripts/eco_picture.tcl,$(PICTURE_BUILD)/home_agent_eco.log)
+		$(TOP_SETTINGS) $(DRAW) scripts/eco_picture.tcl,$(PICTURE_BUILD)/home_agent_eco.log)
 	@test -s $@
 
 .PHONY: picture-filter_bank picture-home_agent picture-eco
