@@ -99,7 +99,7 @@ stage_files_scan = flow/lib/scan.tcl
 stage_files_place = flow/lib/spares.tcl
 stage_files_stitch = flow/lib/scan.tcl
 stage_files_clock_tree = flow/lib/clock.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl
-stage_files_eco = flow/$(1)/eco.tcl $(FLOW_BUILD)/$(1)/detail_route.spef
+stage_files_eco = flow/lib/clock.tcl flow/$(1)/eco.tcl $(FLOW_BUILD)/$(1)/detail_route.spef
 stage_files_final = flow/lib/scan.tcl
 
 # $(call layout_stage,BLOCK,STAGE,INPUT,INPUT_KEY,SETTINGS)

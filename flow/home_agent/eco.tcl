@@ -1,3 +1,9 @@
+# AXI CLOCK
+# The axi_clk registers, balanced with the clk registers on placement's estimates, take the last delay buffer's
+# size that brings them closest on sign-off's extraction.
+set trimmed ""
+eco_repair clock eval {set trimmed [trim_clock_tree axi_clk clk slow]}
+
 # KEPT CELLS
 # The banks and every cell that drives a clock net keep their masters and places; the stage stops if repair
 # changes one. Repair may still buffer the nets at the banks' pins.
@@ -14,6 +20,8 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
+
+set eco_kept_cells [lsearch -all -inline -not -exact $eco_kept_cells $trimmed]
 
 # REPAIR
 # As in the bank: hold buffers only where an end misses the margin, no cell moves that repair keeps, and a

@@ -215,6 +215,36 @@ proc delay_clock_tree {clock reference corner cell} {
         ([format %.1f $first] ps without)"
 }
 
+# The last buffer of a clock's delay chain takes whichever size leaves the least gap on the routed layout's
+# parasitics, which can set two trees some ps apart that placement's estimates balanced. It returns that buffer.
+proc trim_clock_tree {clock reference corner} {
+    set block [ord::get_db_block]
+    set last "NULL"
+    for {set index 0} {[$block findInst clock_${clock}_delay_$index] ne "NULL"} {incr index} {
+        set last [$block findInst clock_${clock}_delay_$index]
+    }
+    if {$last eq "NULL"} {
+        return ""
+    }
+    set gap_command [list expr "\[mean_clock_arrival $reference $corner\] - \[mean_clock_arrival $clock $corner\]"]
+    set gap [uplevel #0 $gap_command]
+    set first $gap
+    set best [$last getMaster]
+    set cell [$best getName]
+    foreach size {2 3 4 4f 5 6f} {
+        $last swapMaster [[ord::get_db] findMaster [regsub {x[0-9]+f?_} $cell "x${size}_"]]
+        set next [uplevel #0 $gap_command]
+        if {abs($next) < abs($gap)} {
+            set gap $next
+            set best [$last getMaster]
+        }
+    }
+    $last swapMaster $best
+    puts "clock: [$last getName] is [$best getName], $clock [format %.1f $gap] ps short of $reference at the\
+        $corner corner ([format %.1f $first] ps as it came)"
+    return [$last getName]
+}
+
 # BLOCK CLOCKS
 # The arrival of a clock's rising edge at a pin at one corner, midway between early and late, as the mean
 # clock arrival takes it at the registers

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../lib/stage.tcl
+source [file dirname [info script]]/../lib/clock.tcl
 
 # RECORDS
 # Each cell's master, origin and orientation, and each signal net's pins, by name
