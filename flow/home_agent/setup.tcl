@@ -25,9 +25,10 @@ set scan_chains {
 set scan_chain_tail_exclude {*_sync.stage*}
 
 # Hold repair aims at the 10 ps that sign-off must read, and the eco stage, which times on sign-off's own
-# extraction as in the bank, 0.5 ps past it.
+# extraction as in the bank, 1.5 ps past it. Flat timing reads a bank's scan outputs into the top's chain
+# segments 1 ps below the top's own timing on the bank's views (9.5 against 10.5 ps at FF in a development run).
 set hold_margin 10
-set eco_hold_margin 10.5
+set eco_hold_margin 11.5
 
 # The platform's adjustment: a quarter of each layer's tracks is kept from the global routes.
 set_global_routing_layer_adjustment M2-M7 0.25
