@@ -431,9 +431,18 @@ $(PICTURE_BUILD)/home_agent_eco.png: $(ECO_TEST_BUILD)/final.odb scripts/eco_pic
 		$(TOP_SETTINGS) $(DRAW) scripts/eco_picture.tcl,$(PICTURE_BUILD)/home_agent_eco.log)
 	@test -s $@
 
-.PHONY: picture-filter_bank picture-home_agent picture-eco
+# The top's clk tree over its routed layout: the trunk to the banks and the delay chains in the first highlight
+# colour, the rest of the tree in the second
+$(PICTURE_BUILD)/home_agent_clock.png: $(FLOW_BUILD)/home_agent/final.odb scripts/clock_picture.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,env PICTURE_LAYOUT=$(FLOW_BUILD)/home_agent/final.def PICTURE_IMAGE=$@ PICTURE_CLOCK=clk \
+		FLOW_PLATFORM=$(FLOW_PLATFORM) $(TOP_SETTINGS) $(DRAW) scripts/clock_picture.tcl,$(PICTURE_BUILD)/home_agent_clock.log)
+	@test -s $@
+
+.PHONY: picture-filter_bank picture-home_agent picture-eco picture-clock
 
 picture-eco: $(PICTURE_BUILD)/home_agent_eco.png
+picture-clock: $(PICTURE_BUILD)/home_agent_clock.png
 
 picture-filter_bank: $(PICTURE_BUILD)/filter_bank.png
 picture-home_agent: $(PICTURE_BUILD)/home_agent.png
