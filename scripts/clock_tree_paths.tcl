@@ -32,6 +32,7 @@ if {[info exists ::env(TREE_SPEF)]} {
     estimate_parasitics -placement
     set parasitics "estimated from placement, no routed wires"
 }
+puts $report "# Written by scripts/clock_tree_paths.tcl"
 puts $report "design [$block getName] from $::env(TREE_INPUT)"
 puts $report "constraints $::env(TREE_SDC), slow corner alone, parasitics $parasitics"
 puts $report "arrivals of the rising edge of $clock in ps, midway between early and late; distances in um"
