@@ -232,3 +232,58 @@ findings and what answers them:
        functional stage stops on a row that moves an input of a cell that is not a spare onto any other net. The plan
        now says so. The stages and their tests stay, since every release keeps a metal-only fix open.
      - ``make test-metal-eco`` and ``make test-spare-eco`` on run ``signoff-8``'s top
+
+Fourth review
+-------------
+
+Release 1.6 changed the clock plan of the top (a trunk to the banks, and the balance of the top's registers against
+the latest bank), the hold repair's aims and parasitics, and the phase of the top's M6 straps. The plan's new section
+Clock trees, hold repair and the top's grid and the changed paragraphs of Clocking were read against the requirements,
+and their figures worked again from the kit's Liberty and the floorplan. The four findings and what answers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-24
+     - The floor's figures did not add up: the plan put 45 ps of wire on the trunk's second hop, but its own arrivals
+       left 38.7 ps from the stop above ``u_bank1`` to ``u_bank3``'s pin for that wire and a BUFx12f, and the hop is
+       232 um, not 200. The estimate of about 370 ps for a hop of its own had no support.
+     - medium
+     - The arrivals had been labelled one stop early. The plan now gives each segment's cell and wire delay from the
+       routed top (the second hop 40.8 ps of cell and 54.2 ps of wire to the stop above ``u_bank3``), names the side
+       loads on that hop as what stands between the result and the floor, and gives no figure for a trunk that was not
+       built.
+     - ``scripts/clock_tree_paths.tcl`` on run ``signoff-9``'s top
+   * - DR-25
+     - BUFx4 is the slowest of BUFx2 to BUFx6f at the chains' loads (32.5 ps at SS in the Liberty), so sizing a chain's
+       last buffer can only shorten it. A chain that stops 12 ps early stays 12 ps apart, past the 10 ps wanted
+       between ``axi_clk`` and ``clk``. The plan also gave 30 ps and 10 ps as the bound between the trees.
+     - medium
+     - The plan now gives 30 ps for the banks against the top's registers and 10 ps for ``axi_clk`` against
+       ``clk``, and says that the sizing only shortens. The eco stage sizes the ``axi_clk`` chain again on sign-off's
+       extraction. The own targets check still holds both clocks to 30 ps, so the 10 ps figure is read from flat
+       timing's report: 7.1 ps at SS in run ``signoff-9``.
+     - ``make check-targets`` (its clock notes), run ``signoff-9``
+   * - DR-26
+     - A reference register 2.1 ps late shifts an input's hold by 2.1 ps, not "2 to 4 ps", and 1.5's "up to 4.5 ps"
+       is not fully explained by the two causes. Against an eco aim of 11 ps an unexplained part could leave the bank
+       under 10 ps, and the plan gave no 1.6 sign-off hold figure.
+     - low
+     - The plan now gives the end-by-end figures by class (inputs 2.1 ps on average, the scan input 4.0 ps, links
+       0.5 ps, at most 4.4 ps at the SRAMs). With sign-off's SPEF read into the flow's own session the classes agree
+       within 0.1 ps, so nothing is left unexplained. Sign-off's hold at FF is read from each run.
+     - Sign-off's hold items at FF in run ``signoff-9``; ``make check-flat-timing``
+   * - DR-27
+     - The M6 offset of 0.348 um could not be worked from the plan, which gave neither the pitch nor the strap width
+       and gap, and said that ``u_bank3`` is raised 32 um, 5.93 M6 pitches, which would move its straps 0.4 um off its
+       pins' middle.
+     - low
+     - The plan now gives the straps (0.288 um, 0.096 um apart, every 5.4 um), the formula, and the raise of 32.4 um,
+       six pitches. The floorplan already stops on a raise that is not a whole number of pitches.
+     - ``flow/home_agent/floorplan.tcl``, run ``signoff-9``'s sign-off drop

@@ -578,8 +578,8 @@ in every stepping.
    * - 0x03
      - 0x53484103
      - The third stepping (release 1.4), a change in the metal and via layers of release 1.3's top level: an
-       acknowledge of the current epoch for entry 28 to 31 is error 5 and is left out of ACKS. Release 1.5 has the
-       same function, rebuilt in every layer at the 1.0 GHz grade
+       acknowledge of the current epoch for entry 28 to 31 is error 5 and is left out of ACKS. Releases 1.5 and 1.6
+       have the same function, rebuilt in every layer at the 1.0 GHz grade
 
 Software that must tell the steppings apart reads ID once after reset and compares bits 7:0. Nothing else differs
 between 0x01 and 0x02: the ports, their timing and protocols, every other register with its reset value and fields,
@@ -591,7 +591,7 @@ code 5). Such an acknowledge comes only from a corrupted route field or a faulty
 ERROR_LOG, or that treats any logged error as fatal, runs unchanged. Software that counts acknowledges reads ACKS one
 lower for each such flit, and finds it in ERROR_COUNT instead.
 
-Releases 1.4 and 1.5 have the same ID, function and register map, and behave the same cycle by cycle, so software
-can't tell them apart and needn't. They differ in their layout and their clock rate: release 1.5 runs ``clk`` at
-1.0 GHz and ``axi_clk`` at 500 MHz, where 1.4 ran them at 900 and 450 MHz, so a latency given in cycles takes less
-time.
+Releases 1.4, 1.5 and 1.6 have the same ID, function and register map, and behave the same cycle by cycle, so
+software can't tell them apart and needn't. They differ in their layout and their clock rate: releases 1.5 and 1.6 run
+``clk`` at 1.0 GHz and ``axi_clk`` at 500 MHz, where 1.4 ran them at 900 and 450 MHz, so a latency given in cycles
+takes less time. Release 1.6 differs from 1.5 in its layout alone.

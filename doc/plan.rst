@@ -210,7 +210,7 @@ counts the synthesized netlist's cells with buffers and tie cells left out, and 
 
    * - Level
      - Estimate
-     - Sign-off's count (``signoff-8``)
+     - Sign-off's count (``signoff-9``)
      - Planned size
    * - ``filter_bank``
      - 22,000 (28 tracker entries)
@@ -248,7 +248,7 @@ Bank
 Top
    The banks stand in a row along the south edge, ``u_bank0`` in the west to ``u_bank3`` in the east, 8 um apart. A
    30 x 30 um keep-out at the south-east corner holds the tile's process monitor and thermal diode on every layer, so
-   ``u_bank3`` is raised 32 um to clear it. A band about 60 um tall along the north edge holds the top's logic and the
+   ``u_bank3`` is raised 32.4 um to clear it. A band about 60 um tall along the north edge holds the top's logic and the
    two retry-list macros: the AXI4-Lite registers and the clock, reset and scan entry at the west end, then ingress and
    bank steering, the retry list and grant arbiter in the middle, and the snoop and completion egress beside their
    pins. Above ``u_bank3`` the band is only about 28 um tall, so the logic for that bank sits west of it. The mesh ports
@@ -266,15 +266,15 @@ Clocking
 
 ``clk`` is the 1.0 GHz core clock, 900 MHz up to release 1.4 (see 1.0 GHz grade). ``axi_clk`` is made by the chip's
 clock generator from the same source at half the rate, so each of its rising edges coincides with every other rising
-edge of ``clk``. Both enter on the west edge. The
-top's ``clk`` tree runs along the band to each bank's clock pin and the top's registers. The tree builder balances a
-bank's pin against the latest clock path of the bank's view, which ends at an SRAM, while the bank's registers sit
-farther behind the pin, 213 ps at SS on average (run ``signoff-4``). Buffers ahead of each bank's pin then bring the
-banks' registers to the top's. The bank's view step records that mean insertion delay, and the top's clock script
-reads it, so a change to the bank's tree reaches the top's buffers without a figure set by hand. The bound is 30 ps at
-SS between the mean arrivals, the skew target of the trees. ``axi_clk`` gets its own small tree to the AXI4-Lite
-registers, built to the same insertion delay as the ``clk`` tree, and paths between the two clocks are timed as
-synchronous. Commands from the AXI domain into the ``clk`` domain are levels or toggles, because an ``axi_clk`` cycle
+edge of ``clk``. Both enter on the west edge. From
+release 1.6 the top's ``clk`` tree serves the top's registers alone, and a trunk of its own runs along the band's
+south rows from the pin to the banks' clock pins (see Clock trees, hold repair and the top's grid). The bank's view
+step records the mean insertion delay of the bank's registers, 210.7 ps at SS in run ``signoff-9``, and the top's
+clock script reads it, so a change to the bank's tree reaches the top's balance without a figure set by hand. Delay
+buffers bring the top's registers to the latest bank's and each nearer bank to the top's registers. The bound is
+30 ps at SS between the mean arrivals, the skew target of the trees. ``axi_clk`` gets its own small tree to the
+AXI4-Lite registers, delayed to the same mean arrival as ``clk``'s registers within 10 ps, and paths between the two
+clocks are timed as synchronous. Commands from the AXI domain into the ``clk`` domain are levels or toggles, because an ``axi_clk`` cycle
 lasts two ``clk`` cycles, and the counters count in the ``clk`` domain.
 
 The chip's clock generator may leave an offset between the two pins, and from release 1.5 the offset is a designed
@@ -290,8 +290,8 @@ the specification's uncertainty. ``make check-clock-offset`` shows the figure on
 functional mode at SS and FF with the pins aligned gives the worst slacks of the paths between the clocks, which give
 the largest offset each way, rounded down to a whole ps, and the check fails if either is under ``CLOCK_OFFSET_MIN``
 (30 ps). It also times the design flat with ``axi_clk`` moved by each derived offset and by exactly 30 ps each way, and
-every one of these runs must pass. In run ``signoff-8`` the pins may stand 54 ps apart with
-``axi_clk`` later and 52 ps with it earlier.
+every one of these runs must pass. In run ``signoff-9`` the pins may stand 59 ps apart with
+``axi_clk`` later and 51 ps with it earlier (``signoff-8``: 54 and 52 ps).
 
 In scan shift both clock pins are driven at 100 MHz. Every flop is a mux-D scan flop, the clock gates take ``scan_en``
 on their test enable, and the reset synchronizers are bypassed by ``test_mode``. No chain mixes clocks, so no lockup
@@ -404,30 +404,28 @@ Hold repair. The tree stage repairs hold at both corners to an aim past each che
 at the ends that miss that aim (``-hold_missed_only``), as the ECO stage does. From release 1.5 we want at least
 10 ps of hold slack at FF at sign-off, at each level and in flat timing. Release 1.3 repaired to 10 ps in the flow and
 came out under that at three places (bank +7.1 ps on ``scan_in[3]`` in shift mode, top +9.3 ps, flat +9.3 ps, run
-``signoff-6``), because sign-off's parasitics read hold lower than the flow's. The bank therefore aims at 16 ps:
-sign-off read its hold up to 4.5 ps under the flow's aim at FF (flow +16.0 ps, sign-off +11.5 and +13.8 ps in two
-development runs). The top aims at 15 ps, since sign-off read it at the flow's figure (+15.0 and +15.3 ps). The aims
-are ``hold_margin`` in each level's ``flow/BLOCK/setup.tcl``. Flat timing reads a path inside a bank with the top's
-clock tree in front of the bank's, so its hold can differ from the bank's own run. In run ``signoff-8`` hold at FF is
-+13.8 ps in the bank's sign-off, +13.1 ps in the top's, and +14.2 ps flat in the functional
-mode and +14.8 ps in shift mode. No check holds the 10 ps aim, so these are read from the reports.
+``signoff-6``), and release 1.5 raised the aims to 16 and 15 ps to cover the difference, at the cost of 1,261 hold
+buffers in the bank and 2,295 at the top (run ``signoff-8``). Release 1.6 closes the difference at its causes, the
+reference register of the port budgets and the router's own extraction, and aims at 10 ps, with 11 ps in the bank's
+eco stage and 11.5 ps in the top's (the aims are ``hold_margin`` and ``eco_hold_margin`` in each level's
+``flow/BLOCK/setup.tcl``; see Clock trees, hold repair and the top's grid). Flat timing reads a path inside a bank with
+the top's clock tree in front of the bank's, so its hold can differ from the bank's own run. No check holds the 10 ps
+aim, so the figures are read from the reports.
 
-A first try of 22 ps in the bank took 4,332 hold buffers, 3,240 of them on scan inputs alone, over the bank's target of
-2,956. It raised the bank's utilization to 55.05%, past the targets check's 55%, and left the flow's setup slack at
-+27 ps, so we dropped it. With 16 and 15 ps run ``signoff-8`` put 1,261 hold buffers in the bank (526 on scan
-inputs) and 2,295 at the top (1,320 on scan inputs), against 918 and 1,117 in release 1.3 and the targets of fewer than
-2,956 in the bank and at most 4,096 at the top. Each repair has a stated limit of 20% of the level's instances
-(``flow/lib/repair.tcl``), its figures go to the stage's ``*_hold_repair.txt``, and a repair that reaches the limit
-fails the stage. In 1.1 the tree stage stopped at its default limit with a warning that went unnoticed.
+Each repair has a stated limit of 20% of the level's instances (``flow/lib/repair.tcl``), its figures go to the stage's
+``*_hold_repair.txt``, and a repair that reaches the limit fails the stage. In 1.1 the tree stage stopped at its default
+limit with a warning that went unnoticed. Each stage's ``*_hold_buffers.txt`` counts the hold cells by what they
+drive: scan inputs alone, functional ends, or paths between the two clocks.
 
 Setup repair. Repair aims 60 ps past each check (``flow/lib/repair.tcl``) and stops at the first slack that meets its
 aim, so the aim is about what the flow leaves. The flow's parasitics and sign-off's differ by a few ps, and at 1.0 ns
 sign-off read the bank 3 to 16 ps above the flow's final figure (flow +57.1 ps and sign-off +73.1 ps with 1.3's grid in a
 development run, +43.8 and +47.3 ps with the new grid in run ``signoff-8``), so 60 ps covers the flow's parasitics with room to spare.
 Without the margin the top came out of the flow at +48 ps in release 1.1, 27 ps below its earlier figure, whose
-surplus was incidental (development run). At 1.0 GHz the bank's worst sign-off path is an input port,
-``ack_entry[3]`` to ``ack_valid_q``, through six hold buffers that hold repair put on the port path, because the
-minimum input delay of a bank port is 0 (run ``signoff-8``).
+surplus was incidental (development run). In 1.5 the bank's worst sign-off path was an input port, ``ack_entry[3]`` to
+``ack_valid_q``, through six hold buffers that hold repair put on the port path, because the minimum input delay of a
+bank port is 0 (run ``signoff-8``, +47.3 ps). With one delay cell in place of such strings the bank's worst path in
+run ``signoff-9`` is an SRAM read, ``u_tag_ram0`` to ``s4_way_tag[2]``, at +80.9 ps.
 
 Each level's chains are handed off as a scan DEF, which ``make views`` compares flop by flop with the final netlist.
 Every scan flop passes on the complement of what it holds, so a chain inverts when its flops and the inverters on it
@@ -516,36 +514,50 @@ the centred pair from the macros' places.
 
 The payload SRAM's drop came out at 2.00 mV, as derived. The top's M6 straps still land on all 17 pin straps of each
 net of every bank, with 646 VDD and 663 VSS vias from M5 to M6 a bank, as in 1.3. In run ``signoff-8`` the bank's drop
-is 0.285% on VDD and 0.266% on VSS, and the top's 2.427% and 1.834%.
+is 0.285% on VDD and 0.266% on VSS, and the top's 2.427% and 1.834%. Release 1.6 keeps the bank's grid (0.285% and
+0.266% again in run ``signoff-9``) and moves the top's M6 straps onto the banks' mid-height, which brings the top's
+drop to 1.537% and 1.704% (see Clock trees, hold repair and the top's grid).
 
 Sign-off adds these figures to each SRAM's typical Liberty power. At the typical corner on the bench's sustained
-workload at 1.0 GHz it gives these parts (run ``signoff-8``):
+workload at 1.0 GHz it gives these parts (runs ``signoff-8`` and ``signoff-9``):
 
 .. list-table::
    :header-rows: 1
 
    * - Part (mW)
-     - Bank
-     - Top, with the four banks
+     - Bank, 1.5
+     - Bank, 1.6
+     - Top with the four banks, 1.5
+     - Top with the four banks, 1.6
    * - Clock
      - 1.13
+     - 1.10
      - 2.53
+     - 2.11
    * - Sequential
      - 1.70
+     - 1.70
      - 2.47
+     - 2.48
    * - Combinational
      - 1.31
+     - 1.27
      - 1.33
+     - 1.28
    * - Macro
      - 42.19
+     - 42.17
      - 194.94
+     - 194.64
    * - Total
      - 46.32
+     - 46.25
      - 201.27
+     - 200.51
 
-A bank's macro part is the specification's 16.5 mW over 25.69 mW from the Liberty. The top's holds
-its two retry-list macros and each bank at the 46.32 mW of its own run. Leakage (1.24 and
-0.32 mW) lies within these parts. At 900 MHz release 1.3 gave 43.35 mW a bank and 187.92 mW for the tile
+A bank's macro part is the specification's 16.5 mW over 25.67 mW from the Liberty in 1.6. The top's holds
+its two retry-list macros and each bank at the total of its own run. Leakage (1.24 and
+0.33 mW in 1.6) lies within these parts. At 900 MHz release 1.3 gave 43.35 mW a bank and 187.92 mW for the tile
 (run ``signoff-6``). Since both figures are summed for every SRAM, the power and the static drop that follows from it
 are conservative estimates.
 
@@ -561,9 +573,9 @@ cluster is two rows, about 3.3 x 0.54 um:
   and every output open. The kit has no 2:1 mux, so the AO22 with the cluster's inverter on the select makes one.
 - two scan flops (``SDFHx1``, the design's own kind) on the row above, with their data input on the row's tie-low cell.
 
-The bank takes 14 clusters, 140 cells or 0.54% of its 25,949 routed cells (run
-``signoff-8``), on an even lattice over its rows. The top takes 15 clusters, 150 cells or 0.55% of its
-27,251 in the same run, at the
+The bank takes 14 clusters, 140 cells or 0.55% of its 25,241 routed cells (run
+``signoff-9``), on an even lattice over its rows. The top takes 15 clusters, 150 cells or 0.59% of its
+25,592 in the same run, at the
 points where a trial placement puts the most logic, kept one lattice pitch apart. The trial is discarded. The clusters
 are placed and fixed after the scan swap and ahead of global placement, so that the placer works around them, and
 their cells are named ``spare_<cluster>_<cell>`` (``spare_3_nand2``, ``spare_3_flop0``) for a later ECO to find.
@@ -818,7 +830,284 @@ Flow settings. The grade changes these, and nothing else of the flow:
      - ``flow/filter_bank/floorplan.tcl``
 
 Repair takes SLVT cells where setup needs them, as before. In run ``signoff-8`` they came to 12.3% of the bank's
-cells and 4.0% of the top's (1.3: 0.7% and 4.6%, limit 35%), and the bank's utilization to 53.8%.
+cells and 4.0% of the top's (1.3: 0.7% and 4.6%, limit 35%), and the bank's utilization to 53.8%. In run
+``signoff-9`` (release 1.6) they are 13.2% and 7.2%, and the bank's utilization is 53.5%.
+
+Clock trees, hold repair and the top's grid
+-------------------------------------------
+
+Release 1.6 keeps 1.5's RTL, constraints, outlines, macro places and pins, and changes how the layout is clocked,
+how hold is repaired and where the top's M6 straps stand. Figures are at SS from run ``signoff-9`` unless the text
+names another run.
+
+Why 1.5's tree was late. In 1.5 the mean ``clk`` arrival in flat timing was 506.1 ps at the top's registers and
+517.7 ps at the banks', against 438.8 and 449.2 ps in 1.3 on the same floorplan. The tree builder balanced each
+bank's clock pin against the latest sink of the bank's slow view (``max_clock_tree_path``, 265 ps, an SRAM clock
+pin), not against the bank's registers (227.2 ps), so the top's registers waited for that SRAM pin and buffers ahead
+of each bank pin then delayed the banks by the 38 ps difference. That was so in 1.3 too. What 1.5 added came from the
+tree builder's timing-driven mode at the shorter period. We traced the path from the ``clk`` pin to ``u_bank3/clk``
+and to the top's registers on both routed tops (``scripts/clock_tree_paths.tcl``, extracted, mean of early and
+late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the top's tree at SS
+     - 1.3
+     - 1.5
+   * - Trunk, pin to the output of level 3
+     - 124.1 ps
+     - 152.9 ps
+   * - Level 3 to ``u_bank3/clk``
+     - 70.7 ps
+     - 88.2 ps
+   * - Level 3 to the top's registers, mean
+     - 284.7 ps
+     - 314.4 ps
+   * - Levels to a register, mean
+     - 11.68
+     - 13.66
+   * - Stacked buffers on the way (one clock load under 5 um away), mean
+     - 0.32
+     - 1.76
+
+The trunk carries the same wire in both (467 and 445 um, nearly all M6), but 1.5 drove it with a BUFx4 at the pin, a
+BUFx8 and a BUFx12, where 1.3 had BUFx12f, BUFx12f and BUFx16f, and its slews rose from 33 to 44 ps to 52 to 62 ps.
+The branches to the top's registers gained two levels, most of them stacked buffers of about 19 ps each, to meet the
+later bank pins. Rebuilt with ``-no_timing``, 1.5's tree came back to 1.3's shape and the mean arrival from 471.8 to
+416.7 ps (placement estimates), and with 1.3's period it gave 462 ps, so the tighter period was the trigger. The bank's
+own insertion grew from 215.2 to 227.2 ps by an extra level at its root (a BUFx12f 41 um inside the pin, then an
+INVx2), of which the levels below gave back 19 ps.
+
+The top's tree. The banks' pins no longer hang on the tree. The builder makes the tree of the top's registers alone,
+and a trunk of its own carries ``clk`` from the pin to the banks (``flow/home_agent/clock.tcl``,
+``build_block_trunk`` in ``flow/lib/clock.tcl``). The banks' pins lie 100 um apart on their north edges (x = 48, 148,
+248 and 348 um; ``u_bank3``'s 32.4 um higher), and the pin is on the west edge at y = 238 um. In placement's estimates
+a stop above every pin reached ``u_bank3``'s registers 31 ps later than a stop above every second one, since each
+BUFx12f costs 20 to 40 ps at SS, so the trunk stops only above every second pin, counted back from the farthest (the
+pins are taken from west to east): a root buffer at the pin, a stop above ``u_bank1`` and one above ``u_bank3``, with
+``u_bank0`` and ``u_bank2`` on the wires that pass them. The router did not keep a double-width rule on these nets (every segment
+came out tapered), so the trunk uses the default width.
+
+Balance. A bank's registers sit its insertion delay behind its pin: 210.7 ps at SS, which the routed bank's slow view
+records. The latest bank is ``u_bank3``, whose registers lie at the arrival of its pin plus that delay. The top's
+register tree hangs on the latest trunk stop that its registers can wait for, so that they share the trunk with the
+banks that far, and delay buffers beside its root then bring its mean to the latest bank's. Each nearer bank then gets
+delay buffers ahead of its pin until its registers meet the top's, within the 30 ps of the trees' skew target.
+``axi_clk`` gets a chain at its pin to meet ``clk``'s registers within 10 ps. A BUFx4 of these chains takes 26 ps at
+SS in sign-off's timing, so a chain's last buffer then takes whichever size from BUFx2 to BUFx6f leaves the least gap.
+BUFx4 is the slowest of those sizes at these loads, so the resizing can only shorten a chain, and a chain that stops
+one buffer short keeps up to about half a BUFx4's delay. The balance uses placement's estimates, and the eco stage
+sizes the last buffer of the ``axi_clk`` chain again on sign-off's extraction, where 1.6's layout read the two clocks
+5.4 ps apart, and 2.0 ps after it.
+
+The floor. No layout of this floorplan clocks the banks' registers earlier than the trunk's delay to ``u_bank3``'s
+pin plus the bank's insertion, and the top's registers then wait for them. The top's register tree alone takes about
+240 ps, so it does not set the figure. At SS in sign-off's timing of the top (mean of early and late,
+``scripts/clock_tree_paths.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment to ``u_bank3``'s registers
+     - Cell (ps)
+     - Wire (ps)
+     - Arrival (ps)
+   * - The pin's driver and 2 um to the root
+     - 3.8
+     -
+     - 3.8
+   * - Root at the pin, 173 um of wire to the stop above ``u_bank1``
+     - 20.9
+     - 30.8
+     - 55.5
+   * - Stop above ``u_bank1``, 325 um of wire to the stop above ``u_bank3``
+     - 40.8
+     - 54.2
+     - 150.4
+   * - Stop above ``u_bank3``, 4 um to the pin
+     - 37.7
+     - 1.0
+     - 189.1
+   * - The bank's own insertion, 210.7 ps in its slow view
+     -
+     -
+     - 399.8
+
+The second hop's net carries 232 um to ``u_bank3``'s stop, the drops to the pins of ``u_bank1`` and ``u_bank2`` and the
+60 um branch back to the top's register tree, and its slew reaches 178 ps at the last stop, which makes that buffer slow
+too. Those side loads on the long hop, and M6 at its default width, are what stand between the result and the floor
+of a trunk that serves ``u_bank3`` alone. We did not build that trunk, so we give no figure for it.
+
+Bank tree. The bank's leaves aim at a slew of 45 ps at the registers rather than the 36.5 ps that the libraries'
+pace sets (``flow/filter_bank/clock.tcl``). That takes a level out of the tree and the bank's insertion from 227.2 ps
+(1.5) to 210.7 ps, and its worst slew at a register stays under the 60 ps that sign-off allows at TT.
+
+Hold repair. 1.5 aimed at 16 and 15 ps because sign-off had read the bank's hold up to 4.5 ps below the flow's aim at
+FF in development runs. Timed end by end against sign-off's FF run on 1.5's routed levels, two causes explain the
+difference:
+
+- The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are
+  read. Each stage read them before it had parasitics, so the flow timed every input port from a register 2.1 ps late
+  of the mean at FF, where sign-off picks one at the mean. It put the bank's input ports 2.1 ps on the hopeful side
+  on average (2.7 at most) and its scan input 4.0 ps.
+  Each stage now reads the constraints again once its parasitics stand (``constrain_on_parasitics`` in
+  ``flow/lib/stage.tcl``).
+- The router's own extraction read up to 16% less capacitance than sign-off's on the top's long clock wires, which
+  put the banks' clock pins 10 ps early, and 0.5 ps on the average scan link (2.1 ps at most in the bank, 3.4 ps at
+  its other registers and 4.4 ps at its SRAMs). The eco stage now reads the
+  routed layout's parasitics from OpenROAD's extraction of its DEF with the platform's via resistances, which is
+  sign-off's own, byte for byte.
+
+Derates, the libraries, the corner count of a session and the modes moved no end by more than 0.1 ps. With both
+causes closed the aims fall to 10 ps at the tree and route stages, and to 11 ps in the bank and 11.5 ps at the top in
+the eco stage, which repairs only the ends that miss. Hold repair may now use the kit's delay cells HB2xp67 to
+HB4xp67, which the rule against the kit's slow xp sizes had barred. One of them mends an end that took two to four
+buffers. Buffers whose worst hold path runs between ``clk`` and ``axi_clk`` are counted apart, since the designed
+clock offset needs them (see Clocking). Hold slack before repair, at FF, from each level's tree stage
+(``scripts/hold_bins.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Bank links, 1.5
+     - Bank links, 1.6
+     - Bank other ends, 1.5
+     - Bank other ends, 1.6
+     - Top links, 1.5
+     - Top links, 1.6
+     - Top other ends, 1.5
+     - Top other ends, 1.6
+   * - under -50
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+   * - -50 to -40
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 67
+     - 1
+   * - -40 to -30
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 43
+     - 108
+   * - -30 to -20
+     - 1
+     - 0
+     - 17
+     - 13
+     - 0
+     - 0
+     - 38
+     - 14
+   * - -20 to -10
+     - 2
+     - 2
+     - 40
+     - 64
+     - 1
+     - 0
+     - 12
+     - 47
+   * - -10 to 0
+     - 2
+     - 1
+     - 61
+     - 85
+     - 2
+     - 3
+     - 27
+     - 28
+   * - 0 to 5
+     - 7
+     - 8
+     - 45
+     - 66
+     - 31
+     - 20
+     - 11
+     - 14
+   * - 5 to 10
+     - 33
+     - 24
+     - 66
+     - 55
+     - 199
+     - 192
+     - 19
+     - 8
+   * - 10 to 15
+     - 138
+     - 120
+     - 77
+     - 35
+     - 957
+     - 1,004
+     - 27
+     - 29
+   * - 15 to 20
+     - 2,158
+     - 2,168
+     - 202
+     - 175
+     - 5,583
+     - 5,587
+     - 133
+     - 94
+   * - over 20
+     - 2,956
+     - 2,974
+     - 10,970
+     - 10,985
+     - 1,731
+     - 1,698
+     - 17,981
+     - 18,015
+   * - Ends
+     - 5,297
+     - 5,297
+     - 11,478
+     - 11,478
+     - 8,505
+     - 8,505
+     - 18,358
+     - 18,358
+
+The 1.5 columns come from a replay of 1.5's tree stage up to its hold repair, whose worst ends matched the release's
+own report. The scan links are as before, since the chains follow the same leaves; what changed is what repair spends
+on them. In run ``signoff-9`` repair put 429 hold cells in the bank and 789 at the top, 15 of them on paths between the
+clocks (release 1.5: 1,261 and 2,295, 48 between the clocks), and sign-off reads hold at FF of +11.1 ps in the bank,
++11.5 ps at the top, and +11.1 ps in flat timing (+11.7 ps in shift mode). The top's eco stage aims 1.5 ps past 10,
+since flat timing of a development build read a bank's scan output into the top's chain segment 1 ps below the top's
+own timing on the bank's views.
+
+The top's grid. Sign-off feeds each bank's current into the middle and the two ends of every M5 supply pin, so the
+drop at a bank also grows with the length of pin between those points and the nearest M6 strap of its rail. In 1.5
+the VDD straps stood 0.84 um from the pins' middle and the VSS straps 0.46 um, and 6.45 of the 17.0 mV at
+``u_bank1`` lay in that stretch of M5. Each VSS and VDD pair of M6 straps is now centred on the banks' mid-height
+(straps 0.288 um wide, 0.096 um apart, a pair every 5.4 um, offset (206.28 / 2 - 0.192) mod 5.4 = 0.348 um from the
+core's south edge, derived from the bank's height in ``flow/home_agent/floorplan.tcl``), every rail 0.19 um from the
+pins' middle. ``u_bank3``'s raise of 32.4 um is six M6 pitches, so it keeps the phase, and the floorplan stops if that
+ever changes. No strap is added, M7 to M9 and the chip's landing points are as before, and no track is lost. Widening
+or adding M8 and M9 straps also met the aim in trials on 1.5's layout (1.31% to 1.67%), but would take tracks that the
+integration notes leave to the chip. Sign-off's model ties a bank's current to three points of each pin, so the gain
+is mostly in that model; in silicon the current enters along the whole pin, where 1.5's grid already dropped under
+0.5%.
 
 Known weaknesses
 ----------------

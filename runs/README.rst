@@ -239,6 +239,26 @@ crosses an SRAM an estimate too.
      - 0 (router), 0 (drc)
      - 27,251
      - 79.4%
+   * - ``signoff-9``
+     - filter_bank
+     - RTL to GDS at 1.0 GHz, leaves at a 45 ps slew, hold on sign-off's extraction; whole and release sign-off
+     - +80.9
+     - 0
+     - +11.1
+     - 1 edge, with free tracks
+     - 0 (router), 0 (drc)
+     - 25,241
+     - 53.5%
+   * - ``signoff-9``
+     - home_agent
+     - RTL to GDS at 1.0 GHz with the clock trunk and the centred M6 straps; whole and release sign-off
+     - +101.0
+     - 0
+     - +11.5
+     - 3 edges, with free tracks
+     - 0 (router), 0 (drc)
+     - 25,592
+     - 79.2%
 
 In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
 with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.
@@ -284,3 +304,11 @@ both levels from RTL carrying release 1.4's function, with the snoop egress's co
 hold aims and clock offset, and the bank's new grid. Both levels give SIGNOFF PASS in whole and release runs, and every
 own check passes (`signoff-8.rst <signoff-8.rst>`_). Its figures are in ``signoff.csv``, beside the rows of 1.4's
 ``home_agent_eco``, which stay as ``signoff-7`` wrote them.
+
+``signoff-9`` is release 1.6: one clean ``make -j2 signoff`` on commit ``d3d382b``, which built both levels again from
+release 1.5's RTL with the top's ``clk`` tree for its registers alone and a trunk of its own to the banks, hold
+repaired on sign-off's extraction with delay cells and 10 ps aims, the bank's leaves at a 45 ps slew, and the top's M6
+straps centred on the banks. The mean ``clk`` arrival at SS fell from 506.1 and 517.7 ps to 418.8 and 430.3 ps, the
+hold cells from 1,261 and 2,295 to 429 and 789, and the top's drop from 2.427% to 1.537% of VDD. Both levels give
+SIGNOFF PASS in whole and release runs, and every own check passes (`signoff-9.rst <signoff-9.rst>`_). Its figures are
+in ``signoff.csv``, beside the rows of 1.4's ``home_agent_eco``, which stay as ``signoff-7`` wrote them.
