@@ -37,9 +37,10 @@ and change documents and `runs/`; none of them changes a layout. The pending lis
 [tb/pending](tb/pending) has no row. The figures below come from run `signoff-9` at commit `d3d382b`, and the run
 records are in [runs/](runs/README.rst).
 
-Release 1.5 (commit `a070180`, run `signoff-8`) stays buildable from its commit. Its later commit `8f3212a` changed
-the Makefile, which then passed the grade's 1.000 ns to `make bench` and the gate-level core reset and register checks,
-and the documents; release 1.6 builds with it. Release 1.4 remains the metal-only stepping of release 1.3 at 900 MHz,
+Release 1.5 (commit `a070180`, run `signoff-8`) stays buildable from its commit. Of its later commits, `8f3212a`
+changed the Makefile, which since then passes the grade's 1.000 ns to `make bench` and the gate-level core reset and
+register checks, besides the README and the plan; the others changed documents and `runs/` alone. Release 1.6 builds with that
+Makefile. Release 1.4 remains the metal-only stepping of release 1.3 at 900 MHz,
 built from its own commit `85ecb3f` (run `signoff-7`), as release 1.2, the metal-only stepping of release 1.1, is
 built from `7ca55bf`.
 
