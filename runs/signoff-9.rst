@@ -80,7 +80,7 @@ Own checks of ``make signoff``:
 
 CI (``.ci/run``) on a clean clone of ``e68da36``, which adds the clock reports to the release's commit, with an empty
 ``HOME`` and 8 threads gave "12 passed, 0 failed" in 731 s while this build ran beside it (release 1.5: 1,148 to
-1,232 s).
+1,232 s). On the run record's commit ``210f09c`` it gave the same in 707 s.
 
 Layout
 ------

@@ -80,7 +80,7 @@ Release 1.6's own aims, against run `signoff-8` (release 1.5):
 | Hold buffers at most 918 (bank) and 1,117 (top, besides those between the clocks) | 1,261 and 2,247 (+48) | 429 and 774 (+15) |
 | The top's static drop at most 2.25% on each rail | 2.427% / 1.834% | 1.537% / 1.704% |
 | Setup at SS no more than 10 ps under 1.5's (bank, top, flat) | +47.3, +104.0, +83.8 ps | +80.9, +101.0, +80.9 ps |
-| CI under 20 minutes | 1,148 to 1,232 s | 731 s |
+| CI under 20 minutes | 1,148 to 1,232 s | 707 and 731 s |
 
 The SRAM views are typical only, so every slack that crosses an SRAM, and the power and drop, are estimates, with a
 10% derate on the SRAMs' delays.
@@ -118,8 +118,8 @@ It runs `make check`: the bench, coverage and mutants on the RTL through sign-of
 placement of the bank with the floorplan and 256x128 checks, the equivalence proof of the placed bank against its RTL,
 the early sign-off of both placed levels, and the tests that the project's own checks fail on bad inputs. The steps
 go in two lanes side by side with half of the threads each, and their logs are printed in order at the end (also in
-`build/check/`). On a clean clone of commit `e68da36` with 8 threads and an empty `HOME` it gave "12 passed, 0 failed"
-in 731 s, with a release build running beside it.
+`build/check/`). On a clean clone with 8 threads and an empty `HOME` it gave "12 passed, 0 failed" in 731 s on commit
+`e68da36`, with a release build running beside it, and in 707 s on commit `210f09c`.
 Other targets:
 
 | Target | What it does |
