@@ -306,7 +306,7 @@ REGISTERS_TIMEOUT_S := 900
 REGISTERS_PACKAGES = $(patsubst rtl/%,$(CHECK_RTL)/%,$(BENCH_PACKAGES))
 REGISTERS_SOURCES = $(patsubst tb/%,$(CHECK_BENCH)/%,$(BENCH_SOURCES))
 REGISTERS_TEST_BITS ?= 1 2
-REGISTERS_TEST_MESSAGE ?= ID reads 53484105, expected 53484103
+REGISTERS_TEST_MESSAGE ?= ID reads 53484102, expected 53484104
 
 # $(call gatesim_registers,FOLDER,BANK_NETLIST,TOP_NETLIST)
 define gatesim_registers
@@ -330,7 +330,7 @@ check-gatesim-registers: $(CHECK_MODELS)
 	@$(call gatesim_registers,$(REGISTERS_BUILD),$(FLOW_BUILD)/filter_bank/final.v,$(CHECK_TOP_LAYOUT)/final.v)
 
 # The check must fail on a copy of the top's final netlist whose read data flops of two bits trade their data
-# inputs, so that the ID reads another value. Bits 1 and 2 turn 0x53484103 into 0x53484105; bits 0 and 1 would
+# inputs, so that the ID reads another value. Bits 1 and 2 turn 0x53484104 into 0x53484102; bits 0 and 1 would
 # leave it as it is.
 test-check-gatesim-registers: $(CHECK_MODELS)
 	@$(call require,test-check-gatesim-registers,$(CHECK_TOP_LAYOUT)/final.v)

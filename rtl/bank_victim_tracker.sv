@@ -16,6 +16,11 @@ module bank_victim_tracker
   output logic                  set_match,
   output logic [ENTRY_BITS-1:0] set_entry,
   output logic [WAYS-1:0]       held_ways,
+  output logic                  queue_match,          // the set's queue, when the probe is not its own replay
+  output logic [ENTRY_BITS-1:0] queue_entry,
+  output logic                  other_valid,          // lowest-numbered other entry of the set
+  output logic [ENTRY_BITS-1:0] other_entry,
+  output logic                  own_same_set,         // a replay's own entry is in the probed set
 
   // FREE ENTRY IN CYCLE 4
   input  logic                  reserve_valid,        // taken by the operation in cycle 5
@@ -51,6 +56,11 @@ module bank_victim_tracker
   input  logic [TAG_BITS-1:0]   finish_tag,
   input  logic                  grant_valid,          // a replay granted on the line in create_set and finish_tag
   input  logic [ENTRY_BITS-1:0] grant_entry,
+  input  logic                  stay_in_set,          // a create or grant of a replay stays in its entry's set
+  input  logic                  queue_valid,          // a replayed waiter moved here, so the entry queues its set
+  input  logic [ENTRY_BITS-1:0] queue_target,
+  input  logic                  queue_leave,          // the replay's own entry stops queueing its set
+  input  logic [ENTRY_BITS-1:0] queue_source,
 
   // ACKNOWLEDGES AND GRANTACKS
   input  logic                  ack_valid,
@@ -92,7 +102,8 @@ module bank_victim_tracker
   logic [DEPTH-1:0]      valid;
   logic [DEPTH-1:0]      in_round;              // snoops or install still to do
   logic [DEPTH-1:0]      installing;
-  logic [DEPTH-1:0]      evict;                 // misses in the set join while the entry lives
+  logic [DEPTH-1:0]      evict;                 // misses in the set join until the install queues its words
+  logic [DEPTH-1:0]      queue;                 // lookups of the set that do not complete join here
   logic [DEPTH-1:0]      granting;              // a Grant is out and its GrantAck is not yet in
   logic [DEPTH-1:0]      following;             // the GrantAck is in and the follow token not yet sent
   logic [5:0]            count [DEPTH];         // snoops sent and not acknowledged
@@ -110,6 +121,8 @@ module bank_victim_tracker
   logic [DEPTH-1:0] take_hit;
   logic [DEPTH-1:0] send_hit;
   logic [DEPTH-1:0] start_hit;
+  logic [DEPTH-1:0] queue_hit;
+  logic [DEPTH-1:0] leave_hit;
   logic [DEPTH-1:0] excluded;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_decode
@@ -123,6 +136,8 @@ module bank_victim_tracker
     assign take_hit[i] = follow_take && (follow_entry == ENTRY_BITS'(i));
     assign send_hit[i] = send_valid && (send_entry == ENTRY_BITS'(i));
     assign start_hit[i] = install_start && (install_entry == ENTRY_BITS'(i));
+    assign queue_hit[i] = queue_valid && (queue_target == ENTRY_BITS'(i));
+    assign leave_hit[i] = queue_leave && (queue_source == ENTRY_BITS'(i));
     assign excluded[i] = probe_exclude && (probe_source == ENTRY_BITS'(i));
   end
 
@@ -130,23 +145,33 @@ module bank_victim_tracker
   logic [DEPTH-1:0] line_vector;
   logic [DEPTH-1:0] set_vector;
   logic [DEPTH-1:0] same_set;
+  logic [DEPTH-1:0] queue_vector;
+  logic [DEPTH-1:0] other_vector;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_match
     assign same_set[i] = valid[i] && (entry_set[i] == probe_set);
     assign line_vector[i] = same_set[i] && !excluded[i] && (entry_tag[i] == probe_tag);
     assign set_vector[i] = same_set[i] && !excluded[i] && evict[i];
+    assign queue_vector[i] = same_set[i] && !excluded[i] && queue[i];
+    assign other_vector[i] = same_set[i] && !excluded[i];
   end
 
-  // At most one entry holds a line, so its number is an OR of the matches
+  // A line has at most one entry, and a set at most one eviction in flight and one queue, so their numbers
+  // are ORs of the matches
   always_comb begin
     line_entry = '0;
     set_entry = '0;
+    queue_entry = '0;
+    other_entry = '0;
     held_ways = '0;
-    for (int i = 0; i < DEPTH; i++)
+    for (int i = 0; i < DEPTH; i++) begin
       line_entry = line_entry | ({ENTRY_BITS{line_vector[i]}} & ENTRY_BITS'(i));
+      set_entry = set_entry | ({ENTRY_BITS{set_vector[i]}} & ENTRY_BITS'(i));
+      queue_entry = queue_entry | ({ENTRY_BITS{queue_vector[i]}} & ENTRY_BITS'(i));
+    end
     for (int i = DEPTH - 1; i >= 0; i--)
-      if (set_vector[i])
-        set_entry = ENTRY_BITS'(i);
+      if (other_vector[i])
+        other_entry = ENTRY_BITS'(i);
     // An entry between rounds still holds its way, so that no second entry takes its line
     for (int i = 0; i < DEPTH; i++)
       if (same_set[i] && !excluded[i])
@@ -155,6 +180,9 @@ module bank_victim_tracker
 
   assign line_match = |line_vector;
   assign set_match = |set_vector;
+  assign queue_match = |queue_vector;
+  assign other_valid = |other_vector;
+  assign own_same_set = |(same_set & excluded);
 
   // FREE ENTRY
   always_comb begin
@@ -204,6 +232,8 @@ module bank_victim_tracker
   logic [DEPTH-1:0]      ready;
   logic [DEPTH-1:0]      last_ack;
   logic [ENTRY_BITS-1:0] ready_entry;
+  logic [DEPTH-1:0]      install_after;        // entries after the last one started
+  logic [DEPTH-1:0]      ready_after;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_ready
     assign ready[i] = valid[i] && in_round[i] && !installing[i] && (count[i] == 6'd0) && (entry_mask[i] == '0);
@@ -211,11 +241,24 @@ module bank_victim_tracker
                          && (entry_mask[i] == '0);
   end
 
+  // The first ready entry after the last one started goes first, so that no entry waits on the others' traffic
+  assign ready_after = ready & install_after;
+
   always_comb begin
     ready_entry = '0;
     for (int i = DEPTH - 1; i >= 0; i--)
       if (ready[i])
         ready_entry = ENTRY_BITS'(i);
+    for (int i = DEPTH - 1; i >= 0; i--)
+      if (ready_after[i])
+        ready_entry = ENTRY_BITS'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      install_after <= '1;
+    else if (install_start)
+      install_after <= ~((DEPTH'(2) << install_entry) - DEPTH'(1));
   end
 
   // The last acknowledge addresses the payload in its own cycle when nothing older is ready
@@ -227,15 +270,28 @@ module bank_victim_tracker
   // The pick is registered, and the entry just taken is passed over, so that the next one is
   // ready in the following cycle.
   logic [DEPTH-1:0]      follow_vector;
+  logic [DEPTH-1:0]      follow_after;          // entries after the last one taken
+  logic [DEPTH-1:0]      follow_vector_after;
   logic [ENTRY_BITS-1:0] follow_next;
 
   assign follow_vector = following & ~take_hit;
+  assign follow_vector_after = follow_vector & follow_after;
 
   always_comb begin
     follow_next = '0;
     for (int i = DEPTH - 1; i >= 0; i--)
       if (follow_vector[i])
         follow_next = ENTRY_BITS'(i);
+    for (int i = DEPTH - 1; i >= 0; i--)
+      if (follow_vector_after[i])
+        follow_next = ENTRY_BITS'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      follow_after <= '1;
+    else if (follow_take)
+      follow_after <= ~((DEPTH'(2) << follow_entry) - DEPTH'(1));
   end
 
   always_ff @(posedge clk) begin
@@ -347,11 +403,25 @@ module bank_victim_tracker
       end else if (finish_hit[i]) begin
         in_round[i] <= 1'b0;
         installing[i] <= 1'b0;
+        evict[i] <= 1'b0;
       end else if (grant_hit[i]) begin
         evict[i] <= 1'b0;
       end else if (start_hit[i]) begin
         installing[i] <= 1'b1;
       end
+    end
+
+    // Set queue
+    // A round or Grant for a line of another set ends it, as does a new entry or the close.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        queue[i] <= 1'b0;
+      else if (close_hit[i] || leave_hit[i])
+        queue[i] <= 1'b0;
+      else if (queue_hit[i])
+        queue[i] <= 1'b1;
+      else if (create_hit[i] || grant_hit[i])
+        queue[i] <= queue[i] && !create_new && stay_in_set;
     end
 
     // GrantAck wait
@@ -396,6 +466,9 @@ module bank_victim_tracker
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) close_valid |-> valid[close_entry]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) close_valid |-> !granting[close_entry]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(line_vector));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(set_vector));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(queue_vector));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_valid |-> valid[queue_target]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(installing));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ack_valid && !ack_grant) |-> (count[ack_entry] != 6'd0));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ack_valid && ack_grant) |-> (valid[ack_entry] && granting[ack_entry]));

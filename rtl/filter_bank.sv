@@ -265,6 +265,11 @@ module filter_bank
   logic [ENTRY_BITS-1:0] s4_line_entry;
   logic                  s4_set_match;
   logic [ENTRY_BITS-1:0] s4_set_entry;
+  logic                  s4_queue_match;
+  logic [ENTRY_BITS-1:0] s4_queue_entry;
+  logic                  s4_other_valid;
+  logic [ENTRY_BITS-1:0] s4_other_entry;
+  logic                  s4_own_same_set;
 
   // Cycle 5: sharer read and decision
   logic                  s5_valid;
@@ -289,6 +294,11 @@ module filter_bank
   logic [ENTRY_BITS-1:0] s5_line_entry;
   logic                  s5_set_match;
   logic [ENTRY_BITS-1:0] s5_set_entry;
+  logic                  s5_queue_match;
+  logic [ENTRY_BITS-1:0] s5_queue_entry;
+  logic                  s5_other_valid;
+  logic [ENTRY_BITS-1:0] s5_other_entry;
+  logic                  s5_own_same_set;
   logic                  s5_may_create;
   logic                  s5_free_valid;
   logic [ENTRY_BITS-1:0] s5_free_entry;
@@ -299,6 +309,12 @@ module filter_bank
   logic                  set_match;
   logic [ENTRY_BITS-1:0] set_entry;
   logic [WAYS-1:0]       held_ways;
+  logic                  queue_match;
+  logic [ENTRY_BITS-1:0] queue_entry;
+  logic                  other_valid;
+  logic [ENTRY_BITS-1:0] other_entry;
+  logic                  own_same_set;
+  logic                  queue_take;
   logic                  free_valid;
   logic [ENTRY_BITS-1:0] free_entry;
   logic [ENTRY_BITS-1:0] oldest_entry;
@@ -353,6 +369,11 @@ module filter_bank
     .set_match         (set_match),
     .set_entry         (set_entry),
     .held_ways         (held_ways),
+    .queue_match       (queue_match),
+    .queue_entry       (queue_entry),
+    .other_valid       (other_valid),
+    .other_entry       (other_entry),
+    .own_same_set      (own_same_set),
     .reserve_valid     (s5_valid && s5_free_valid),
     .reserve_entry     (s5_free_entry),
     .free_valid        (free_valid),
@@ -382,6 +403,11 @@ module filter_bank
     .finish_tag        (s5_tag),
     .grant_valid       (grant_valid),
     .grant_entry       (s5_entry),
+    .stay_in_set       (s5_own_same_set),
+    .queue_valid       (queue_take),
+    .queue_target      (join_entry),
+    .queue_leave       (queue_take && s5_own_same_set),
+    .queue_source      (s5_entry),
     .ack_valid         (ack_valid_q),
     .ack_grant         (ack_grant_q),
     .ack_entry         (ack_entry_q),
@@ -701,6 +727,11 @@ module filter_bank
     s4_line_entry <= line_entry;
     s4_set_match <= set_match && !s3_install;
     s4_set_entry <= set_entry;
+    s4_queue_match <= queue_match && !s3_install;
+    s4_queue_entry <= queue_entry;
+    s4_other_valid <= other_valid && !s3_install;
+    s4_other_entry <= other_entry;
+    s4_own_same_set <= own_same_set;
   end
 
   // CYCLE 4: SHARER ADDRESS, PAYLOAD AND NEW TAG WORD
@@ -791,6 +822,11 @@ module filter_bank
     s5_line_entry <= s4_line_entry;
     s5_set_match <= s4_set_match;
     s5_set_entry <= s4_set_entry;
+    s5_queue_match <= s4_queue_match;
+    s5_queue_entry <= s4_queue_entry;
+    s5_other_valid <= s4_other_valid;
+    s5_other_entry <= s4_other_entry;
+    s5_own_same_set <= s4_own_same_set;
     s5_may_create <= may_create;
     s5_free_valid <= free_valid;
     s5_free_entry <= free_entry;
@@ -805,6 +841,9 @@ module filter_bank
   logic                  lookup_here;
   logic                  line_join;
   logic                  set_join;
+  logic                  table_complete;
+  logic                  queue_join;
+  logic                  full_join;
   logic                  match_join;
   logic [ENTRY_BITS-1:0] match_entry;
   logic                  needs_snoop;
@@ -827,9 +866,18 @@ module filter_bank
   assign lookup_here = s5_valid && !s5_install;
   assign line_join = s5_line_match && entry_valid[s5_line_entry];
   assign set_join = !s5_hit && s5_set_match && entry_valid[s5_set_entry];
-  assign match_join = line_join || set_join;
-  assign match_entry = line_join ? s5_line_entry : s5_set_entry;
   assign needs_snoop = s5_hit && (s5_unique || s5_state == STATE_UNIQUE);
+  assign table_complete = !line_join && !set_join && (s5_hit ? !needs_snoop : s5_invalid_any);
+
+  // While a set has a queue, a new request of the set joins it unless it completes or another entry holds its
+  // line. A replayed miss on a set whose ways all have entries joins another entry of its set.
+  assign queue_join = !s5_replay && s5_queue_match && entry_valid[s5_queue_entry] && !line_join
+                      && !table_complete;
+  assign full_join = s5_replay && !line_join && !set_join && !s5_hit && !s5_invalid_any && !s5_victim_valid
+                     && s5_other_valid && entry_valid[s5_other_entry];
+  assign match_join = line_join || queue_join || set_join || full_join;
+  assign match_entry = line_join ? s5_line_entry : queue_join ? s5_queue_entry : set_join ? s5_set_entry
+                       : s5_other_entry;
   assign complete = !match_join && (s5_hit ? !needs_snoop : s5_invalid_any);
   assign new_round = !match_join && (needs_snoop || (!s5_hit && !s5_invalid_any && s5_victim_valid))
                      && (s5_replay || s5_free_valid);
@@ -861,6 +909,10 @@ module filter_bank
 
   assign join_valid = lookup_here && (match_join || oldest_join);
   assign join_entry = match_join ? match_entry : oldest_entry;
+
+  // A replayed waiter that moves to another entry of its set makes that entry the set's queue, unless another
+  // entry already is. A queue that moves its own waiter hands the set over with it.
+  assign queue_take = join_valid && s5_replay && match_join && !(s5_queue_match && entry_valid[s5_queue_entry]);
 
   assign finish_valid = s5_valid && s5_install;
   assign grant_valid = lookup_here && s5_replay && complete;

@@ -43,7 +43,7 @@ package top_pkg;
   } result_t;
 
   // REGISTER MAP
-  localparam logic [31:0] BLOCK_ID = 32'h5348_4103;
+  localparam logic [31:0] BLOCK_ID = 32'h5348_4104;
   localparam logic [31:0] BLOCK_CONFIG = {8'd0, 12'(RETRY_ENTRIES), 4'(NUM_BANKS), 8'(VICTIM_DEPTH)};
 
   localparam logic [9:0] REG_ID = 10'h000;
