@@ -498,7 +498,7 @@ class ha_directed_tests extends ha_tests;
     check_retry_list_empty();
   endtask
 
-  // A REPLAYED WAITER PASSES OVER THE TWO OLDEST ENTRIES WHILE THEY CLOSE OR INSTALL
+  // A REPLAYED WAITER MOVES WITHIN ITS SET WHILE THE TWO OLDEST ENTRIES CLOSE OR INSTALL
   // Rounds with held acknowledges are opened until the newest lands on an entry that has not yet been third-oldest,
   // and the rounds between it and the two oldest are closed. Each entry of each bank takes the third place once.
   int line_owner[logic [LINE_BITS-1:0]];
@@ -557,6 +557,7 @@ class ha_directed_tests extends ha_tests;
     int offset;
     int last;
     int waited;
+    int lowest;
     bit found;
     name = $sformatf("review2_waiter_move third-oldest entry, bank %0d", bank);
 
@@ -671,28 +672,31 @@ class ha_directed_tests extends ha_tests;
             $sformatf("%s: core %0d was granted by entry %0d while every way of its set was under a round", name,
                       waiter.core, waiter.grant_key % ENTRY_SLOTS));
 
-      // The rounds of the full set end; the waiter stays with the third-oldest
+      // The rounds of the full set end. The waiter moved to the lowest-numbered entry of set 170, which evicts a way
+      // of the set for it while the third-oldest still holds its round.
       while (replay_busy)
         cycles(1);
+      start = env.snoop_flits.size();
       foreach (full_lines[k])
         env.cores.held_lines.delete(full_lines[k]);
       foreach (full_rounds[k])
         wait_done(full_rounds[k], 2000);
-      cycles(100);
-      check(waiter.status == REQUEST_RETRIED,
-            $sformatf("%s: core %0d was granted by entry %0d before the round of entry %0d, third-oldest, offset %0d",
-                      name, waiter.core, waiter.grant_key % ENTRY_SLOTS, third, offset));
-
-      // The third-oldest ends and evicts a way of set 170 for the waiter
-      while (replay_busy)
+      lowest = ENTRY_SLOTS;
+      foreach (full_rounds[k])
+        if (full_rounds[k].grant_key % ENTRY_SLOTS < lowest)
+          lowest = full_rounds[k].grant_key % ENTRY_SLOTS;
+      waited = 0;
+      while (waiter.status != REQUEST_GRANTED && waited < 2000) begin
         cycles(1);
-      start = env.snoop_flits.size();
-      env.cores.held_lines.delete(open_lines[2]);
-      wait_freed(open_requests[2]);
+        waited++;
+      end
+      check(waiter.status == REQUEST_GRANTED && waiter.grant_key % ENTRY_SLOTS == lowest,
+            $sformatf("%s: core %0d %s, the lowest-numbered entry of set 170 is %0d, offset %0d", name, waiter.core,
+                      waiter.status == REQUEST_GRANTED
+                          ? $sformatf("was granted by entry %0d", waiter.grant_key % ENTRY_SLOTS)
+                          : $sformatf("got no Grant while entry %0d, third-oldest, held its round", third),
+                      lowest, offset));
       wait_freed(waiter);
-      check(waiter.grant_key % ENTRY_SLOTS == third,
-            $sformatf("%s: core %0d was granted by entry %0d, the third-oldest is entry %0d, offset %0d", name,
-                      waiter.core, waiter.grant_key % ENTRY_SLOTS, third, offset));
       placed[third] = 1;
       victim = '0;
       if (find_snoop(start, bank, 170, '0, flit))
@@ -705,6 +709,12 @@ class ha_directed_tests extends ha_tests;
         end
       check(found, $sformatf("%s: the waiter's eviction snooped no line of set 170", name));
       line_owner[waiter.line] = waiter.core;
+
+      // The third-oldest ends
+      while (replay_busy)
+        cycles(1);
+      env.cores.held_lines.delete(open_lines[2]);
+      wait_freed(open_requests[2]);
       wait_freed(open_requests[0]);
       wait_freed(open_requests[1]);
       foreach (full_rounds[k])

@@ -65,6 +65,10 @@ class ha_reference;
   bit measuring = 0;
   longint worst_grant_latency = 0;
   longint worst_comp_latency = 0;
+  longint entry_worst_grant[int];              // longest last acknowledge to Grant of each tracker entry
+  int entry_rounds[int];
+  longint worst_retry_wait = 0;                // longest Retry to Grant of one request
+  string worst_retry_request;
 
   function new();
     period = 0;
@@ -347,8 +351,8 @@ class ha_reference;
     end
   endfunction
 
-  // Any live entry of the set may count as an eviction in flight: the documents leave open whether an eviction
-  // entry between its rounds does
+  // A miss may join a live entry of its set without a snoop, as an eviction in flight or as the set's queue, and
+  // the bench cannot tell which live entry is either
   function bit eviction_waits_in_set(ha_request request);
     foreach (parked[i]) begin
       if (parked[i].bank == request.bank && parked[i].set == request.set && parked[i].line != request.line)
@@ -359,7 +363,7 @@ class ha_reference;
           && records[i].line != request.line && records[i].invalidate)
         return 1;
 
-    // An eviction stays in flight until the GrantAck of its Grant
+    // The set's queue lasts until its entry closes after the GrantAck of its last Grant
     foreach (awaiting_grant_ack[i])
       if (awaiting_grant_ack[i].bank == request.bank && awaiting_grant_ack[i].set == request.set)
         return 1;
@@ -543,6 +547,10 @@ class ha_reference;
                      request.expected_unique ? "Unique" : "Shared"));
 
     request.grant_cycle = at;
+    if (measuring && at - request.response_cycle > worst_retry_wait) begin
+      worst_retry_wait = at - request.response_cycle;
+      worst_retry_request = request.describe();
+    end
     foreach (parked[i]) begin
       if (parked[i] == request) begin
         parked.delete(i);
@@ -602,6 +610,15 @@ class ha_reference;
 
     if (measuring && last_ack >= 0 && at - last_ack > worst_grant_latency)
       worst_grant_latency = at - last_ack;
+    if (measuring && last_ack >= 0) begin
+      if (!entry_rounds.exists(request.grant_key)) begin
+        entry_rounds[request.grant_key] = 0;
+        entry_worst_grant[request.grant_key] = 0;
+      end
+      entry_rounds[request.grant_key]++;
+      if (at - last_ack > entry_worst_grant[request.grant_key])
+        entry_worst_grant[request.grant_key] = at - last_ack;
+    end
     request.expected_unique = expected_unique;
   endfunction
 

@@ -112,5 +112,6 @@ package ha_tb_pkg;
   `include "ha_axi_master.sv"
   `include "ha_tests.sv"
   `include "ha_directed_tests.sv"
+  `include "ha_fairness_tests.sv"
 
 endpackage

@@ -949,7 +949,7 @@ class ha_tests;
     bit ok;
     logic [11:0] unmapped[$];
 
-    reg_expect(REG_ID, 32'h5348_4103, "ID");
+    reg_expect(REG_ID, 32'h5348_4104, "ID");
     reg_expect(REG_CONFIG, 32'h0010_041C, "CONFIG");
     reg_expect(REG_CTRL, 32'h0000_0001, "CTRL");
     reg_expect(REG_CLEAR, 32'h0, "CLEAR");
@@ -963,7 +963,7 @@ class ha_tests;
     reg_write(REG_CONFIG, 32'h0, 4'hF, 1);
     reg_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, 2);
     reg_write(REG_REQUESTS, 32'h1234_5678, 4'hF, 0);
-    reg_expect(REG_ID, 32'h5348_4103, "ID after a write");
+    reg_expect(REG_ID, 32'h5348_4104, "ID after a write");
     reg_expect(REG_CONFIG, 32'h0010_041C, "CONFIG after a write");
     reg_expect(REG_REQUESTS, 32'h0, "REQUESTS after a write");
 

@@ -66,7 +66,7 @@ module home_agent_tb;
   );
 
   ha_env env;
-  ha_directed_tests tests;
+  ha_fairness_tests tests;
   real period_ns;
 
   // Both clocks change in one process and one time step, so the crossing sees one edge
