@@ -9,7 +9,9 @@ BENCH_RUNS := test=workload test=latency test=burst test=review test=review_flow
               test=core_reset test=axi test=random,seed=1 test=random,seed=2 test=eviction test=model \
               test=review2_upgrade test=review2_own_pair test=review2_install_race test=review2_waiter_move \
               test=review2_core_reset test=review2_clear_reset test=review_flow,seed=319 test=ack_entry \
-              test=install_rotation test=eviction_after_install test=moved_waiter test=moved_waiter_random
+              test=install_rotation test=eviction_after_install test=moved_waiter test=moved_waiter_random \
+              test=moved_waiter_high test=oldest_third test=tag_merge \
+              test=grant_ack_replay test=bank_write_rate
 
 BENCH_PACKAGES := rtl/soapstone_pkg.sv $(filter-out rtl/soapstone_pkg.sv,$(wildcard rtl/*_pkg.sv))
 BENCH_RTL := $(BENCH_PACKAGES) $(filter-out $(BENCH_PACKAGES),$(wildcard rtl/*.sv))

@@ -159,7 +159,25 @@ class ha_fairness_tests extends ha_directed_tests;
     end
   endtask
 
-  task moved_waiter_case(int rounds);
+  // Rounds with held acknowledges on the lowest entries of the bank, let go once the waiter's requests are done
+  task occupy_entries(string name, int bank, int count, ref logic [LINE_BITS-1:0] lines[$], ref ha_request rounds[$]);
+    ha_request setup[$];
+    ha_request request;
+    int entry;
+    for (int k = 0; k < count; k++) begin
+      lines.push_back(make_line(bank, 100 + k, 34000));
+      setup.push_back(env.offer(61, lines[k], READ_SHARED));
+    end
+    wait_all(setup, 4000, name);
+    hold_set(lines, 1);
+    foreach (lines[k]) begin
+      turn_round(name, 63, lines[k], request, entry);
+      rounds.push_back(request);
+    end
+    $display("BENCH %s: rounds with held acknowledges on %0d entries of bank %0d", name, count, bank);
+  endtask
+
+  task moved_waiter_case(int rounds, int bank = 2, int set = 77, int tag = 32000, int occupy = 0);
     string name;
     logic [LINE_BITS-1:0] lines[$];
     logic [LINE_BITS-1:0] incoming[$];
@@ -169,18 +187,14 @@ class ha_fairness_tests extends ha_directed_tests;
     ha_request seconds[$];
     ha_request every[$];
     ha_request waiter;
+    ha_request occupied_rounds[$];
+    logic [LINE_BITS-1:0] occupied_lines[$];
     logic [95:0] flit;
     bit found;
     int passed;
     int waited;
     int start;
-    int bank;
-    int set;
-    int tag;
-    name = "moved_waiter";
-    bank = 2;
-    set = 77;
-    tag = 32000;
+    name = $sformatf("moved_waiter bank %0d set %0d", bank, set);
     env.cores.ack_delay_min = 1;
     env.cores.ack_delay_max = 2;
     for (int way = 0; way < WAYS; way++)
@@ -197,6 +211,8 @@ class ha_fairness_tests extends ha_directed_tests;
       fill.push_back(env.offer(2 * way, lines[way], READ_SHARED));
     wait_all(fill, 4000, name);
     settle(2000);
+    if (occupy > 0)
+      occupy_entries(name, bank, occupy, occupied_lines, occupied_rounds);
 
     // With every acknowledge held, core 16 evicts for N0, core 18 joins it and core 62 misses on A
     hold_set(lines, 1);
@@ -247,6 +263,10 @@ class ha_fairness_tests extends ha_directed_tests;
 
     hold_set(lines, 0);
     wait_all(every, 20000, name);
+    hold_set(occupied_lines, 0);
+    wait_all(occupied_rounds, 4000, name);
+    occupied_lines.delete();
+    occupied_rounds.delete();
     $display("BENCH %s: core 62 got Retry in cycle %0d and Grant in cycle %0d from entry %0d", name,
              waiter.response_cycle, waiter.grant_cycle, waiter.grant_key % ENTRY_SLOTS);
     passed = 0;
@@ -258,6 +278,175 @@ class ha_fairness_tests extends ha_directed_tests;
           $sformatf("%s: %0d requests of set %0d that arrived after core 62's were granted before it, at most 2 may be",
                     name, passed, set));
     settle(4000);
+    check_retry_list_empty();
+  endtask
+
+  // NEW REQUESTS ON A FULL TRACKER WHILE THE TWO OLDEST ENTRIES INSTALL AND CLOSE
+  // The tracker of the bank is filled with held rounds in a known age order and the rounds between the two oldest
+  // and the entry chosen as third-oldest end. The second-oldest then installs while the oldest takes its GrantAck, and
+  // a new request every cycle finds the tracker full. Each must join one of the three oldest entries.
+  task oldest_third(int bank, int third_entry, int offset);
+    string name;
+    string joined;
+    logic [LINE_BITS-1:0] round_lines[$];
+    logic [LINE_BITS-1:0] age_lines[$];
+    logic [LINE_BITS-1:0] spray_lines[$];
+    logic [LINE_BITS-1:0] every_line[$];
+    ha_request setup[$];
+    ha_request age_heads[$];
+    ha_request waiters[$];
+    ha_request sprays[$];
+    ha_request every[$];
+    ha_request head;
+    logic [95:0] flit;
+    int age_entries[$];
+    int allowed[$];
+    int entry;
+    int third;
+    int start;
+    int sharer;
+    int requester;
+    name = $sformatf("oldest_third bank %0d entry %0d offset %0d", bank, third_entry, offset);
+    sharer = 33;
+    requester = 35;
+    env.cores.ack_delay_min = 0;
+    env.cores.ack_delay_max = 0;
+
+    // Lines for the rounds in sets 200 onwards and for the new requests in sets 150 to 165, read by core 33
+    for (int k = 0; k < VICTIM_DEPTH + 16; k++)
+      round_lines.push_back(make_line(bank, 200 + k % 48, 35000 + 2 * (offset + 4) + k / 48));
+    for (int k = 0; k < 16; k++)
+      spray_lines.push_back(make_line(bank, 150 + k, 36000 + offset + 4));
+    foreach (round_lines[k])
+      setup.push_back(env.offer(sharer, round_lines[k], READ_SHARED));
+    foreach (spray_lines[k])
+      setup.push_back(env.offer(sharer, spray_lines[k], READ_SHARED));
+    wait_all(setup, 8000, name);
+    hold_set(round_lines, 1);
+    every_line = round_lines;
+
+    // Rounds until the tracker is full, then the rounds between the two oldest and the chosen entry end and
+    // new rounds refill it
+    while (age_entries.size() < VICTIM_DEPTH) begin
+      turn_round(name, requester, round_lines.pop_front(), head, entry);
+      age_lines.push_back(head.line);
+      age_heads.push_back(head);
+      age_entries.push_back(entry);
+    end
+    third = -1;
+    foreach (age_entries[k])
+      if (age_entries[k] == third_entry)
+        third = k;
+    if (third < 2) begin
+      conclude($sformatf("%s: entry %0d came in place %0d of the tracker's age order", name, third_entry, third));
+      return;
+    end
+    for (int k = 2; k < third; k++)
+      env.cores.held_lines.delete(age_lines[k]);
+    for (int k = 2; k < third; k++)
+      wait_done(age_heads[k], 2000);
+    cycles(20);
+    for (int k = third - 1; k >= 2; k--) begin
+      every.push_back(age_heads[k]);
+      age_lines.delete(k);
+      age_heads.delete(k);
+      age_entries.delete(k);
+    end
+    while (age_entries.size() < VICTIM_DEPTH) begin
+      turn_round(name, requester, round_lines.pop_front(), head, entry);
+      age_lines.push_back(head.line);
+      age_heads.push_back(head);
+      age_entries.push_back(entry);
+    end
+    allowed = {age_entries[0], age_entries[1], age_entries[2]};
+
+    // Each of the two oldest has a waiter behind its head, so neither closes its list
+    waiters.push_back(env.offer(37, age_lines[0], READ_SHARED));
+    waiters.push_back(env.offer(37, age_lines[1], READ_SHARED));
+    wait_responses(waiters, 2000);
+    cycles(10);
+
+    // The oldest grants its head, whose GrantAck waits
+    env.cores.hold_grant_acks = 1;
+    env.cores.held_lines.delete(age_lines[0]);
+    wait_done(age_heads[0], 2000);
+    cycles(10);
+
+    // A new request every cycle, the second-oldest's acknowledges from the sixth on and the head's GrantAck
+    // offset from them
+    start = env.snoop_flits.size();
+    for (int k = 0; k < spray_lines.size(); k++) begin
+      if (k == 6)
+        env.cores.held_lines.delete(age_lines[1]);
+      if (k == 6 + offset)
+        env.cores.hold_grant_acks = 0;
+      sprays.push_back(env.offer(40 + k, spray_lines[k], READ_UNIQUE));
+      cycles(1);
+    end
+    wait_responses(sprays, 2000);
+    cycles(20);
+
+    hold_set(every_line, 0);
+    every = {every, age_heads, waiters, sprays};
+    wait_all(every, 8000, name);
+    // The tracker stays full while the requests come in, since the two oldest keep their waiters
+    joined = "";
+    foreach (sprays[k])
+      joined = {joined, $sformatf(" %0d", sprays[k].grant_key % ENTRY_SLOTS)};
+    $display("BENCH %s: the three oldest are entries %0d, %0d and %0d, the new requests were granted by entries%s",
+             name, allowed[0], allowed[1], allowed[2], joined);
+    foreach (sprays[k])
+      check(sprays[k].response_retry && sprays[k].grant_key % ENTRY_SLOTS inside {allowed},
+            $sformatf("%s: core %0d on the full tracker got %s and was granted by entry %0d, the three oldest are %0d, %0d and %0d",
+                      name, sprays[k].core, response_name(sprays[k]), sprays[k].grant_key % ENTRY_SLOTS, allowed[0],
+                      allowed[1], allowed[2]));
+    cycles(20);
+  endtask
+
+  task oldest_third_case();
+    // The GrantAck within a cycle of the acknowledges puts the oldest's follow pick in the second-oldest's install
+    for (int offset = -1; offset <= 1; offset++)
+      oldest_third(0, 9, offset);
+    settle(4000);
+    check_retry_list_empty();
+  endtask
+
+  // TAG WORDS WRITTEN TWICE WHILE A LOOKUP ISSUES EVERY CYCLE
+  // Misses fill five sets of one bank way by way, a set each cycle, so that the two ways of a tag word are written
+  // four cycles apart while the queue holds the words of the other sets. A cycle without a request every few lets one
+  // word drain, which moves the free slot of the queue. ReadUnique from other cores then shows each line in the filter.
+  task tag_merge(int bank, int gap);
+    string name;
+    ha_request fills[$];
+    ha_request checks[$];
+    int count;
+    name = $sformatf("tag_merge bank %0d gap %0d", bank, gap);
+    count = 0;
+    for (int way = 0; way < WAYS; way++)
+      for (int index = 0; index < 5; index++) begin
+        fills.push_back(env.offer(2 * index + 20 * (way % 2), make_line(bank, 192 + 5 * gap + index, 37000 + way),
+                                  READ_SHARED));
+        count++;
+        cycles(1);
+        if (count % gap == 0)
+          cycles(1);
+      end
+    wait_all(fills, 4000, name);
+    foreach (fills[k])
+      check(!fills[k].response_retry, $sformatf("%s: %s got Retry on a set with an Invalid way", name,
+                                                fills[k].describe()));
+    foreach (fills[k])
+      checks.push_back(env.offer(fills[k].core + 1, fills[k].line, READ_UNIQUE));
+    wait_all(checks, 8000, name);
+    foreach (checks[k])
+      check(checks[k].response_retry, $sformatf("%s: %s got Comp while core %0d holds the line", name,
+                                                checks[k].describe(), fills[k].core));
+    settle(4000);
+  endtask
+
+  task tag_merge_case();
+    for (int gap = 3; gap <= 9; gap++)
+      tag_merge(2, gap);
     check_retry_list_empty();
   endtask
 
@@ -295,6 +484,266 @@ class ha_fairness_tests extends ha_directed_tests;
     check_retry_list_empty();
   endtask
 
+  // REPLAY AFTER A GRANTACK
+  // First snoop of a tracker entry at the output pins in or after a cycle, or -1. An eviction round snoops the
+  // victim's line, so the entry, not the line, tells the waiter's round.
+  function longint snoop_after(int grant_key, longint from);
+    for (int i = 0; i < env.snoop_flits.size(); i++)
+      if (int'(env.snoop_flits[i][46:45]) * ENTRY_SLOTS + int'(env.snoop_flits[i][51:47]) == grant_key
+          && env.snoop_cycles[i] >= from)
+        return env.snoop_cycles[i];
+    return -1;
+  endfunction
+
+  task replay_case(string name, ha_request head, ha_request waiter, bit waiter_snoops, inout longint worst);
+    longint replay;
+    longint first_snoop;
+    wait_done(head, 2000);
+    wait_done(waiter, 4000);
+    settle(2000);
+    check(head.response_retry && waiter.response_retry,
+          $sformatf("%s: head Retry %0d, waiter Retry %0d", name, head.response_retry, waiter.response_retry));
+    check(waiter.status == REQUEST_GRANTED, $sformatf("%s: the waiter got no Grant", name));
+    check(head.grant_ack_cycle >= 0, $sformatf("%s: the head sent no GrantAck", name));
+    first_snoop = snoop_after(head.grant_key, head.grant_ack_cycle);
+    if (waiter_snoops) begin
+      check(first_snoop >= 0 && first_snoop < waiter.grant_cycle,
+            $sformatf("%s: no snoop for the waiter's round", name));
+      replay = first_snoop - head.grant_ack_cycle;
+    end else begin
+      check(first_snoop < 0 || first_snoop > waiter.grant_cycle, $sformatf("%s: the waiter's replay snooped", name));
+      replay = waiter.grant_cycle - head.grant_ack_cycle;
+    end
+    $display("MEASURE %s: GrantAck in cycle %0d, head Grant %0d, waiter %s in cycle %0d, %0d cycles", name,
+             head.grant_ack_cycle, head.grant_cycle, waiter_snoops ? "first snoop" : "Grant",
+             waiter_snoops ? first_snoop : waiter.grant_cycle, replay);
+    if (replay > worst)
+      worst = replay;
+  endtask
+
+  task test_grant_ack_replay();
+    longint worst;
+    ha_request head;
+    ha_request waiter;
+    ha_request request;
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] other;
+
+    env.log_snoops = 1;
+    worst = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      // Waiter for the same line completes on its replay: Grant
+      line = make_line(bank, 20 + bank, 900);
+      request = send_request(5, line, READ_UNIQUE);
+      wait_done(request, 2000);
+      settle(2000);
+      head = send_request(6, line, READ_SHARED);
+      waiter = send_request(7, line, READ_SHARED);
+      replay_case($sformatf("bank %0d, same line, Grant", bank), head, waiter, 0, worst);
+
+      // Waiter for the same line needs snoops on its replay: first snoop
+      line = make_line(bank, 30 + bank, 901);
+      request = send_request(5, line, READ_UNIQUE);
+      wait_done(request, 2000);
+      settle(2000);
+      head = send_request(6, line, READ_SHARED);
+      waiter = send_request(7, line, READ_UNIQUE);
+      replay_case($sformatf("bank %0d, same line, snoop", bank), head, waiter, 1, worst);
+
+      // Waiter for another line of a full set, behind an eviction: a new eviction round, first snoop
+      fill_set(bank, 40 + bank, 1200, 32'h0000_0100);
+      settle(2000);
+      line = make_line(bank, 40 + bank, 1300);
+      other = make_line(bank, 40 + bank, 1301);
+      head = send_request(9, line, READ_UNIQUE);
+      waiter = send_request(10, other, READ_SHARED);
+      replay_case($sformatf("bank %0d, eviction, snoop", bank), head, waiter, 1, worst);
+
+      // Two waiters: the second replays after the GrantAck of the first waiter's Grant, which came from a replay
+      begin
+        ha_request second;
+        line = make_line(bank, 50 + bank, 902);
+        request = send_request(5, line, READ_UNIQUE);
+        wait_done(request, 2000);
+        settle(2000);
+        head = send_request(6, line, READ_SHARED);
+        waiter = send_request(7, line, READ_SHARED);
+        second = send_request(8, line, READ_SHARED);
+        wait_done(second, 4000);
+        replay_case($sformatf("bank %0d, first waiter, Grant", bank), head, waiter, 0, worst);
+        replay_case($sformatf("bank %0d, second waiter, Grant", bank), waiter, second, 0, worst);
+      end
+    end
+    $display("FIGURE grant_ack_to_replay_cycles %0d", worst);
+    check(worst <= 17, $sformatf("a waiter's replay took %0d cycles after the GrantAck, the specification gives 17", worst));
+  endtask
+
+  // ONE BANK'S LOOKUP RATE FOR LOOKUPS THAT WRITE
+  // Offers every request at once, so that the request channel never runs dry, and counts over a window from the
+  // 200th request on the requests taken at the input pins, the Comps at the output pins and bank 0's work.
+  task stream(string name, int cores[$], logic [LINE_BITS-1:0] lines[$], int window, output real rate);
+    ha_request requests[$];
+    longint start;
+    longint taken;
+    longint comps;
+    foreach (lines[i])
+      requests.push_back(env.offer(cores[i], lines[i], READ_SHARED));
+    while (env.waiting_send.size() > requests.size() - 200)
+      cycles(1);
+    start = env.cycle;
+    cycles(window);
+    foreach (requests[i])
+      wait_done(requests[i], 20000);
+    settle(4000);
+    taken = 0;
+    comps = 0;
+    foreach (requests[i]) begin
+      check(!requests[i].response_retry, $sformatf("%s: %s got Retry", name, requests[i].describe()));
+      if (requests[i].sent_cycle >= start && requests[i].sent_cycle < start + window)
+        taken++;
+      if (requests[i].response_cycle >= start + 7 && requests[i].response_cycle < start + window + 7)
+        comps++;
+    end
+    check(requests[requests.size() - 1].sent_cycle >= start + window, $sformatf("%s: the stream ran dry", name));
+    $display("MEASURE %s: %0d requests, in %0d cycles from cycle %0d %0d taken, %0d Comps; per 1,000 cycles %0.1f taken",
+             name, requests.size(), window, start, taken, comps, 1000.0 * taken / window);
+    rate = 1000.0 * taken / window;
+  endtask
+
+  task touch(int cores[$], logic [LINE_BITS-1:0] lines[$]);
+    ha_request requests[$];
+    foreach (lines[i])
+      requests.push_back(env.offer(cores[i], lines[i], READ_SHARED));
+    foreach (requests[i])
+      wait_done(requests[i], 20000);
+    settle(4000);
+  endtask
+
+  task fill_bank_sets(int sets, int tag);
+    ha_request requests[$];
+    for (int way = 0; way < WAYS; way++)
+      for (int set = 0; set < sets; set++)
+        requests.push_back(env.offer(0, make_line(0, set, tag + way), READ_SHARED));
+    foreach (requests[i])
+      wait_done(requests[i], 20000);
+    settle(4000);
+  endtask
+
+  task test_bank_write_rate();
+    int cores[$];
+    logic [LINE_BITS-1:0] lines[$];
+    real spread;
+    real unwritten;
+    real one_macro;
+    real tag_words;
+    real mixed;
+
+    cycle_limit = 200000;
+
+    // Sets 0 to 63 of bank 0 full, ways 0 to 7 holding tags 1000 to 1007, each Shared by core 0 alone
+    fill_bank_sets(64, 1000);
+
+    // Spread: set s hits way 2 * (s % 4), so the hits read the four sharer macros in turn. A first pass by core 2
+    // touches each way once, so the later passes leave the replacement bits as they are and write no tag word.
+    for (int set = 0; set < 64; set++) begin
+      cores.push_back(2);
+      lines.push_back(make_line(0, set, 1000 + 2 * (set % 4)));
+    end
+    touch(cores, lines);
+    cores.delete();
+    lines.delete();
+    for (int pair = 2; pair < 32; pair++)
+      for (int set = 0; set < 64; set++) begin
+        cores.push_back(2 * pair);
+        lines.push_back(make_line(0, set, 1000 + 2 * (set % 4)));
+      end
+    stream("spread over four sharer macros, each writes one sharer word", cores, lines, 1500, spread);
+    check(spread >= 990.0, $sformatf("spread sharer writes: %0.1f lookups in 1,000 cycles, at least 990 expected", spread));
+    cores.delete();
+    lines.delete();
+
+    // The same lines again from the other core of each pair: the vector already has the pair, so nothing is written
+    for (int pair = 2; pair < 32; pair++)
+      for (int set = 0; set < 64; set++) begin
+        cores.push_back(2 * pair + 1);
+        lines.push_back(make_line(0, set, 1000 + 2 * (set % 4)));
+      end
+    stream("spread, no write", cores, lines, 1500, unwritten);
+    check(unwritten >= 990.0, $sformatf("hits that write nothing: %0.1f lookups in 1,000 cycles, at least 990 expected", unwritten));
+    cores.delete();
+    lines.delete();
+
+    // One macro: every hit on way 1 (sharer word 0), touched first by core 2
+    for (int set = 0; set < 64; set++) begin
+      cores.push_back(2);
+      lines.push_back(make_line(0, set, 1001));
+    end
+    touch(cores, lines);
+    cores.delete();
+    lines.delete();
+    for (int pair = 2; pair < 32; pair++)
+      for (int set = 0; set < 64; set++) begin
+        cores.push_back(2 * pair);
+        lines.push_back(make_line(0, set, 1001));
+      end
+    stream("one sharer macro, each writes one sharer word", cores, lines, 3000, one_macro);
+    check(one_macro >= 516.0, $sformatf("sharer writes to one macro: %0.1f lookups in 1,000 cycles, the plan gives 516", one_macro));
+    cores.delete();
+    lines.delete();
+
+    // Replacement bits change on every hit: each set alternates between ways 3 and 5, in tag words 1 and 2, and
+    // every hit adds a pair, so each lookup writes a tag word and a sharer word
+    begin
+      int ordered_cores[$];
+      logic [LINE_BITS-1:0] ordered_lines[$];
+      // Sets rotate between consecutive requests; one pass takes every set's way 3, the next every set's way 5
+      for (int pair = 2; pair < 32; pair++)
+        for (int pass = 0; pass < 2; pass++)
+          for (int set = 0; set < 64; set++) begin
+            ordered_cores.push_back(2 * pair);
+            ordered_lines.push_back(make_line(0, set, 1003 + 2 * pass));
+          end
+      stream("alternating ways, each writes a tag word and a sharer word", ordered_cores, ordered_lines, 6000, tag_words);
+      check(tag_words >= 508.0, $sformatf("tag and sharer writes: %0.1f lookups in 1,000 cycles, the plan gives 508", tag_words));
+    end
+
+    // Mixed: sets 64 to 127 full with tags 2000 to 2007 held by core 0, then each pair hits every line once, the
+    // sets in turn and the ways of each set in a random order, as random traffic to one bank would
+    begin
+      ha_request requests[$];
+      int mixed_cores[$];
+      logic [LINE_BITS-1:0] mixed_lines[$];
+      for (int way = 0; way < WAYS; way++)
+        for (int set = 64; set < 128; set++)
+          requests.push_back(env.offer(0, make_line(0, set, 2000 + way), READ_SHARED));
+      foreach (requests[i])
+        wait_done(requests[i], 20000);
+      settle(4000);
+      for (int pair = 1; pair < 32; pair++) begin
+        int order[64][WAYS];
+        for (int set = 0; set < 64; set++) begin
+          for (int way = 0; way < WAYS; way++)
+            order[set][way] = way;
+          for (int way = WAYS - 1; way > 0; way--) begin
+            int other;
+            int kept;
+            other = $urandom_range(way);
+            kept = order[set][way];
+            order[set][way] = order[set][other];
+            order[set][other] = kept;
+          end
+        end
+        for (int pass = 0; pass < WAYS; pass++)
+          for (int set = 0; set < 64; set++) begin
+            mixed_cores.push_back(2 * pair + 1);
+            mixed_lines.push_back(make_line(0, 64 + set, 2000 + order[set][pass]));
+          end
+      end
+      stream("random ways, each adds a pair", mixed_cores, mixed_lines, 10000, mixed);
+      check(mixed >= 508.0, $sformatf("random ways: %0.1f lookups in 1,000 cycles, the plan gives 508", mixed));
+    end
+  endtask
+
   // RUNS
   task run(string test);
     case (test)
@@ -310,6 +759,19 @@ class ha_fairness_tests extends ha_directed_tests;
         start_run(40000);
         moved_waiter_case(10);
       end
+      "moved_waiter_high": begin
+        start_run(40000);
+        // Fifteen held rounds on bank 0, so that the waiter moves to entry 16
+        moved_waiter_case(3, 0, 90, 32500, 15);
+      end
+      "oldest_third": begin
+        start_run(40000);
+        oldest_third_case();
+      end
+      "tag_merge": begin
+        start_run(40000);
+        tag_merge_case();
+      end
       "moved_waiter_random": begin
         start_run(100000);
         moved_waiter_random_case();
@@ -319,17 +781,35 @@ class ha_fairness_tests extends ha_directed_tests;
         test_burst();
         cycle_limit = env.cycle + 80000;
         install_rotation_case();
+        cycle_limit = env.cycle + 20000;
+        tag_merge_case();
       end
       "latency": begin
         test_latency();
         cycle_limit = env.cycle + 40000;
         eviction_after_install_case();
         moved_waiter_case(10);
+        // Fifteen held rounds on bank 0, so that the waiter moves to entry 16
+        moved_waiter_case(3, 0, 90, 32500, 15);
+        oldest_third_case();
+      end
+      "model": begin
+        test_model();
+        cycle_limit = env.cycle + 60000;
+        test_grant_ack_replay();
       end
       "random": begin
         test_random();
         cycle_limit = env.cycle + 100000;
         moved_waiter_random_case();
+      end
+      "grant_ack_replay": begin
+        start_run(60000);
+        test_grant_ack_replay();
+      end
+      "bank_write_rate": begin
+        start_run(200000);
+        test_bank_write_rate();
       end
       default: begin
         super.run(test);
