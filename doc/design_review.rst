@@ -287,3 +287,55 @@ and their figures worked again from the kit's Liberty and the floorplan. The fou
      - The plan now gives the straps (0.288 um, 0.096 um apart, every 5.4 um), the formula, and the raise of 32.4 um,
        six pitches. The floorplan already stops on a raise that is not a whole number of pitches.
      - ``flow/home_agent/floorplan.tcl``, run ``signoff-9``'s sign-off drop
+
+Fifth review
+------------
+
+Release 1.7 answers three faults of the victim tracker that traffic at the ports of release 1.6 showed. Each fault
+was traced to its cause in the RTL, and every other choice between tracker entries, write-queue entries or banks was
+read for the same cause. The findings and what answers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-28
+     - The tracker started the lowest-numbered ready install, so under load on one bank the installs of entries 10 to
+       27 started only once the requests stopped, 20,021 to 21,403 cycles after their last acknowledge. The follow
+       pick took the lowest-numbered entry in the same way.
+     - high
+     - Both choices rotate over the entries from the one after the entry last served.
+     - bench ``test=install_rotation`` (sign-off's burst run)
+   * - DR-29
+     - An eviction took the misses of its set until its entry closed or granted a replay, not until its install had
+       queued its words as the plan states, so a miss on a full set waited without a snoop for an unrelated GrantAck.
+     - medium
+     - The eviction flag clears when the install queues its words.
+     - bench ``test=eviction_after_install`` (sign-off's latency run)
+   * - DR-30
+     - A replayed waiter moved to the tail of each newer eviction or line entry of its set, or of the bank's oldest
+       entry when its set's ways all had entries, so newer requests could pass it at every move; one waiter was
+       passed by 20 newer requests and random traffic left requests without a Grant for over 20,000 cycles.
+     - high
+     - A waiter with no victim moves to another entry of its set, and the entry that a moved waiter joins becomes its
+       set's queue, which new requests of the set join unless they complete or their line has an entry
+       (interface, Waiting lists and Grants).
+     - bench ``test=moved_waiter``, ``test=moved_waiter_high`` (latency run) and ``test=moved_waiter_random`` (random
+       runs)
+   * - DR-31
+     - The other fixed-priority choices: the bank's free entry, eviction and queue matches (at most one of each per
+       set), the snoop sender (in turn already), the write queue's drain, the retry list's read port (grant reads
+       ahead of replay reads, lowest bank first), and a bank's tokens ahead of its results in the completion egress.
+     - low
+     - No change. The free entry and the eviction and queue matches choose among equals or have one candidate. The
+       snoop sender already takes the entries in turn. A write-queue word that waits to drain is read through by
+       every lookup of its set, so the drain order changes no outcome at the ports. The read port and the egress put
+       a bank's grant reads and tokens first, but each of those follows an install or a GrantAck of a request that
+       holds one of the 256 retry-list entries, so a waiting read or result is taken within a bounded number of
+       cycles.
+     - reading of the RTL

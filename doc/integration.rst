@@ -485,11 +485,12 @@ budgets.
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are active low and may be asserted and released at any time. Each passes a two-flop
-synchronizer of its own clock, and ``rst_n`` has a second one on ``axi_clk`` for the AXI4-Lite slave. Every register
-resets synchronously, so a clock must run while its reset is asserted. A reset reaches every register by the fourth
-rising edge of its clock after the pin falls, and every register is out of reset by the fourth rising edge after it
-rises. No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` and ``axi_rst_n`` are active low and may be asserted and released at any time, but each must stay asserted
+for at least two ``axi_clk`` periods (four ``clk`` periods). Each passes a two-flop synchronizer of its own clock, and
+``rst_n`` has a second one on ``axi_clk`` for the AXI4-Lite slave. Every register resets synchronously, so a clock must
+run while its reset is asserted. A reset reaches every register by the fourth rising edge of its clock after the pin
+falls, and every register is out of reset by the fourth rising edge after it rises. No port accepts a transfer while
+the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -522,8 +523,8 @@ as a recovery of the stop's whole coherence domain, as `interface.rst <interface
 - Before ``rst_n`` is asserted, every core stops sending requests to this stop, writes back and drops every line homed
   here, and forgets its requests here that had no Comp or Grant.
 - The mesh stop's end of each of the four links restarts with ``rst_n`` and holds no credits, since the core reset
-  covers the whole mesh stop. It returns its snoop and completion credits at any time after the reset, at most 31 a
-  channel.
+  covers the whole mesh stop. It returns its snoop and completion credits, at most 31 a channel, from the fifth rising
+  edge of ``clk`` after ``rst_n`` rises. Pulses before that edge may be lost.
 - After STATUS.READY each core sets its completion count for this home to 0, as the home does, and sends its forgotten
   requests again.
 - Every acknowledge and GrantAck from before one reset must have arrived before the next reset is released, because

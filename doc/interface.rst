@@ -136,11 +136,11 @@ Completion (``mesh_cmp_flit``, 64 bits)
       * - 20
         - Granted state for Comp and Grant: 0 Shared, 1 Unique; 0 for Retry
       * - 22:21
-        - Grant only: bank of the tracker entry that sent it
+        - Grant only, zero in Comp and Retry: bank of the tracker entry that sent it
       * - 27:23
-        - Grant only: that tracker entry
+        - Grant only, zero in Comp and Retry: that tracker entry
       * - 28
-        - Grant only: epoch
+        - Grant only, zero in Comp and Retry: epoch
       * - 36:29
         - Number: completions sent to the destination core before this one, modulo 256
       * - 63:37
@@ -212,8 +212,9 @@ that it has taken out of its buffer. Every sender starts with no credits after a
   bank has cleared its filter, the home pulses ``mesh_req_credit`` and ``mesh_srsp_credit`` once for each slot, one a
   cycle. A flit that arrives without a credit is a protocol error of the sender and is not defined.
 - For the snoop and completion channels the mesh stop is the receiver. It returns its initial credits as pulses on
-  ``mesh_snp_credit`` and ``mesh_cmp_credit`` at any time after the reset, and more later. The home holds at most 31
-  credits a channel; pulses beyond that are a protocol error of the mesh stop.
+  ``mesh_snp_credit`` and ``mesh_cmp_credit`` from the fifth rising edge of ``clk`` after ``rst_n`` rises, and more
+  later. Pulses before that edge may be lost. The home holds at most 31 credits a channel; pulses beyond that are a
+  protocol error of the mesh stop.
 - The home takes a request out of its buffer only when it holds a free retry-list entry for it, so when all 256 entries
   are in use the home stops returning request credits.
 - Snoop responses (acknowledges and GrantAcks) are always taken. A snoop response buffer slot is freed within a few
@@ -243,6 +244,9 @@ GrantAck.
    * - ``L`` is the victim or the line of a tracker entry
      - Retry; the request joins that entry's waiting list
      - unchanged
+   * - The set has a queue, and no row below gives Comp
+     - Retry; joins the queue's list
+     - unchanged
    * - ``L`` misses and its set has an eviction in flight
      - Retry; joins that entry's list
      - unchanged
@@ -268,10 +272,11 @@ so that only the other core of the pair acts on it. A ReadUnique that hits alway
 even when the requester's own pair is the only sharer. An eviction snoops every pair in the victim's vector and exempts
 nobody, since the requester must give up the victim as well.
 
-A victim is chosen by tree pseudo-LRU among the ways with no tracker entry on them. A request that needs a new tracker
-entry while all entries of its bank are in use, or that misses on a full set whose ways all have entries, gets Retry
-and joins the list of the bank's oldest entry, leaving out an entry that is installing or closing its list in that
-cycle. Each bank has 28 tracker entries.
+An eviction is in flight from its first snoop until its install has queued the filter's words. A victim is chosen by
+tree pseudo-LRU among the ways with no tracker entry on them. A request that needs a new tracker entry while all
+entries of its bank are in use, or that misses on a full set whose ways all have entries, gets Retry and joins the
+list of the bank's oldest entry, leaving out an entry that is installing or closing its list in that cycle. Each bank
+has 28 tracker entries.
 
 Replacement
 -----------
@@ -282,7 +287,8 @@ higher numbers), at 0 at its lower one. After a reset every node is 0.
 
 - The victim is found by walking from the root to a leaf, taking at each node the subtree it points at, unless that
   subtree holds no eligible way, in which case the other one. A way is eligible when it is valid and no tracker entry
-  holds it (as victim, as the line of its round, or as a granted line waiting for its GrantAck).
+  holds it (as victim, as the line of its round, as a granted line waiting for its GrantAck, or as the line it still
+  matches after that GrantAck).
 - Every Comp, every Grant to a waiter whose replay completes, and every install touches its way: each node on the
   way's path is set to point away from it. A Retry, a join and a move touch nothing.
 
@@ -308,7 +314,15 @@ on one at a time:
 - If it needs snoops, the same entry starts another snoop round for it, with a new victim if it misses on a full set.
   It gets no second Retry, and gets Grant when that round ends.
 - If its line is now under another entry, or its set has an eviction in flight under another entry, it moves to the
-  tail of that entry's list without any message.
+  tail of that entry's list without any message. If it misses on a set whose ways all have entries, it moves in the
+  same way to the lowest-numbered other entry of its set.
+
+A waiter that moves makes the entry it joins the queue of its set, unless the set has a queue already. When the
+queue's own waiter moves, the entry it joins becomes the queue in its place. While a set has a queue, a new request of
+the set that would neither complete nor join the entry of its line joins the queue's list, with Retry and no snoop.
+Waiters that other entries replay are decided as above. The queue ends when its entry closes, or when it starts a
+round for, or grants, a line of another set. So while a moved waiter's entry stays the queue, a later request of its
+set can be granted before it only if another entry holds that request's line.
 
 A waiter is granted exactly once, whatever lists it passes through. Waiters on one entry for one line are granted in
 the order in which their requests arrived.
@@ -358,7 +372,8 @@ Cycle 0 is the cycle in which a flit is valid at the input pins. Without content
   when the first snoop goes to its own pair. A request that completes has its Comp valid by cycle 7.
 - After the last acknowledge of an entry is valid at the input pins, the Grant to the head is valid at the output pins
   by cycle 8 (bound 9).
-- The next waiter on an entry is looked up again a few cycles after the previous one's GrantAck arrives.
+- After the GrantAck of an entry's Grant is valid at the input pins, the next waiter's Grant, or its first snoop, is
+  valid at the output pins by cycle 17.
 
 The home accepts one request a cycle spread over the banks. Retry and Grant share the completion channel, so with a
 fraction ``r`` of requests retried it sustains at most ``1/(1+r)`` requests a cycle. On traffic that hits in the filter
@@ -386,9 +401,10 @@ Order where requests meet
      - Order free: it either joins the list and is granted after the waiters ahead of it, or sees the filter after the
        install and gets Comp, Retry or a place on a new entry as the table says.
    * - A request meets a full tracker or a set whose ways all have entries
-     - Retry and the list of the bank's oldest entry.
+     - Retry and the list of the bank's oldest entry, or of its set's queue if the set has one.
    * - Completion credits run out
-     - Results wait in the home; requests are taken only while a completion slot can be reserved for each.
+     - Results wait in the home. A request is taken only while a completion slot of its bank can be reserved for it.
+       These slots are the top's own, 8 for each bank, and not mesh credits.
    * - Snoop credits run out
      - Snoops wait; Retry responses still leave.
    * - Counter event and counter clear in one cycle
@@ -400,9 +416,10 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer in their own clock domain, and every register resets
-synchronously, so a clock must run while its reset is asserted. A reset reaches every register by the fourth rising edge of
-its clock after the pin is asserted, and every register is out of reset by the fourth rising edge after the pin is
-released. No port accepts a transfer while the logic behind it is in reset.
+synchronously, so a clock must run while its reset is asserted. Each reset must stay asserted for at least two
+``axi_clk`` periods (four ``clk`` periods). A reset reaches every register by the fourth rising edge of its clock after
+the pin is asserted, and every register is out of reset by the fourth rising edge after the pin is released. No port
+accepts a transfer while the logic behind it is in reset.
 
 Core-domain reset alone (``rst_n``)
    The whole mesh stop's core domain restarts: filter, tracker, retry list, credits, counters and the error log. Every mesh channel
@@ -449,7 +466,7 @@ register answer SLVERR, and reads of them return 0. Write strobes select bytes.
    * - 0x000
      - ID
      - RO
-     - 0x53484103
+     - 0x53484104
      - Block identifier: [31:8] 0x534841 ("SHA"), [7:0] the stepping's revision (see Steppings)
    * - 0x004
      - CONFIG
@@ -460,7 +477,7 @@ register answer SLVERR, and reads of them return 0. Write strobes select bytes.
      - CTRL
      - RW
      - 0x00000001
-     - [0] COUNT_ENABLE: counters count while 1
+     - [0] COUNT_ENABLE: counters count while 1; [31:1] read as 0, writes ignored
    * - 0x00C
      - CLEAR
      - WO
@@ -471,7 +488,8 @@ register answer SLVERR, and reads of them return 0. Write strobes select bytes.
      - RO
      - 0
      - [0] READY: core domain out of reset and filter cleared; [1] RETRY_FULL: no free retry-list entry;
-       [24:16] RETRY_USED: retry-list entries in use
+       [24:16] RETRY_USED: retry-list entries in use. A retried request's entry is freed after the GrantAck of its
+       Grant
    * - 0x020
      - REQUESTS
      - RO
@@ -511,7 +529,7 @@ register answer SLVERR, and reads of them return 0. Write strobes select bytes.
      - GRANT_ACKS
      - RO
      - 0
-     - GrantAcks taken with the current epoch
+     - GrantAcks taken with the current epoch, except those of error 3
    * - 0x040
      - ERROR_LOG
      - RO
@@ -540,7 +558,8 @@ Error codes:
      - A request with a reserved opcode; it is handled by its opcode bit 0
    * - 2
      - All
-     - A snoop response with a reserved opcode; it is taken as an acknowledge
+     - A snoop response with a reserved opcode, of either epoch; it is taken as an acknowledge, and one of an old
+       epoch is also counted in STALE_ACKS
    * - 3
      - All
      - A GrantAck of the current epoch for an entry that waits for none; it is dropped
@@ -551,9 +570,10 @@ Error codes:
      - 0x03 on
      - An acknowledge of the current epoch for tracker entry 28 to 31; it is dropped and not counted in ACKS
 
-Errors of the three sources can meet in one cycle. Each is counted in ERROR_COUNT, and ERROR_LOG, if empty, takes the
-request's error first, then the snoop response's (codes 2, 3 and 5), then the retry-list word's. A snoop response is
-one error at most, with the lowest of its codes.
+Errors of the three sources can meet, a request's and a snoop response's when both flits are valid at the input pins in
+one cycle. Each is counted in ERROR_COUNT, and ERROR_LOG, if empty, takes the request's error first, then the snoop
+response's (codes 2, 3 and 5), then the retry-list word's. A snoop response is one error at most, with the lowest of its
+codes.
 
 Steppings
 ---------
@@ -580,6 +600,11 @@ in every stepping.
      - The third stepping (release 1.4), a change in the metal and via layers of release 1.3's top level: an
        acknowledge of the current epoch for entry 28 to 31 is error 5 and is left out of ACKS. Releases 1.5 and 1.6
        have the same function, rebuilt in every layer at the 1.0 GHz grade
+   * - 0x04
+     - 0x53484104
+     - The fourth stepping (release 1.7), a change in every layer: a bank starts its ready installs and sends its
+       follow tokens in rotation over its entries, an eviction stops taking the misses of its set once its install
+       has queued its words, and a waiter that moves queues its set (section Waiting lists and Grants)
 
 Software that must tell the steppings apart reads ID once after reset and compares bits 7:0. Nothing else differs
 between 0x01 and 0x02: the ports, their timing and protocols, every other register with its reset value and fields,
@@ -590,6 +615,10 @@ Stepping 0x03 differs from 0x02 only in the acknowledge for entry 28 to 31 (sect
 code 5). Such an acknowledge comes only from a corrupted route field or a faulty core, so software that never reads
 ERROR_LOG, or that treats any logged error as fatal, runs unchanged. Software that counts acknowledges reads ACKS one
 lower for each such flit, and finds it in ERROR_COUNT instead.
+
+Stepping 0x04 keeps the ports, registers, error codes and the outcome of every request on its own. Under contention
+it changes which list a request joins and so the order of Grants, which the interface leaves to these rules, so
+software runs unchanged.
 
 Releases 1.4, 1.5 and 1.6 have the same ID, function and register map, and behave the same cycle by cycle, so
 software can't tell them apart and needn't. They differ in their layout and their clock rate: releases 1.5 and 1.6 run

@@ -75,8 +75,8 @@ matches its line; the completion channel keeps order from the home to one core, 
 Pipeline
 --------
 
-The home accepts one request a cycle. Each bank takes one lookup a cycle. Cycle 0 is the cycle in which the flit is
-valid at the input pins.
+The home accepts one request a cycle. Each bank takes at most one lookup a cycle. Cycle 0 is the cycle in which the
+flit is valid at the input pins.
 
 .. list-table::
    :header-rows: 1
@@ -114,11 +114,14 @@ Both bounds are 9 cycles, so one cycle is spare on the grant path and two on the
 
 Every write, from a lookup or an install, goes through one queue inside the bank, merged by set and word so that at most
 one write to a word is pending, and uses a macro only in a cycle in which it isn't read. A lookup or install to a set
-with a queued write takes the queued word. A lookup compares its set with the lookups and installs ahead of it and waits
-until the older one has queued its writes and made its entry, so only same-set traffic loses cycles: lookups to one
-set issue four cycles apart. An install waits for older same-set lookups in the same way. A ready install that has a
-release credit starts within 9 cycles even under back-to-back lookups, because after seven cycles held back it takes
-one lookup slot.
+with a queued write takes the queued word. Every lookup reads the four tag macros and one sharer macro, so a bank whose
+lookups each write a tag word sustains 508 lookups in 1,000 cycles, and one whose lookups each write a sharer word of
+the same macro sustains 516 (bench ``test=bank_write_rate``). Sharer words spread over the four macros keep one lookup
+a cycle. A lookup compares its set with the lookups and installs ahead of it and waits until the older one has queued
+its writes and made its entry, so this check delays only same-set traffic: lookups to one set issue four cycles apart.
+An install waits for older same-set lookups in the same way. A ready install that has a release credit starts within
+9 cycles even under back-to-back lookups, because after seven cycles held back it takes one lookup slot. The tracker starts ready installs, and sends follow tokens, in rotation over its entries from the one
+after the entry last served, so that a busy low-numbered entry can't hold the others back.
 
 Memories
 --------
@@ -1118,9 +1121,11 @@ These were found by the models, the bench, the runs or by reading the RTL and th
   can be passed by a newer request for its own line. The interface note states the narrower order.
 - A core that is slow to send its GrantAck holds up every waiter behind it on that entry.
 - The oldest-entry choice leaves out entries that are installing or closing, so a request on a full tracker can join
-  the second or third oldest. The bench reaches the installing case by releasing a last acknowledge 9 to 11 cycles
-  after a GrantAck, a window that it can't confirm from the ports, so an RTL change that moves the window would leave
-  that case untested without a failure.
+  the second or third oldest. A replayed waiter never joins the oldest entry, so the bench reaches these cases with
+  new requests, sent one a cycle while the second oldest installs (``oldest_third`` in the latency run).
+- A set's queue ends when its entry grants, or starts a round for, a waiter of another set that stood ahead on its
+  list. A moved waiter behind that waiter can then be passed by new requests of its set until its own replay, which
+  may move it again and make a new queue.
 - In the bank the eligible-way mask ANDs in the valid bits, which are all ones whenever a victim is chosen, so a
   mutant there can't be caught.
 - Two more of the bank's mutants change nothing that the interface fixes, so no test catches them. One changes which
@@ -1128,6 +1133,9 @@ These were found by the models, the bench, the runs or by reading the RTL and th
   sends all its snoops). The other makes an install wait for a second release credit while another entry's follow
   token holds the first, which delays a Grant by 1 to 13 cycles only when another round of the same bank has just
   been granted, a case outside the latency bound's "without contention".
+- A mutant that makes one entry of a bank count always as after the last one taken in the follow-token rotation lets
+  that entry's token go at most one ahead at each of its own GrantAcks, and starves no entry. The interface fixes no
+  order between the follow tokens of different entries, so no test catches it.
 - A mutant that drives one clock gate of a bank's sharer write queue from the inverted clock makes that entry store
   its word half a cycle early. The stored values are the same, and the only difference, a drain that frees the entry
   one cycle sooner under a write backlog, changes no outcome or order that the interface fixes, so no test catches it.
