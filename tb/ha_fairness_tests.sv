@@ -619,9 +619,15 @@ class ha_fairness_tests extends ha_directed_tests;
     settle(4000);
   endtask
 
+  // The streams' sizes are variables, so that the simulator keeps these loops as loops
+  int rate_sets = 64;
+  int rate_pairs = 32;
+  int rate_ways = WAYS;
+  int rate_passes = 2;
+
   task fill_bank_sets(int sets, int tag);
     ha_request requests[$];
-    for (int way = 0; way < WAYS; way++)
+    for (int way = 0; way < rate_ways; way++)
       for (int set = 0; set < sets; set++)
         requests.push_back(env.offer(0, make_line(0, set, tag + way), READ_SHARED));
     foreach (requests[i])
@@ -641,19 +647,19 @@ class ha_fairness_tests extends ha_directed_tests;
     cycle_limit = 200000;
 
     // Sets 0 to 63 of bank 0 full, ways 0 to 7 holding tags 1000 to 1007, each Shared by core 0 alone
-    fill_bank_sets(64, 1000);
+    fill_bank_sets(rate_sets, 1000);
 
     // Spread: set s hits way 2 * (s % 4), so the hits read the four sharer macros in turn. A first pass by core 2
     // touches each way once, so the later passes leave the replacement bits as they are and write no tag word.
-    for (int set = 0; set < 64; set++) begin
+    for (int set = 0; set < rate_sets; set++) begin
       cores.push_back(2);
       lines.push_back(make_line(0, set, 1000 + 2 * (set % 4)));
     end
     touch(cores, lines);
     cores.delete();
     lines.delete();
-    for (int pair = 2; pair < 32; pair++)
-      for (int set = 0; set < 64; set++) begin
+    for (int pair = 2; pair < rate_pairs; pair++)
+      for (int set = 0; set < rate_sets; set++) begin
         cores.push_back(2 * pair);
         lines.push_back(make_line(0, set, 1000 + 2 * (set % 4)));
       end
@@ -663,8 +669,8 @@ class ha_fairness_tests extends ha_directed_tests;
     lines.delete();
 
     // The same lines again from the other core of each pair: the vector already has the pair, so nothing is written
-    for (int pair = 2; pair < 32; pair++)
-      for (int set = 0; set < 64; set++) begin
+    for (int pair = 2; pair < rate_pairs; pair++)
+      for (int set = 0; set < rate_sets; set++) begin
         cores.push_back(2 * pair + 1);
         lines.push_back(make_line(0, set, 1000 + 2 * (set % 4)));
       end
@@ -674,15 +680,15 @@ class ha_fairness_tests extends ha_directed_tests;
     lines.delete();
 
     // One macro: every hit on way 1 (sharer word 0), touched first by core 2
-    for (int set = 0; set < 64; set++) begin
+    for (int set = 0; set < rate_sets; set++) begin
       cores.push_back(2);
       lines.push_back(make_line(0, set, 1001));
     end
     touch(cores, lines);
     cores.delete();
     lines.delete();
-    for (int pair = 2; pair < 32; pair++)
-      for (int set = 0; set < 64; set++) begin
+    for (int pair = 2; pair < rate_pairs; pair++)
+      for (int set = 0; set < rate_sets; set++) begin
         cores.push_back(2 * pair);
         lines.push_back(make_line(0, set, 1001));
       end
@@ -697,9 +703,9 @@ class ha_fairness_tests extends ha_directed_tests;
       int ordered_cores[$];
       logic [LINE_BITS-1:0] ordered_lines[$];
       // Sets rotate between consecutive requests; one pass takes every set's way 3, the next every set's way 5
-      for (int pair = 2; pair < 32; pair++)
-        for (int pass = 0; pass < 2; pass++)
-          for (int set = 0; set < 64; set++) begin
+      for (int pair = 2; pair < rate_pairs; pair++)
+        for (int pass = 0; pass < rate_passes; pass++)
+          for (int set = 0; set < rate_sets; set++) begin
             ordered_cores.push_back(2 * pair);
             ordered_lines.push_back(make_line(0, set, 1003 + 2 * pass));
           end
@@ -713,18 +719,18 @@ class ha_fairness_tests extends ha_directed_tests;
       ha_request requests[$];
       int mixed_cores[$];
       logic [LINE_BITS-1:0] mixed_lines[$];
-      for (int way = 0; way < WAYS; way++)
-        for (int set = 64; set < 128; set++)
+      for (int way = 0; way < rate_ways; way++)
+        for (int set = rate_sets; set < 2 * rate_sets; set++)
           requests.push_back(env.offer(0, make_line(0, set, 2000 + way), READ_SHARED));
       foreach (requests[i])
         wait_done(requests[i], 20000);
       settle(4000);
-      for (int pair = 1; pair < 32; pair++) begin
+      for (int pair = 1; pair < rate_pairs; pair++) begin
         int order[64][WAYS];
-        for (int set = 0; set < 64; set++) begin
-          for (int way = 0; way < WAYS; way++)
+        for (int set = 0; set < rate_sets; set++) begin
+          for (int way = 0; way < rate_ways; way++)
             order[set][way] = way;
-          for (int way = WAYS - 1; way > 0; way--) begin
+          for (int way = rate_ways - 1; way > 0; way--) begin
             int other;
             int kept;
             other = $urandom_range(way);
@@ -733,10 +739,10 @@ class ha_fairness_tests extends ha_directed_tests;
             order[set][other] = kept;
           end
         end
-        for (int pass = 0; pass < WAYS; pass++)
-          for (int set = 0; set < 64; set++) begin
+        for (int pass = 0; pass < rate_ways; pass++)
+          for (int set = 0; set < rate_sets; set++) begin
             mixed_cores.push_back(2 * pair + 1);
-            mixed_lines.push_back(make_line(0, 64 + set, 2000 + order[set][pass]));
+            mixed_lines.push_back(make_line(0, rate_sets + set, 2000 + order[set][pass]));
           end
       end
       stream("random ways, each adds a pair", mixed_cores, mixed_lines, 10000, mixed);
