@@ -3,13 +3,13 @@ Soapstone-HA integration notes
 
 ``home_agent`` is the snoop-filter home agent of one mesh stop, a hard block of 396.144 x 268.65 um on ASAP7 that the
 chip places once at each of its 32 mesh stops. It holds four copies of the hardened partition ``filter_bank`` and the
-top's own logic with its two retry-list SRAMs, 38 SRAM macros in all. Release 1.6 is of the 1.0 GHz speed grade: it
+top's own logic with its two retry-list SRAMs, 38 SRAM macros in all. Release 1.7 is of the 1.0 GHz speed grade: it
 runs at 1.0 GHz on ``clk`` (1.000 ns), with an AXI4-Lite slave on ``axi_clk`` at 500 MHz (2.000 ns), divided from the
-same source. These notes give what the chip needs to place, feed, clock, constrain, reset and test it. Release 1.6 has
-the function and ID of releases 1.4 and 1.5 (0x53484103) and is a full new mask set (section Steppings). Figures come
-from run ``signoff-9`` (`runs/signoff-9.rst <../runs/signoff-9.rst>`_), release 1.6, unless the text says otherwise,
-figures given for release 1.5 from its run ``signoff-8``, and those for releases 1.3 and 1.4, at 900 MHz, from their
-runs ``signoff-6`` and ``signoff-7``.
+same source. These notes give what the chip needs to place, feed, clock, constrain, reset and test it. Release 1.7 is
+stepping 0x04 (ID 0x53484104), with new rules in the bank's victim tracker, and a full new mask set (section Steppings).
+Figures come from run ``signoff-10`` (`runs/signoff-10.rst <../runs/signoff-10.rst>`_), release 1.7, unless the text
+says otherwise. Figures given for releases 1.5 and 1.6 come from their runs ``signoff-8`` and ``signoff-9``, and those
+for releases 1.3 and 1.4, at 900 MHz, from ``signoff-6`` and ``signoff-7``.
 
 Outline
 -------
@@ -260,15 +260,15 @@ against 0.70 V at the typical corner.
      - 0.5%
      - VDD 0.285%, VSS 0.266%, at ``u_payload_ram`` (2.00 and 1.86 mV)
      - its M5 pins
-     - ``signoff-9``
+     - ``signoff-10``
    * - ``home_agent``
      - 2.5%
-     - VDD 1.537%, VSS 1.704%, at ``u_bank1`` and ``u_bank3`` (10.8 and 11.9 mV)
+     - VDD 1.542%, VSS 1.710%, at ``u_bank1`` and ``u_bank3`` (10.8 and 12.0 mV)
      - 270 M9 points a rail
-     - ``signoff-9``
+     - ``signoff-10``
 
-The two add to at most 1.82% of VDD and 1.97% of VSS, against the 3% (release 1.5: 2.71% and 2.10%, with the top at
-2.427% and 1.834%). At the top each bank draws the 46.25 mW of its own sign-off run, so most of the top's drop lies on
+The two add to at most 1.83% of VDD and 1.98% of VSS, against the 3% (release 1.5: 2.71% and 2.10%, with the top at
+2.427% and 1.834%). At the top each bank draws the 46.42 mW of its own sign-off run, so most of the top's drop lies on
 the way to the banks' pins. Sign-off feeds a bank's current into the middle and the ends of each of its M5 supply pins,
 and the centred M6 straps shorten the stretch of pin between those points and the top's vias; the drop gain rests on
 that model of the pins. At 900 MHz, on the bank grid of release 1.4, the bank's drop was 0.484% of VDD and 0.492% of VSS, at the payload
@@ -278,7 +278,7 @@ share, which the new strap pairs over the SRAMs remedy.
 Power is sign-off's, at the typical corner on the bench's sustained workload (``test=workload``, in which every pair
 reads lines that the filter tracks, one request offered a cycle), at 1.0 GHz. The activity comes from a simulation
 without cell delays, so glitch power is left out. Sign-off gives each level's power in these parts (run
-``signoff-9``):
+``signoff-10``):
 
 .. list-table::
    :header-rows: 1
@@ -288,23 +288,23 @@ without cell delays, so glitch power is left out. Sign-off gives each level's po
      - ``filter_bank``, each of four
      - ``home_agent``, with the four banks
    * - Clock
-     - 1.10
-     - 2.11
+     - 1.11
+     - 2.20
    * - Sequential
-     - 1.70
+     - 1.82
      - 2.48
    * - Combinational
-     - 1.27
-     - 1.28
+     - 1.33
+     - 1.35
    * - Macro
-     - 42.17
-     - 194.64
+     - 42.16
+     - 195.31
    * - Total
-     - 46.25
-     - 200.51
+     - 46.42
+     - 201.33
    * - Leakage, within the parts above
-     - 1.24
-     - 0.33
+     - 1.26
+     - 0.32
 
 Release 1.5 drew 46.32 mW a bank and 201.27 mW for the tile (run ``signoff-8``), with 1.13 and 2.53 mW in the clock
 parts. At 900 MHz releases 1.3 and 1.4 drew 43.35 mW a bank and 187.92 and 187.93 mW for the tile (runs
@@ -313,15 +313,15 @@ which grows with the clock.
 
 For each SRAM, sign-off adds the specification's 2.0 mW per 256x64 and 0.5 mW per 32x46 to the power that its typical
 Liberty gives. A bank's macro part therefore holds 8 x 2.0 + 0.5 = 16.5 mW from the specification on top of
-25.67 mW from the Liberty. The top's macro part holds its two retry-list 256x64, with 4.0 mW from the
-specification and 5.64 mW from the Liberty, and each bank counted with the 46.25 mW
+25.66 mW from the Liberty. The top's macro part holds its two retry-list 256x64, with 4.0 mW from the
+specification and 5.64 mW from the Liberty, and each bank counted with the 46.42 mW
 total of its own run. Both figures are summed for every SRAM, and the static drop above follows from that sum, so the
 power and the drop are conservative estimates.
 
 Leakage is another view of the same power, not a part of its own. Sign-off also splits the power into internal,
-switching and leakage power (bank 26.75, 1.76 and 1.24 mW, top
-8.98, 2.20 and 0.33 mW). These three add up to the Liberty's power
-alone, 29.75 mW in a bank and 11.50 mW at the top, without the specification's SRAM
+switching and leakage power (bank 26.83, 1.82 and 1.26 mW, top
+9.06, 2.28 and 0.32 mW). These three add up to the Liberty's power
+alone, 29.92 mW in a bank and 11.66 mW at the top, without the specification's SRAM
 figures and, at the top, without the banks.
 
 Clocks
@@ -355,15 +355,15 @@ offset each way:
      - Limiting path
      - Slack, pins aligned (ps)
    * - after ``clk``
-     - 59
-     - hold from ``clk`` to ``axi_clk`` at FF, ``u_counters.count[70]`` to ``u_axi_slave.s_axi_rdata[6]``
-     - +59.0
+     - 56
+     - hold from ``clk`` to ``axi_clk`` at FF, ``u_counters.count[43]`` to ``u_axi_slave.s_axi_rdata[11]``
+     - +56.1
    * - before ``clk``
-     - 51
-     - hold from ``axi_clk`` to ``clk`` at FF, ``u_registers.clear_toggle`` to ``u_counters.clear_seen``
-     - +51.4
+     - 50
+     - hold from ``axi_clk`` to ``clk`` at FF, ``u_registers.count_enable`` to ``u_counters.count[4]``
+     - +50.3
 
-These figures come from ``make check-clock-offset`` in run ``signoff-9`` (release 1.5: 54 and 52 ps). Each offset is
+These figures come from ``make check-clock-offset`` in run ``signoff-10`` (release 1.5: 54 and 52 ps). Each offset is
 the slack rounded down to a whole ps, with no margin. The check fails if either is under 30 ps. It then times the design flat with ``axi_clk``
 moved by each derived offset and by exactly 30 ps each way, and every path must pass setup and hold at both corners.
 The chip's clock generator and trees must keep ``axi_clk`` within 30 ps of ``clk`` at the pins, and may use up to the
@@ -373,9 +373,9 @@ From release 1.6 the ``clk`` tree serves the top's registers, and a trunk of buf
 along the band's south rows to the banks' clock pins, with delay buffers that bring the banks' registers to the top's
 (the plan's section Clock trees, hold repair and the top's grid). A chain of buffers at the ``axi_clk`` pin brings
 that clock's mean latency close to ``clk``'s (``flow/home_agent/clock.tcl``), so that paths between the two clocks see
-little more skew than paths within one. In run ``signoff-9`` the mean arrival of ``axi_clk`` at the top's registers is
-7.1 ps before that of ``clk`` at SS in flat timing (release 1.5: 0.6 ps after), and sign-off's own timing puts it
-1.9 ps before at SS, 6.7 ps before at TT and 12.7 ps before at FF.
+little more skew than paths within one. In run ``signoff-10`` the mean arrival of ``axi_clk`` at the top's registers is
+9.0 ps before that of ``clk`` at SS in flat timing (release 1.5: 0.6 ps after), and sign-off's own timing puts it
+3.3 ps before at SS, 8.6 ps before at TT and 14.9 ps before at FF.
 
 .. list-table::
    :header-rows: 1
@@ -385,29 +385,29 @@ little more skew than paths within one. In run ``signoff-9`` the mean arrival of
      - ``clk``, pin to registers (ps)
      - ``axi_clk``, pin to registers (ps)
    * - SS, 0.63 V, 100 C
-     - 361.1 to 456.3
-     - 384.4 to 456.0
+     - 347.9 to 443.3
+     - 373.0 to 445.7
    * - TT, 0.70 V, 25 C
-     - 270.8 to 346.3
-     - 286.5 to 316.4
+     - 260.8 to 345.8
+     - 277.2 to 307.2
    * - FF, 0.77 V, 0 C
-     - 219.1 to 293.8
-     - 227.5 to 241.6
+     - 211.4 to 293.6
+     - 219.8 to 233.0
 
-These are the minimum and maximum clock tree paths of the top's Liberty views of run ``signoff-9`` at an input
+These are the minimum and maximum clock tree paths of the top's Liberty views of run ``signoff-10`` at an input
 transition of 20 ps, without the driver (release 1.5: ``clk`` 448.7 to 529.9 ps at SS, 333.1 to 387.9 ps at TT and
-266.2 to 311.7 ps at FF). At the slow corner the flat timing of run ``signoff-9``, with the constraints' driver
-(``BUFx4_ASAP7_75t_L``) and the 5% late derate, puts the mean arrival of ``clk`` at 418.8 ps at the top's registers
-and 430.3 ps at the banks', and of ``axi_clk`` at 411.7 ps (release 1.5: 506.1, 517.7 and 506.7 ps; release 1.3:
+266.2 to 311.7 ps at FF). At the slow corner the flat timing of run ``signoff-10``, with the constraints' driver
+(``BUFx4_ASAP7_75t_L``) and the 5% late derate, puts the mean arrival of ``clk`` at 407.3 ps at the top's registers
+and 417.2 ps at the banks', and of ``axi_clk`` at 398.3 ps (release 1.5: 506.1, 517.7 and 506.7 ps; release 1.3:
 438.8, 449.2 and 429.5 ps). Sign-off's mean arrival of ``clk`` at the top's registers, the mean of early and late, is
-389.8 ps at SS, 294.3 ps at TT and 240.4 ps at FF. The top's ``clk`` tree has 792 buffers and inverters besides its
-413 clock gates, and the bank's insertion delay is 210.7 ps at SS in its slow view (release 1.5: 889 and
-227.2 ps).
+378.7 ps at SS, 286.2 ps at TT and 234.2 ps at FF. The top's ``clk`` tree has 819 buffers and inverters besides its
+413 clock gates (``scripts/clock_tree_paths.tcl`` on the routed top with sign-off's SS parasitics), and the bank's
+insertion delay is 207.8 ps at SS in its slow view (release 1.5: 889 and 227.2 ps).
 
 The top's Liberty views (``home_agent_slow.lib``, ``home_agent_typical.lib``, ``home_agent_fast.lib``) mark both clock
 pins ``clock : true`` and give each a ``min_clock_tree_path`` and a ``max_clock_tree_path`` table, a minimum pulse width
-and a minimum period. In run ``signoff-9`` the minimum period of ``clk`` is 905.0 ps at SS, 670.2 ps at TT and
-552.4 ps at FF, and of ``axi_clk`` 692.8, 500.6 and 392.7 ps (release 1.5: 906.7, 665.6 and 541.0 ps, and 714.5,
+and a minimum period. In run ``signoff-10`` the minimum period of ``clk`` is 917.6 ps at SS, 689.1 ps at TT and
+576.5 ps at FF, and of ``axi_clk`` 740.5, 532.1 and 413.6 ps (release 1.5: 906.7, 665.6 and 541.0 ps, and 714.5,
 515.6 and 402.7 ps). Every port arc is related to one of the two clocks. The mesh ports,
 ``scan_in[18:0]`` and ``scan_out[18:0]`` relate to ``clk``, the AXI4-Lite ports, ``scan_in[19]`` and ``scan_out[19]`` to
 ``axi_clk``, and ``scan_en`` and ``test_mode`` to both. ``rst_n`` has setup checks against both clocks and ``axi_rst_n``
@@ -476,9 +476,9 @@ the 10 ns cycle. The reset pins are asynchronous, so their paths are bounded wit
 Note that the budgets count from the mean arrival of the clock at the top's registers, not from the clock pin. The
 handed-off SDC names the clock pin of one register, which sign-off picked at the slow corner to stand for the mean, as
 the reference of every port delay. An input delay of 420 ps therefore assumes that the mesh stop launches on a clock
-that arrives with the home's registers'. In sign-off's timing of run ``signoff-9`` that reference stands 389.8 ps
-after the ``clk`` pin at SS, 294.3 ps at TT and 240.4 ps at FF, and the ``axi_clk`` reference 388.0, 287.6 and
-227.7 ps (release 1.5: ``clk`` 473.6, 350.4 and 280.4 ps; releases 1.3 and 1.4: 409 ps at SS). The chip must balance
+that arrives with the home's registers'. In sign-off's timing of run ``signoff-10`` that reference stands 378.7 ps
+after the ``clk`` pin at SS, 286.2 ps at TT and 234.2 ps at FF, and the ``axi_clk`` reference 375.4, 277.5 and
+219.3 ps (release 1.5: ``clk`` 473.6, 350.4 and 280.4 ps; releases 1.3 and 1.4: 409 ps at SS). The chip must balance
 the mesh stop's and the AXI4-Lite master's clocks to the home's insertion delay, or take the difference out of these
 budgets.
 
@@ -555,7 +555,7 @@ other inputs low.
 The top has 20 chains. Chain 4b + k enters ``u_bank<b>`` at its ``scan_in[k]``, runs through the bank's chain k and
 leaves at the bank's ``scan_out[k]`` into a segment of the top's ``clk`` flops placed near that bank, which ends at
 the top's ``scan_out[4b + k]``. Chains 16 to 18 run through the top's ``clk`` flops alone, and chain 19 holds the 73
-``axi_clk`` flops. The top holds 8,432 ``clk`` flops and each bank 5,297, the spare flops included.
+``axi_clk`` flops. The top holds 8,432 ``clk`` flops and each bank 5,407, the spare flops included.
 
 ``make views`` hands the chains off as a scan DEF of each level, ``filter_bank_scan.def`` and
 ``home_agent_scan.def`` (DEF 5.8, section ``SCANCHAINS``), which ``flow/stages/scan_def.tcl`` traces from the
@@ -571,9 +571,10 @@ two flops of one chain swapped.
 Each flop passes on the complement of what it holds, and every chain of the bank also passes inverters that
 synthesis and timing repair put on flop outputs. A chain inverts when its flops and inverters together are odd. The
 tables give each chain's length, its inverters and whether ``scan_out`` carries the complement of the bit shifted in.
-The figures come from the check in ``make views`` in run ``signoff-9``. Release 1.6's RTL is release 1.5's and adds no
-register, so the lengths are those of releases 1.2 to 1.5. The inverters follow each layout's chain order and repair, so the chip must
-take the inversions from these tables and not from an earlier release's.
+The figures come from the check in ``make views`` in run ``signoff-10``. Release 1.7 adds 110 registers in each bank
+(the tracker's queue flags and two rotation masks, and pipeline registers), so every chain but the ``axi_clk`` one
+is longer than in releases 1.2 to 1.6. The inverters follow each layout's chain order and repair, so the chip must
+take the lengths and inversions from these tables and not from an earlier release's.
 
 .. list-table::
    :header-rows: 1
@@ -584,21 +585,21 @@ take the inversions from these tables and not from an earlier release's.
      - Inverters
      - Inverted at ``scan_out``
    * - 0
-     - 1,324
-     - 24
-     - no
+     - 1,351
+     - 20
+     - yes
    * - 1
-     - 1,324
-     - 62
+     - 1,352
+     - 68
      - no
    * - 2
-     - 1,324
-     - 40
+     - 1,352
+     - 42
      - no
    * - 3
-     - 1,325
-     - 8
-     - yes
+     - 1,352
+     - 10
+     - no
 
 .. list-table::
    :header-rows: 1
@@ -610,98 +611,98 @@ take the inversions from these tables and not from an earlier release's.
      - Inverters
      - Inverted at ``scan_out``
    * - 0
-     - ``u_bank0`` chain 0 (1,324), then 234 of the top's
-     - 1,558
-     - 24
+     - ``u_bank0`` chain 0 (1,351), then 231 of the top's
+     - 1,582
+     - 20
      - no
    * - 1
-     - ``u_bank0`` chain 1 (1,324), then 235 of the top's
-     - 1,559
-     - 62
-     - yes
+     - ``u_bank0`` chain 1 (1,352), then 230 of the top's
+     - 1,582
+     - 68
+     - no
    * - 2
-     - ``u_bank0`` chain 2 (1,324), then 235 of the top's
-     - 1,559
-     - 40
-     - yes
+     - ``u_bank0`` chain 2 (1,352), then 230 of the top's
+     - 1,582
+     - 42
+     - no
    * - 3
-     - ``u_bank0`` chain 3 (1,325), then 234 of the top's
-     - 1,559
-     - 8
-     - yes
+     - ``u_bank0`` chain 3 (1,352), then 230 of the top's
+     - 1,582
+     - 10
+     - no
    * - 4
-     - ``u_bank1`` chain 0 (1,324), then 235 of the top's
-     - 1,559
-     - 24
-     - yes
+     - ``u_bank1`` chain 0 (1,351), then 231 of the top's
+     - 1,582
+     - 20
+     - no
    * - 5
-     - ``u_bank1`` chain 1 (1,324), then 235 of the top's
-     - 1,559
-     - 62
-     - yes
+     - ``u_bank1`` chain 1 (1,352), then 230 of the top's
+     - 1,582
+     - 68
+     - no
    * - 6
-     - ``u_bank1`` chain 2 (1,324), then 235 of the top's
-     - 1,559
-     - 40
-     - yes
+     - ``u_bank1`` chain 2 (1,352), then 230 of the top's
+     - 1,582
+     - 42
+     - no
    * - 7
-     - ``u_bank1`` chain 3 (1,325), then 234 of the top's
-     - 1,559
-     - 8
-     - yes
+     - ``u_bank1`` chain 3 (1,352), then 230 of the top's
+     - 1,582
+     - 10
+     - no
    * - 8
-     - ``u_bank2`` chain 0 (1,324), then 235 of the top's
-     - 1,559
-     - 24
-     - yes
+     - ``u_bank2`` chain 0 (1,351), then 231 of the top's
+     - 1,582
+     - 20
+     - no
    * - 9
-     - ``u_bank2`` chain 1 (1,324), then 235 of the top's
-     - 1,559
-     - 62
+     - ``u_bank2`` chain 1 (1,352), then 231 of the top's
+     - 1,583
+     - 68
      - yes
    * - 10
-     - ``u_bank2`` chain 2 (1,324), then 235 of the top's
-     - 1,559
-     - 40
-     - yes
+     - ``u_bank2`` chain 2 (1,352), then 230 of the top's
+     - 1,582
+     - 42
+     - no
    * - 11
-     - ``u_bank2`` chain 3 (1,325), then 234 of the top's
-     - 1,559
-     - 8
-     - yes
+     - ``u_bank2`` chain 3 (1,352), then 230 of the top's
+     - 1,582
+     - 10
+     - no
    * - 12
-     - ``u_bank3`` chain 0 (1,324), then 235 of the top's
-     - 1,559
-     - 24
-     - yes
+     - ``u_bank3`` chain 0 (1,351), then 231 of the top's
+     - 1,582
+     - 20
+     - no
    * - 13
-     - ``u_bank3`` chain 1 (1,324), then 235 of the top's
-     - 1,559
-     - 62
-     - yes
+     - ``u_bank3`` chain 1 (1,352), then 230 of the top's
+     - 1,582
+     - 68
+     - no
    * - 14
-     - ``u_bank3`` chain 2 (1,324), then 235 of the top's
-     - 1,559
-     - 40
-     - yes
+     - ``u_bank3`` chain 2 (1,352), then 230 of the top's
+     - 1,582
+     - 42
+     - no
    * - 15
-     - ``u_bank3`` chain 3 (1,325), then 234 of the top's
-     - 1,559
-     - 8
-     - yes
+     - ``u_bank3`` chain 3 (1,352), then 230 of the top's
+     - 1,582
+     - 10
+     - no
    * - 16
      - the top's ``clk`` flops
-     - 1,559
+     - 1,582
      - 0
-     - yes
+     - no
    * - 17
      - the top's ``clk`` flops
-     - 1,559
+     - 1,582
      - 0
-     - yes
+     - no
    * - 18
      - the top's ``clk`` flops
-     - 1,559
+     - 1,583
      - 0
      - yes
    * - 19
@@ -710,7 +711,7 @@ take the inversions from these tables and not from an earlier release's.
      - 0
      - yes
 
-A pattern takes 1,559 shift cycles, the longest chain (15.6 us at 100 MHz). For a chain of length L, count the cycle
+A pattern takes 1,583 shift cycles, the longest chain (15.8 us at 100 MHz). For a chain of length L, count the cycle
 that ends with the first rising edge of the shift as cycle 1. The bit applied at ``scan_in`` in cycle n is strobed at
 ``scan_out`` in cycle n + L, as applied or inverted as the table gives. The first L bits strobed are the chain's
 earlier contents, those of its last flop first. After L cycles the flop at place p of the ``ORDERED`` list, counted
@@ -719,7 +720,7 @@ the flops and inverters ahead of it, which the scan DEF doesn't give. The netlis
 records (``scan_chains.txt``) list each flop's polarity.
 
 ``make check-scan-shift`` shifts a pattern through every chain of both levels' netlists and fails unless each
-``scan_out`` gives it back as the chain's record says (run ``signoff-9``). In a development run on the 1.0 layout we
+``scan_out`` gives it back as the chain's record says (run ``signoff-10``). In a development run on the 1.0 layout we
 also read both ``SCANCHAINS`` sections, merged into each level's final DEF, with OpenROAD's DEF reader, which found
 every chain with all its elements. That reading was not repeated on the layouts of later releases. Before the
 chains were balanced, the top's ``clk`` flops stood on chains 16 to 18 alone (2,800 or 2,801 flops), and a pattern took
@@ -746,24 +747,24 @@ moves only the data input and the output's loads. The plan's section Spare cells
    * - ``filter_bank``
      - 14
      - 140, of which 28 flops
-     - 0.54% of 25,949
+     - 0.53% of 26,658
      - on an even lattice over the bank's rows
    * - ``home_agent``
      - 15
      - 150, of which 30 flops
-     - 0.55% of 27,251
+     - 0.58% of 25,764
      - in the band, where a trial placement put the most logic
 
 Every spare cell is named ``spare_<cluster>_<cell>``, with ``<cell>`` one of ``nand2``, ``nor2``, ``xor2``, ``inv``,
 ``buf``, ``aoi21``, ``oai21``, ``ao22``, ``flop0`` and ``flop1``, and the tie cells ``spare_<cluster>_tie`` and
 ``spare_<cluster>_flop_tie``. They are fixed in place, and the gates and tie cells are marked don't-touch in the
 databases. ``spare_cells.tsv`` among the views lists each with its level, master, place in its level's coordinates,
-state and the nets on its pins, and ``spare_clusters.tsv`` what each cluster has free and in use. In release 1.6
-every spare of both levels is free: 140 in the bank and 150 at the top. Since release 1.5 carries 1.4's change in its
-RTL, the ten gates of the top's clusters 2 and 8 that 1.4 used are free again, and the top's clusters stand where this
-release's trial placement put them. A bank's spares are listed once in the bank's coordinates and stand in each of the
-four banks. The figures come from ``spare_cells.tsv`` and the flow's final reports in run ``signoff-9``. Each cluster also has its two tie cells, which
-the table doesn't count.
+state and the nets on its pins, and ``spare_clusters.tsv`` what each cluster has free and in use. In release 1.7 every
+spare of both levels is free: 140 in the bank and 150 at the top. Since release 1.5 carries 1.4's change in its RTL, the
+ten gates of the top's clusters 2 and 8 that 1.4 used are free again, and the top's clusters stand where release 1.5's
+trial placement put them. A bank's spares are listed once in the bank's coordinates and stand in each of the four banks.
+The figures come from ``spare_cells.tsv`` and the flow's final reports in run ``signoff-10``. Each cluster also has its
+two tie cells, which the table doesn't count.
 
 Steppings
 ---------
@@ -810,16 +811,22 @@ Each release is built from its own commit:
      - 0x53484103
      - full mask set
      - 1.0 GHz
+   * - 1.7
+     - ``d9687ed``
+     - 0x53484104
+     - full mask set
+     - 1.0 GHz
 
-Release 1.6 is a full new mask set of revision 0x03 at the 1.0 GHz grade, built from release 1.5's RTL, bench,
-constraints, outlines, macro places, pins and spare clusters. Its layout is new at both levels: the top's ``clk``
-tree with a trunk of its own to the banks, hold repaired on sign-off's extraction with delay cells, the bank's tree with
-a 45 ps leaf slew, and the top's M6 straps centred on the banks (the plan's section Clock trees, hold repair and the
-top's grid). It takes none of 1.5's masks. The chip must take from 1.6's views every figure that the layout sets: the
-Liberty views with their insertion delays, minimum periods and clock tree paths, and the port budgets' reference
-(sections Clocks and Port budgets), the SPEF, the netlists, the scan DEF with each chain's inversion (section Test),
-the spare tables, and the top's M6 straps in the abstract's obstructions. The pins, the M8 and M9 supply pins and their
-feed points, and the outline stay as in 1.5.
+Release 1.7 is stepping 0x04, a full new mask set at the 1.0 GHz grade. Its bank has new RTL for the victim tracker:
+installs and follow tokens are served in rotation over the entries, an eviction stops taking the misses of its set once
+its install has queued its words, and a waiter that moves becomes its set's queue (the interface's sections Waiting
+lists and Grants and Steppings, and the design review's Fifth review). The constraints, outlines, macro places, pins,
+spare clusters, grid and flow are release 1.6's, and both levels are laid out again from the new RTL, so 1.7 takes none
+of 1.6's masks. The chip must take from 1.7's views everything that the layout makes: the GDS, the netlists, the SPEF,
+the Liberty views with their insertion delays, minimum periods and clock tree paths, the port budgets' reference
+(sections Clocks and Port budgets), the scan DEF with each chain's order, length and inversion (section Test), the spare
+tables and the abstract's obstructions. The pins, the outline, the M8 and M9 supply pins with their feed points, and the
+port budgets themselves stay as in 1.6.
 
 Release 1.5 is a full new mask set of revision 0x03 at the 1.0 GHz grade. Its ID reads 0x53484103 as 1.4's does, and
 it has 1.4's function, register map and behaviour cycle by cycle, so software has no need to tell the two apart. Both
@@ -845,46 +852,47 @@ the scan chains, and the test procedure. These change, and the chip must take th
    :widths: 40 20 20 20
 
    * - Figure
-     - Release 1.4, ``signoff-7``, 900 MHz
-     - Release 1.5, ``signoff-8``, 1.0 GHz
-     - Release 1.6, ``signoff-9``, 1.0 GHz
+     - Release 1.5, ``signoff-8``
+     - Release 1.6, ``signoff-9``
+     - Release 1.7, ``signoff-10``
    * - Bank's worst setup slack at SS and hold slack at FF (ps)
-     - +122.1 / +7.1
      - +47.3 / +13.8
      - +80.9 / +11.1
+     - +91.4 / +11.1
    * - Top's setup slack, SS / TT / FF (ps)
-     - +106.1 / +349.7 / +447.9
      - +104.0 / +309.4 / +358.4
      - +101.0 / +313.9 / +358.6
+     - +83.8 / +293.9 / +342.9
    * - Top's hold slack, SS / TT / FF (ps)
-     - +27.4 / +15.6 / +9.3
      - +27.2 / +22.7 / +13.1
      - +27.4 / +18.9 / +11.5
+     - +26.0 / +18.7 / +11.6
    * - Flat timing, functional mode: setup at SS, hold at FF (ps)
-     - +113.9 / +9.3
      - +83.8 / +14.2
      - +80.9 / +11.1
+     - +89.7 / +11.1
    * - Largest offset of the ``axi_clk`` pin after and before ``clk`` (ps)
-     - 37 / 23
      - 54 / 52
      - 59 / 51
+     - 56 / 50
    * - Reference of the port budgets, ``clk`` at the top's registers, SS (ps)
-     - 409
      - 473.6
      - 389.8
+     - 378.7
    * - Tile's power at the workload, TT (mW)
-     - 187.93
      - 201.27
      - 200.51
+     - 201.33
    * - Top's static drop, VDD / VSS
-     - 2.229% / 1.719%
      - 2.427% / 1.834%
      - 1.537% / 1.704%
+     - 1.542% / 1.710%
 
-Which masks a metal-only ECO on 1.6 touches is shown by ``make mask-list``, which compares 1.6's top with the ECO
-stages' test patch on it. In that patch a free spare inverter takes the place of a functional inverter next to it,
-with the same input and output (the plan's section Metal-only ECO). In run ``signoff-9`` the masks that change are
-M2, V1, V2 and M3 (4 of 49 layers), as on 1.5 (run ``signoff-8``). A fix that changes other nets can reach other layers, so each stepping's own list stands.
+Which masks a metal-only ECO on 1.7 touches is shown by ``make mask-list``, which compares 1.7's top with the ECO
+stages' test patch on it. In that patch a free spare inverter takes the place of a functional inverter next to it, with
+the same input and output (the plan's section Metal-only ECO). In run ``signoff-10`` the masks that change are M2, V1,
+V2 and M3 (4 of 49 layers), as on 1.5 and 1.6 (runs ``signoff-8`` and ``signoff-9``). A fix that changes other nets can
+reach other layers, so each stepping's own list stands.
 
 Earlier steppings. Release 1.2 changed only the ID register, with two spare gates of cluster 7 wired in the metal and
 via layers of release 1.1's top. Release 1.3 kept 1.2's function and ID and was rebuilt in every layer, with the scan
@@ -892,7 +900,9 @@ chains reordered by clock leaf, which cut the top's hold buffers from 8,192 to 1
 remains the metal-only stepping of 1.3: ten spare gates of the top's clusters 2 and 8 log an acknowledge for tracker
 entry 28 to 31 as error 5 and set the ID to 0x53484103, on 1.3's front-end masks, V0 and M1 (run ``signoff-7``). It
 is built from its own commit, ``85ecb3f``, which rebuilds 1.3 and applies the patch, as 1.2 is built from ``7ca55bf``.
-1.5's sources hold neither patch.
+Both patches are kept in ``eco/``, outside the build, and run only at those commits. Release 1.6 kept 1.5's RTL and ID
+and was laid out again in every layer, with new clock trees, hold repaired on sign-off's extraction and the top's M6
+straps centred on the banks (run ``signoff-9``).
 
 Hand-off views
 --------------
@@ -900,7 +910,7 @@ Hand-off views
 ``make views`` builds the folder of views (``views.mk``) and its manifest, ``manifest.tsv``, which gives each file's
 SHA-256, what it serves and what made it, under the commit it was built from. The folder holds these 28 views and the
 manifest, and nothing else. All of them come from the flow's layouts of both levels and their whole sign-off runs in
-run ``signoff-9``. The manifest names the commit as it stood before the first sign-off run of
+run ``signoff-10``. The manifest names the commit as it stood before the first sign-off run of
 ``make signoff``, since sign-off's ``--record`` then rewrites ``runs/signoff.csv``.
 
 .. list-table::
