@@ -213,15 +213,15 @@ counts the synthesized netlist's cells with buffers and tie cells left out, and 
 
    * - Level
      - Estimate
-     - Sign-off's count (``signoff-9``)
+     - Sign-off's count (``signoff-10``)
      - Planned size
    * - ``filter_bank``
      - 22,000 (28 tracker entries)
-     - 21,922
+     - 23,219
      - 44,000
    * - ``home_agent``
      - 21,000 (14,000 before the corrections above)
-     - 21,610
+     - 21,820
      - 28,000
 
 Bank area. The first synthesis gave 3,320 um2 of cells, and we first sized the core for 10% growth by the routed
@@ -272,7 +272,7 @@ clock generator from the same source at half the rate, so each of its rising edg
 edge of ``clk``. Both enter on the west edge. From
 release 1.6 the top's ``clk`` tree serves the top's registers alone, and a trunk of its own runs along the band's
 south rows from the pin to the banks' clock pins (see Clock trees, hold repair and the top's grid). The bank's view
-step records the mean insertion delay of the bank's registers, 210.7 ps at SS in run ``signoff-9``, and the top's
+step records the mean insertion delay of the bank's registers, 207.8 ps at SS in run ``signoff-10``, and the top's
 clock script reads it, so a change to the bank's tree reaches the top's balance without a figure set by hand. Delay
 buffers bring the top's registers to the latest bank's and each nearer bank to the top's registers. The bound is
 30 ps at SS between the mean arrivals, the skew target of the trees. ``axi_clk`` gets its own small tree to the
@@ -293,8 +293,8 @@ the specification's uncertainty. ``make check-clock-offset`` shows the figure on
 functional mode at SS and FF with the pins aligned gives the worst slacks of the paths between the clocks, which give
 the largest offset each way, rounded down to a whole ps, and the check fails if either is under ``CLOCK_OFFSET_MIN``
 (30 ps). It also times the design flat with ``axi_clk`` moved by each derived offset and by exactly 30 ps each way, and
-every one of these runs must pass. In run ``signoff-9`` the pins may stand 59 ps apart with
-``axi_clk`` later and 51 ps with it earlier (``signoff-8``: 54 and 52 ps).
+every one of these runs must pass. In run ``signoff-10`` the pins may stand 56 ps apart with
+``axi_clk`` later and 50 ps with it earlier (``signoff-9``: 59 and 51 ps, ``signoff-8``: 54 and 52 ps).
 
 In scan shift both clock pins are driven at 100 MHz. Every flop is a mux-D scan flop, the clock gates take ``scan_en``
 on their test enable, and the reset synchronizers are bypassed by ``test_mode``. No chain mixes clocks, so no lockup
@@ -428,7 +428,8 @@ Without the margin the top came out of the flow at +48 ps in release 1.1, 27 ps 
 surplus was incidental (development run). In 1.5 the bank's worst sign-off path was an input port, ``ack_entry[3]`` to
 ``ack_valid_q``, through six hold buffers that hold repair put on the port path, because the minimum input delay of a
 bank port is 0 (run ``signoff-8``, +47.3 ps). With one delay cell in place of such strings the bank's worst path in
-run ``signoff-9`` is an SRAM read, ``u_tag_ram0`` to ``s4_way_tag[2]``, at +80.9 ps.
+run ``signoff-9`` is an SRAM read, ``u_tag_ram0`` to ``s4_way_tag[2]``, at +80.9 ps, and in run ``signoff-10`` the same
+read to ``s4_way_tag[24]`` at +91.4 ps.
 
 Each level's chains are handed off as a scan DEF, which ``make views`` compares flop by flop with the final netlist.
 Every scan flop passes on the complement of what it holds, so a chain inverts when its flops and the inverters on it
@@ -519,7 +520,8 @@ The payload SRAM's drop came out at 2.00 mV, as derived. The top's M6 straps sti
 net of every bank, with 646 VDD and 663 VSS vias from M5 to M6 a bank, as in 1.3. In run ``signoff-8`` the bank's drop
 is 0.285% on VDD and 0.266% on VSS, and the top's 2.427% and 1.834%. Release 1.6 keeps the bank's grid (0.285% and
 0.266% again in run ``signoff-9``) and moves the top's M6 straps onto the banks' mid-height, which brings the top's
-drop to 1.537% and 1.704% (see Clock trees, hold repair and the top's grid).
+drop to 1.537% and 1.704% (see Clock trees, hold repair and the top's grid). Release 1.7 gives 0.285% and 0.266% in
+the bank and 1.542% and 1.710% at the top (run ``signoff-10``).
 
 Sign-off adds these figures to each SRAM's typical Liberty power. At the typical corner on the bench's sustained
 workload at 1.0 GHz it gives these parts (runs ``signoff-8`` and ``signoff-9``):
@@ -576,9 +578,9 @@ cluster is two rows, about 3.3 x 0.54 um:
   and every output open. The kit has no 2:1 mux, so the AO22 with the cluster's inverter on the select makes one.
 - two scan flops (``SDFHx1``, the design's own kind) on the row above, with their data input on the row's tie-low cell.
 
-The bank takes 14 clusters, 140 cells or 0.55% of its 25,241 routed cells (run
-``signoff-9``), on an even lattice over its rows. The top takes 15 clusters, 150 cells or 0.59% of its
-25,592 in the same run, at the
+The bank takes 14 clusters, 140 cells or 0.53% of its 26,658 routed cells (run
+``signoff-10``), on an even lattice over its rows. The top takes 15 clusters, 150 cells or 0.58% of its
+25,764 in the same run, at the
 points where a trial placement puts the most logic, kept one lattice pitch apart. The trial is discarded. The clusters
 are placed and fixed after the scan swap and ahead of global placement, so that the placer works around them, and
 their cells are named ``spare_<cluster>_<cell>`` (``spare_3_nand2``, ``spare_3_flop0``) for a later ECO to find.
@@ -834,7 +836,8 @@ Flow settings. The grade changes these, and nothing else of the flow:
 
 Repair takes SLVT cells where setup needs them, as before. In run ``signoff-8`` they came to 12.3% of the bank's
 cells and 4.0% of the top's (1.3: 0.7% and 4.6%, limit 35%), and the bank's utilization to 53.8%. In run
-``signoff-9`` (release 1.6) they are 13.2% and 7.2%, and the bank's utilization is 53.5%.
+``signoff-9`` (release 1.6) they were 13.2% and 7.2%, and in run ``signoff-10`` (release 1.7) they are 15.2% and 2.6%,
+with the bank's utilization at 54.5%, inside the 53 to 55% that the targets check holds.
 
 Clock trees, hold repair and the top's grid
 -------------------------------------------
@@ -1095,7 +1098,9 @@ The 1.5 columns come from a replay of 1.5's tree stage up to its hold repair, wh
 own report. The scan links are as before, since the chains follow the same leaves; what changed is what repair spends
 on them. In run ``signoff-9`` repair put 429 hold cells in the bank and 789 at the top, 15 of them on paths between the
 clocks (release 1.5: 1,261 and 2,295, 48 between the clocks), and sign-off reads hold at FF of +11.1 ps in the bank,
-+11.5 ps at the top, and +11.1 ps in flat timing (+11.7 ps in shift mode). The top's eco stage aims 1.5 ps past 10,
++11.5 ps at the top, and +11.1 ps in flat timing (+11.7 ps in shift mode). Release 1.7's layout, with the same flow,
+has 363 and 779 hold cells (15 between the clocks) and +11.1, +11.6 and +11.1 ps (+11.5 ps in shift mode) in run
+``signoff-10``. The top's eco stage aims 1.5 ps past 10,
 since flat timing of a development build read a bank's scan output into the top's chain segment 1 ps below the top's
 own timing on the bank's views.
 
