@@ -259,6 +259,26 @@ crosses an SRAM an estimate too.
      - 0 (router), 0 (drc)
      - 25,592
      - 79.2%
+   * - ``signoff-10``
+     - filter_bank
+     - RTL to GDS at 1.0 GHz with the tracker of stepping 0x04; whole and release sign-off
+     - +91.4
+     - 0
+     - +11.1
+     - 1 edge, with free tracks
+     - 0 (router), 0 (drc)
+     - 26,658
+     - 54.5%
+   * - ``signoff-10``
+     - home_agent
+     - RTL to GDS at 1.0 GHz on the new banks, ID 0x53484104; whole and release sign-off
+     - +83.8
+     - 0
+     - +11.6
+     - 8 edges, with free tracks
+     - 0 (router), 0 (drc)
+     - 25,764
+     - 79.3%
 
 In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
 with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.
@@ -312,3 +332,11 @@ straps centred on the banks. The mean ``clk`` arrival at SS fell from 506.1 and 
 hold cells from 1,261 and 2,295 to 429 and 789, and the top's drop from 2.427% to 1.537% of VDD. Both levels give
 SIGNOFF PASS in whole and release runs, and every own check passes (`signoff-9.rst <signoff-9.rst>`_). Its figures are
 in ``signoff.csv``, beside the rows of 1.4's ``home_agent_eco``, which stay as ``signoff-7`` wrote them.
+
+``signoff-10`` is release 1.7, stepping 0x04: one clean ``make -j2 signoff`` on commit ``d9687ed``, which built both
+levels from RTL whose victim tracker starts installs and sends follow tokens in rotation, ends an eviction's hold on
+its set when its install queues its words, and makes the entry that a moved waiter joins its set's queue. The longest
+wait from an entry's last acknowledge to its Grant under load on one bank fell from 21,279 to 365 cycles, and a moved
+waiter is passed by 2 later requests where it was passed by 20. Both levels give SIGNOFF PASS in whole and release
+runs, and every own check passes (`signoff-10.rst <signoff-10.rst>`_). Its figures are in ``signoff.csv``, beside the
+rows of 1.4's ``home_agent_eco``, which stay as ``signoff-7`` wrote them.

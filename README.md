@@ -6,7 +6,7 @@ each line homed at the stop, and answers with Comp, or with Retry and a later Gr
 snooped. A request that finds its set full evicts a tracked line by back-invalidating its sharers. The block is a top
 level, `home_agent`, over four copies of one hardened partition, `filter_bank`, with 38 SRAM macros in all.
 
-<img src="runs/signoff-9/home_agent.png" alt="Routed top level, signoff-9" width="480">
+<img src="runs/signoff-10/home_agent.png" alt="Routed top level, signoff-10" width="480">
 
 The specification is in [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers in
 [doc/interface.rst](doc/interface.rst), the bank's contract with the top in [doc/partition.rst](doc/partition.rst),
@@ -16,97 +16,102 @@ to their replacements in [doc/memories.rst](doc/memories.rst), and the design re
 
 ## Status
 
-Release 1.6 is a layout release of the 1.0 GHz grade (`clk` at 1.000 ns, `axi_clk` at 2.000 ns) on release 1.5's
-design: the same RTL, bench, constraints, outlines, macro places, pins and spare clusters, and the function and ID of
-stepping 0x03 (0x53484103), as a full new mask set (the interface's section Steppings). The top's `clk` tree now
-serves the top's registers alone, and a trunk of its own carries the clock to the banks, with the top's registers
-balanced to the latest bank's rather than to the banks' latest SRAM pin. Hold is repaired on sign-off's own extraction,
-with the port budgets' reference taken as sign-off takes it, to 10 ps aims and with the kit's delay cells. The bank's
-clock leaves aim at a 45 ps slew, and the top's M6 straps are centred on the banks' mid-height (the plan's section
-Clock trees, hold repair and the top's grid).
+Release 1.7 is stepping 0x04 (ID 0x53484104) of the 1.0 GHz grade (`clk` at 1.000 ns, `axi_clk` at 2.000 ns), a full
+new mask set of both levels. It mends three faults of the bank's victim tracker that traffic at release 1.6's ports
+showed: ready installs and follow tokens are now taken in rotation over the entries, an eviction stops taking the
+misses of its set once its install has queued its words, and a replayed waiter that moves makes the entry it joins its
+set's queue, which new requests of the set then join behind it (the interface's sections Waiting lists and Grants and
+Steppings, the design review's fifth table). The bench has a test for each fault that fails on release 1.6, and tests
+for the mutants that the change first left alive. The constraints, outlines, macro places, pins, spare clusters, grid
+and flow are release 1.6's.
 
-From a clean checkout of commit `d3d382b` with an empty `build/`, one `make -j2 signoff THREADS=6 FLOW_THREADS=6 SIGNOFF_FLAGS=--record` built both
-levels from RTL to GDS, ran the sign-off command `signoff` on `filter_bank` and `home_agent`, built and checked the
-hand-off views, tested both ECO stages on the new top, and ran the project's own checks (run `signoff-9`). Sign-off
-gave SIGNOFF PASS on both levels in the whole runs and in the release runs after them, with the bench equal to the
-specification's copy, and the own checks all passed. Releases are named by their commits in
-[runs/releases.tsv](runs/releases.tsv), since tags are missing from some checkouts. Commits after `d3d382b` add the
-clock reports of the run record (`scripts/clock_tree_paths.tcl`, `scripts/clock_picture.tcl` and the target
-`make picture-clock` in `flow.mk`), write the ECO test cases' first lines again with the release top's netlist hash,
-and change documents and `runs/`; none of them changes a layout. The pending list
-[tb/pending](tb/pending) has no row. The figures below come from run `signoff-9` at commit `d3d382b`, and the run
-records are in [runs/](runs/README.rst).
+From a clean checkout of commit `d9687ed` with an empty `build/`, one `make -j2 signoff THREADS=6 FLOW_THREADS=6
+SIGNOFF_FLAGS=--record` built both levels from RTL to GDS, ran the sign-off command `signoff` on `filter_bank` and
+`home_agent`, built and checked the hand-off views, tested both ECO stages on the new top, and ran the project's own
+checks (run `signoff-10`). Sign-off gave SIGNOFF PASS on both levels in the whole runs and in the release runs after
+them, and the own checks all passed. Releases are named by their commits in [runs/releases.tsv](runs/releases.tsv),
+since tags are missing from some checkouts. Commits after `d9687ed` change documents and `runs/` alone. The pending
+list [tb/pending](tb/pending) has no row. The figures below come from run `signoff-10` at commit `d9687ed`, and the
+run records are in [runs/](runs/README.rst). The patches of the metal-only steppings 1.2 and 1.4, which this layout
+doesn't need, are kept in `eco/` outside the build and CI, and run at their own commits `7ca55bf` and `85ecb3f`.
 
-Release 1.5 (commit `a070180`, run `signoff-8`) stays buildable from its commit. Of its later commits, `8f3212a`
-changed the Makefile, which since then passes the grade's 1.000 ns to `make bench` and the gate-level core reset and
-register checks, besides the README and the plan; the others changed documents and `runs/` alone. Release 1.6 builds with that
-Makefile. Release 1.4 remains the metal-only stepping of release 1.3 at 900 MHz,
-built from its own commit `85ecb3f` (run `signoff-7`), as release 1.2, the metal-only stepping of release 1.1, is
-built from `7ca55bf`.
+Release 1.6 (commit `d3d382b`, run `signoff-9`) and release 1.5 (commit `a070180`, run `signoff-8`) stay buildable
+from their commits, with the function of stepping 0x03. Release 1.4 remains the metal-only stepping of release 1.3 at
+900 MHz, built from its own commit `85ecb3f` (run `signoff-7`), as release 1.2, the metal-only stepping of release
+1.1, is built from `7ca55bf`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz (1.000 ns), 30 ps setup uncertainty | bank +80.9 ps, top +101.0 ps setup slack at sign-off; flat +80.9 ps | `signoff-9` |
-| Hold, 8 ps uncertainty, SS and FF | no violation (we aim for at least 10 ps at FF) | bank +11.1 ps, top +11.5 ps (fast corner); flat +11.1 ps, and +11.7 ps in shift mode | `signoff-9` |
-| AXI4-Lite clock | 500 MHz, synchronous | timed with the top; mean arrival of clk 418.8 ps and axi_clk 411.7 ps at the top's registers (SS, flat) | `signoff-9` |
-| Offset between the `clk` and `axi_clk` pins | at least 30 ps each way, by design | the pins may stand 59 ps apart with axi_clk later and 51 ps with it earlier | `signoff-9`, `make check-clock-offset` |
-| Clock arrival at the banks | within 30 ps of the top's registers | banks' registers 430.3 ps, 11.5 ps after the top's (SS) | `signoff-9`, `make check-targets` |
-| Scan shift | 100 MHz, every chain | 19 clk chains of 1,558 or 1,559 flops and one axi_clk chain of 73, 20 of 20 shifted through; 1,559 cycles a pattern; a scan DEF of each level | `signoff-9`, `make check-scan-shift` |
-| Hold buffers | the top at most 4,096; the bank below 2,956 | top 789 (15 of them between clk and axi_clk), bank 429 | `signoff-9` |
-| Request to Retry or first snoop | at most 9 cycles | 7 cycles, also to the requester's own pair | bench `test=latency`, `signoff-9` |
-| Last acknowledge to Grant | at most 9 cycles | 8 cycles | bench `test=latency`, `signoff-9` |
-| Throughput on hit traffic | at least 990 requests in 1,000 cycles | 1,000 | bench `test=workload`, `signoff-9` |
-| SLVT share | at most 35% of cells | bank 13.2%, top 7.2% | `signoff-9`, `make check-targets` |
-| Bank utilization | 54% of the routed bank | 53.5% | `signoff-9` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz (1.000 ns), 30 ps setup uncertainty | bank +91.4 ps, top +83.8 ps setup slack at sign-off; flat +89.7 ps | `signoff-10` |
+| Hold, 8 ps uncertainty, SS and FF | no violation (we aim for at least 10 ps at FF) | bank +11.1 ps, top +11.6 ps (fast corner); flat +11.1 ps, and +11.5 ps in shift mode | `signoff-10` |
+| AXI4-Lite clock | 500 MHz, synchronous | timed with the top; mean arrival of clk 407.3 ps and axi_clk 398.3 ps at the top's registers (SS, flat) | `signoff-10` |
+| Offset between the `clk` and `axi_clk` pins | at least 30 ps each way, by design | the pins may stand 56 ps apart with axi_clk later and 50 ps with it earlier | `signoff-10`, `make check-clock-offset` |
+| Clock arrival at the banks | within 30 ps of the top's registers | banks' registers 417.2 ps, 9.9 ps after the top's (SS) | `signoff-10`, `make check-targets` |
+| Scan shift | 100 MHz, every chain | 19 clk chains of 1,582 or 1,583 flops and one axi_clk chain of 73, 20 of 20 shifted through; 1,583 cycles a pattern; a scan DEF of each level | `signoff-10`, `make check-scan-shift` |
+| Hold buffers | the top at most 4,096; the bank below 2,956 | top 779 (15 of them between clk and axi_clk), bank 363 | `signoff-10` |
+| Request to Retry or first snoop | at most 9 cycles | 7 cycles, also to the requester's own pair | bench `test=latency`, `signoff-10` |
+| Last acknowledge to Grant | at most 9 cycles | 8 cycles | bench `test=latency`, `signoff-10` |
+| Ready install under back-to-back lookups | starts within 9 cycles | by design: after seven cycles held back an install takes a lookup slot (the plan's Pipeline); the bench's review run puts installs under back-to-back lookups but does not time them. Under load on one bank every entry's wait from its last acknowledge to its Grant is at most 365 cycles (release 1.6: 21,279) | `test=review`, `test=install_rotation`, `signoff-10` |
+| Throughput on hit traffic | at least 990 requests in 1,000 cycles | 1,000 | bench `test=workload`, `signoff-10` |
+| SLVT share | at most 35% of cells | bank 15.2%, top 2.6% | `signoff-10`, `make check-targets` |
+| Bank utilization | 54% of the routed bank | 54.5%, within the 53 to 55% that the targets check holds, with the outline kept (53.5% in release 1.6; the tracker's change adds 110 registers) | `signoff-10`, `make check-targets` |
 | Die area | bank at most 18,900 um2, top at most 106,500 um2 | 18,892 and 106,424 um2, the outlines fixed at RTL freeze | floorplan |
 | Channels between banks | at most 12 um | 8.2 um, fixed by the floorplan | `make check-targets` |
 | Keep-out | 30 x 30 um at the south-east corner | empty in the layout and free on every layer of the abstract | `make check-targets`, `make views` |
-| Static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.285% VDD, 0.266% VSS; top 1.537% VDD, 1.704% VSS | `signoff-9` |
-| Power at the workload (TT) | reported | bank 46.25 mW, tile 200.51 mW, of which the top's own 15.50 mW; parts in the integration notes | `signoff-9` |
-| DRC, LVS | no class of error beyond a stock block's | clean at both levels | `signoff-9` |
+| Static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.285% VDD, 0.266% VSS; top 1.542% VDD, 1.710% VSS | `signoff-10` |
+| Power at the workload (TT) | reported | bank 46.42 mW, tile 201.33 mW, of which the top's own 15.66 mW; parts in the integration notes | `signoff-10` |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels | `signoff-10` |
 | Macros | 38, no 256x128 | 38, none in any netlist, DEF or GDS | `make check-targets` |
-| Cells | bank about 22,000, top about 14,000 | bank 21,922, top 21,610 at synthesis (the top's counts for each core explain the rest, see the plan's Sizes); placed bank 25,241, top 25,592 | `signoff-9` |
-| Spare cells | about 0.5% of each level, for metal-only fixes | bank 140 in 14 clusters (0.55% of 25,241), top 150 in 15 clusters (0.59% of 25,592), all free | `signoff-9`, `make views` |
-| ID register | tells the steppings apart | 0x53484103 on the RTL and the top's final netlist; a netlist with read data bits 1 and 2 swapped reads 0x53484105 and fails | bench, `make check-gatesim-registers` |
-| Acknowledge past the tracker | error 5, left out of ACKS, from stepping 0x03 | the bench's `test=ack_entry` (also run within `test=axi`) on the RTL and both levels' netlists: passes | `signoff-9` |
+| Cells | bank about 22,000, top about 14,000 | bank 23,219, top 21,820 at synthesis (the top's counts for each core explain the rest, see the plan's Sizes); placed bank 26,658, top 25,764 | `signoff-10` |
+| Spare cells | about 0.5% of each level, for metal-only fixes | bank 140 in 14 clusters (0.53% of 26,658), top 150 in 15 clusters (0.58% of 25,764), all free | `signoff-10`, `make views` |
+| ID register | tells the steppings apart | 0x53484104 on the RTL and the top's final netlist; a netlist with read data bits 1 and 2 swapped reads 0x53484102 and fails | bench, `make check-gatesim-registers` |
+| Acknowledge past the tracker | error 5, left out of ACKS, from stepping 0x03 | the bench's `test=ack_entry` (also run within `test=axi`) on the RTL and both levels' netlists: passes | `signoff-10` |
 | Masks | a full new set | every layer new; a metal-only ECO on this release changes M2, V1, V2 and M3 (4 of 49 layers) | `make mask-list` |
 
-Release 1.6's own aims, against run `signoff-8` (release 1.5):
+Release 1.7's fixes, against release 1.6 (commit `3bbd095`) on the same bench:
 
-| Aim | Release 1.5 | Release 1.6 |
+| Fault | Release 1.6 | Release 1.7 |
 |---|---|---|
-| Mean `clk` arrival at SS in flat timing, top's / banks' registers, at most 450 ps | 506.1 / 517.7 ps | 418.8 / 430.3 ps |
-| Mean `axi_clk` arrival within 10 ps of `clk`'s (SS, flat) | 0.6 ps | 7.1 ps |
-| Hold buffers at most 918 (bank) and 1,117 (top, besides those between the clocks) | 1,261 and 2,247 (+48) | 429 and 774 (+15) |
-| The top's static drop at most 2.25% on each rail | 2.427% / 1.834% | 1.537% / 1.704% |
-| Setup at SS no more than 10 ps under 1.5's (bank, top, flat) | +47.3, +104.0, +83.8 ps | +80.9, +101.0, +80.9 ps |
-| CI under 20 minutes | 1,148 to 1,232 s | 707 and 731 s |
+| Longest wait from an entry's last acknowledge to its Grant, one loaded bank (`test=install_rotation`, bound 1,000) | 21,279 cycles | 365 cycles |
+| Miss on a full set while the last eviction's GrantAck is held (`test=eviction_after_install`) | no snoop while it is held | Retry and SnpInv by cycle 7 |
+| Later requests of its set granted before a moved waiter, ten rounds (`test=moved_waiter`, at most 2) | 20 | 2 |
+| Longest Retry to Grant, 6 sets of each bank, 64 requests in flight (`test=moved_waiter_random`, bound 5,000) | 8,250 and 5,514 cycles in sign-off's two random runs, 30,371 in its own run | 2,700 and 3,697 cycles in sign-off's random runs |
+| Mutants caught, bank / top (sign-off) | 28 and 29 of 30 | 28 of 30 each, control 19 and 20 of 20 |
+| Setup at SS, bank / top / flat | +80.9 / +101.0 / +80.9 ps | +91.4 / +83.8 / +89.7 ps |
+| Hold at FF, bank / top / flat | +11.1 / +11.5 / +11.1 ps | +11.1 / +11.6 / +11.1 ps |
+| Placed cells and utilization, bank | 25,241, 53.5% | 26,658, 54.5% |
+| CI on a clean clone, 8 threads | 707 s | 598 s, beside the release runs |
 
 The SRAM views are typical only, so every slack that crosses an SRAM, and the power and drop, are estimates, with a
 10% derate on the SRAMs' delays.
 
-Closed: the specification and its protocol models, the RTL of both levels with release 1.4's function and the
-per-bank completion-count reads, the bench from the specification's copy, coverage (100% of lines and branches at both levels, two unreachable arms of `top_replay_slot` excluded with their reasons) and mutants
-(bank 28 of 30 caught, top 29 of 30), constraints for both modes at the 1.0 GHz grade with the bank's port budgets and the flow's clock
-offset uncertainty, both levels routed with spare cells, the bank's grid and the top's centred M6 straps, the top's
-clock trunk and balance, scan chains ordered by clock leaf, hold repaired on sign-off's extraction only where it
-misses, DRC and LVS, power and static drop at both levels, flat timing in both modes at both corners, the clock offset
-against its 30 ps minimum, clock arrival at the banks, balanced scan chains, the scan shift, four-state reset,
-gate-level core reset and register checks at 1.000 ns, the target checks, both ECO stages with their test patches
-written from the top's netlist, bad patches and mask list, and the hand-off views with their abstract and scan DEF
-checks (`make views`).
+Closed: the specification and its protocol models, the RTL of both levels with stepping 0x04's tracker rules, the
+project's bench with a test for each of the tracker's three faults, coverage (100% of lines and branches at both
+levels, two unreachable arms of `top_replay_slot` excluded with their reasons) and mutants (28 of 30 caught at each
+level, and 19 and 20 of 20 in control logic), constraints for both modes at the 1.0 GHz grade with the bank's port
+budgets and the flow's clock offset uncertainty, both levels routed with spare cells, the bank's grid and the top's
+centred M6 straps, the top's clock trunk and balance, scan chains ordered by clock leaf, hold repaired on sign-off's
+extraction only where it misses, DRC and LVS, power and static drop at both levels, flat timing in both modes at both
+corners, the clock offset against its 30 ps minimum, clock arrival at the banks, balanced scan chains, the scan
+shift, four-state reset, gate-level core reset and register checks at 1.000 ns, the target checks, both ECO stages
+with their test patches written again from the new top's netlist, bad patches and mask list, and the hand-off views
+with their abstract and scan DEF checks (`make views`).
 
-Open: no target of the specification and no check of sign-off or of the project's own. The targets check holds the
-banks' and `axi_clk`'s arrival to 30 ps of `clk`'s, so the 10 ps wanted between `axi_clk` and `clk` is read from its
-note, and the 10 ps hold aim at FF from the reports. The top's drop gain rests on how sign-off feeds a bank's current
-into its pins. The trunk's second hop carries 325 um of wire and reaches a 178 ps slew at SS at the last stop, since
-the router did not keep a double-width rule on it. Sign-off's RTL check of the bank rests one of its 16,579 compare
-points (`snoop_exempt`) on random simulation rather than a proof, as in release 1.5. The design is not tested by ATPG,
-and its drop is static only. No chip-level tool has read the abstract or the scan DEF files. Power in shift mode is
-not reported. The spare gates are untested, since their outputs are open. The ECO stages' test cases in
-`tests/cases/eco_*.eco` follow the top's netlist and must be written again (`make eco-cases`) with each new top.
-Known weaknesses that stay in the design, and mutants that no test of the specification can catch, are listed in the
-plan.
+Open: no target of the specification and no check of sign-off or of the project's own. The 9-cycle bound of a ready
+install under back-to-back lookups rests on the design and is not timed by the bench. The moved-waiter random test
+holds 64 requests in flight; at 160 to 250 in flight its longest wait reached 4,100 to 5,800 cycles, a saturated
+set's backlog in which no later request of the set passed the waiter, so its 5,000-cycle bound does not hold there.
+The targets check holds the banks' and `axi_clk`'s arrival to 30 ps of `clk`'s, so the 10 ps wanted between
+`axi_clk` and `clk` is read from its note, and the 10 ps hold aim at FF from the reports. The top's drop gain rests on
+how sign-off feeds a bank's current into its pins. The trunk's second hop carries 326 um of wire and reaches a
+185 ps slew at SS at its last stop, since the router did not keep a double-width rule on it (the clock report in
+`runs/signoff-10/`). Sign-off's RTL check of the bank rests 3 of its
+16,909 compare points (`snoop_exempt`, the tracker's `follow_entry[0]` and `rank[0][0]`) on 20,000 random cycles
+rather than a proof. The design is not tested by ATPG, and its drop is static only. No chip-level tool has read the
+abstract or the scan DEF files. Power in shift mode is not reported. The spare gates are untested, since their outputs
+are open. The ECO stages' test cases in `tests/cases/eco_*.eco` follow the top's netlist and must be written again
+(`make eco-cases`) with each new top. Known weaknesses that stay in the design, and mutants that no test of the
+specification can catch, are listed in the plan.
 
 ## Using it
 
@@ -118,8 +123,8 @@ It runs `make check`: the bench, coverage and mutants on the RTL through sign-of
 placement of the bank with the floorplan and 256x128 checks, the equivalence proof of the placed bank against its RTL,
 the early sign-off of both placed levels, and the tests that the project's own checks fail on bad inputs. The steps
 go in two lanes side by side with half of the threads each, and their logs are printed in order at the end (also in
-`build/check/`). On a clean clone with 8 threads and an empty `HOME` it gave "12 passed, 0 failed" in 731 s on commit
-`e68da36`, with a release build running beside it, and in 707 s on commit `210f09c`.
+`build/check/`). On a clean clone of commit `d9687ed` with 8 threads and an empty `HOME` it gave "12 passed, 0 failed"
+in 598 s, with the release build's own checks and the top's release run beside it.
 Other targets:
 
 | Target | What it does |
@@ -158,5 +163,6 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds ever
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configurations and the locked limits |
 | `tests/cases/` | inputs that the project's checks are seen to fail on, the ECO stages' test and bad patches written from the top's netlist, and the models' counterexamples |
+| `eco/` | the patches and configurations of the metal-only steppings 1.2 and 1.4, kept outside the build and CI; they run at commits `7ca55bf` and `85ecb3f` |
 | `runs/` | run table and records |
 | `doc/` | specification, interface, partition, memory map and design review |
