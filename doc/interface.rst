@@ -272,9 +272,9 @@ so that only the other core of the pair acts on it. A ReadUnique that hits alway
 even when the requester's own pair is the only sharer. An eviction snoops every pair in the victim's vector and exempts
 nobody, since the requester must give up the victim as well.
 
-An eviction is in flight from its first snoop until its install has queued the filter's words. A victim is chosen by
-tree pseudo-LRU among the ways with no tracker entry on them. A request that needs a new tracker entry while all
-entries of its bank are in use, or that misses on a full set whose ways all have entries, gets Retry and joins the
+An eviction is in flight from the lookup that starts it until its install has queued the filter's words. A victim is
+chosen by tree pseudo-LRU among the ways with no tracker entry on them. A request that needs a new tracker entry while
+all entries of its bank are in use, or that misses on a full set whose ways all have entries, gets Retry and joins the
 list of the bank's oldest entry, leaving out an entry that is installing or closing its list in that cycle. Each bank
 has 28 tracker entries.
 
