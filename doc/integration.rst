@@ -3,13 +3,14 @@ Soapstone-HA integration notes
 
 ``home_agent`` is the snoop-filter home agent of one mesh stop, a hard block of 396.144 x 268.65 um on ASAP7 that the
 chip places once at each of its 32 mesh stops. It holds four copies of the hardened partition ``filter_bank`` and the
-top's own logic with its two retry-list SRAMs, 38 SRAM macros in all. Release 1.7 is of the 1.0 GHz speed grade: it
+top's own logic with its two retry-list SRAMs, 38 SRAM macros in all. Release 1.8 is of the 1.0 GHz speed grade: it
 runs at 1.0 GHz on ``clk`` (1.000 ns), with an AXI4-Lite slave on ``axi_clk`` at 500 MHz (2.000 ns), divided from the
-same source. These notes give what the chip needs to place, feed, clock, constrain, reset and test it. Release 1.7 is
-stepping 0x04 (ID 0x53484104), with new rules in the bank's victim tracker, and a full new mask set (section Steppings).
-Figures come from run ``signoff-10`` (`runs/signoff-10.rst <../runs/signoff-10.rst>`_), release 1.7, unless the text
-says otherwise. Figures given for releases 1.5 and 1.6 come from their runs ``signoff-8`` and ``signoff-9``, and those
-for releases 1.3 and 1.4, at 900 MHz, from ``signoff-6`` and ``signoff-7``.
+same source. These notes give what the chip needs to place, feed, clock, constrain, reset and test it. Release 1.8 is
+stepping 0x04 (ID 0x53484104) with release 1.7's layout, the same in every layer (section Steppings). Figures come from
+run ``signoff-10`` (`runs/signoff-10.rst <../runs/signoff-10.rst>`_), release 1.7, unless the text says otherwise;
+release 1.8's run ``signoff-11`` (`runs/signoff-11.rst <../runs/signoff-11.rst>`_) gave the same layout and figures.
+Figures given for releases 1.5 and 1.6 come from their runs ``signoff-8`` and ``signoff-9``, and those for releases 1.3
+and 1.4, at 900 MHz, from ``signoff-6`` and ``signoff-7``.
 
 Outline
 -------
@@ -816,6 +817,16 @@ Each release is built from its own commit:
      - 0x53484104
      - full mask set
      - 1.0 GHz
+   * - 1.8
+     - ``f4ad12e``
+     - 0x53484104
+     - 1.7's masks, documents revised
+     - 1.0 GHz
+
+Release 1.8 is release 1.7's layout. Built from its own commit, it gave the same GDS, DEF and netlists of both levels
+as 1.7, byte for byte (the hashes in run ``signoff-11``), and the same sign-off figures. It changes one sentence of
+the interface, section Waiting lists and Grants, on when an eviction is in flight, so that it states what 1.7's design
+does. The chip needs no new masks for it.
 
 Release 1.7 is stepping 0x04, a full new mask set at the 1.0 GHz grade. Its bank has new RTL for the victim tracker:
 installs and follow tokens are served in rotation over the entries, an eviction stops taking the misses of its set once

@@ -604,7 +604,8 @@ in every stepping.
      - 0x53484104
      - The fourth stepping (release 1.7), a change in every layer: a bank starts its ready installs and sends its
        follow tokens in rotation over its entries, an eviction stops taking the misses of its set once its install
-       has queued its words, and a waiter that moves queues its set (section Waiting lists and Grants)
+       has queued its words, and a waiter that moves queues its set (section Waiting lists and Grants). Release 1.8
+       has release 1.7's layout
 
 Software that must tell the steppings apart reads ID once after reset and compares bits 7:0. Nothing else differs
 between 0x01 and 0x02: the ports, their timing and protocols, every other register with its reset value and fields,
@@ -619,6 +620,8 @@ lower for each such flit, and finds it in ERROR_COUNT instead.
 Stepping 0x04 keeps the ports, registers, error codes and the outcome of every request on its own. Under contention
 it changes which list a request joins and so the order of Grants, which the interface leaves to these rules, so
 software runs unchanged.
+
+Releases 1.7 and 1.8 are one layout, the same in every layer, and differ in their documents alone.
 
 Releases 1.4, 1.5 and 1.6 have the same ID, function and register map, and behave the same cycle by cycle, so
 software can't tell them apart and needn't. They differ in their layout and their clock rate: releases 1.5 and 1.6 run
