@@ -279,6 +279,27 @@ crosses an SRAM an estimate too.
      - 0 (router), 0 (drc)
      - 25,764
      - 79.3%
+   * - ``signoff-11``
+     - filter_bank
+     - RTL to GDS from release 1.7's design files, the same layout byte for byte; whole and release sign-off
+     - +91.4
+     - 0
+     - +11.1
+     - 1 edge, with free tracks
+     - 0 (router), 0 (drc)
+     - 26,658
+     - 54.5%
+   * - ``signoff-11``
+     - home_agent
+     - RTL to GDS from release 1.7's design files, the same layout byte for byte, ID 0x53484104; whole and release
+       sign-off
+     - +83.8
+     - 0
+     - +11.6
+     - 8 edges, with free tracks
+     - 0 (router), 0 (drc)
+     - 25,764
+     - 79.3%
 
 In the placement rows hold is before the clock tree and before hold repair. Routed rows are timed on extracted wires
 with the clock tree, at the slow and the fast corner together. The top's utilization counts the banks as macros.
@@ -340,3 +361,8 @@ wait from an entry's last acknowledge to its Grant under load on one bank fell f
 waiter is passed by 2 later requests where it was passed by 20. Both levels give SIGNOFF PASS in whole and release
 runs, and every own check passes (`signoff-10.rst <signoff-10.rst>`_). Its figures are in ``signoff.csv``, beside the
 rows of 1.4's ``home_agent_eco``, which stay as ``signoff-7`` wrote them.
+
+``signoff-11`` is release 1.8: one clean ``make -j2 signoff`` on commit ``f4ad12e``, whose design files are release
+1.7's. It gave 1.7's final DEF, GDS and netlist of both levels byte for byte, and ``signoff.csv`` came out unchanged.
+The release changes one sentence of the interface, on when an eviction is in flight. Both levels give SIGNOFF PASS in
+whole and release runs, and every own check passes (`signoff-11.rst <signoff-11.rst>`_).

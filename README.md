@@ -6,7 +6,7 @@ each line homed at the stop, and answers with Comp, or with Retry and a later Gr
 snooped. A request that finds its set full evicts a tracked line by back-invalidating its sharers. The block is a top
 level, `home_agent`, over four copies of one hardened partition, `filter_bank`, with 38 SRAM macros in all.
 
-<img src="runs/signoff-10/home_agent.png" alt="Routed top level, signoff-10" width="480">
+<img src="runs/signoff-11/home_agent.png" alt="Routed top level, signoff-11" width="480">
 
 The specification is in [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers in
 [doc/interface.rst](doc/interface.rst), the bank's contract with the top in [doc/partition.rst](doc/partition.rst),
@@ -16,8 +16,14 @@ to their replacements in [doc/memories.rst](doc/memories.rst), and the design re
 
 ## Status
 
-Release 1.7 is stepping 0x04 (ID 0x53484104) of the 1.0 GHz grade (`clk` at 1.000 ns, `axi_clk` at 2.000 ns), a full
-new mask set of both levels. It mends three faults of the bank's victim tracker that traffic at release 1.6's ports
+Release 1.8 is stepping 0x04 (ID 0x53484104) with release 1.7's layout. Its design files are 1.7's, and built from
+its own commit `f4ad12e` it gave 1.7's final DEF, GDS and netlist of both levels byte for byte and the same sign-off
+figures (run `signoff-11`). It changes one sentence of the interface, section Waiting lists and Grants, so that it
+states what the design does: an eviction is in flight from the lookup that starts it until its install has queued the
+filter's words.
+
+Release 1.7 (commit `d9687ed`, run `signoff-10`) is stepping 0x04 of the 1.0 GHz grade (`clk` at 1.000 ns, `axi_clk`
+at 2.000 ns), a full new mask set of both levels. It mends three faults of the bank's victim tracker that traffic at release 1.6's ports
 showed: ready installs and follow tokens are now taken in rotation over the entries, an eviction stops taking the
 misses of its set once its install has queued its words, and a replayed waiter that moves makes the entry it joins its
 set's queue, which new requests of the set then join behind it (the interface's sections Waiting lists and Grants and
@@ -25,14 +31,15 @@ Steppings, the design review's fifth table). The bench has a test for each fault
 for the mutants that the change first left alive. The constraints, outlines, macro places, pins, spare clusters, grid
 and flow are release 1.6's.
 
-From a clean checkout of commit `d9687ed` with an empty `build/`, one `make -j2 signoff THREADS=6 FLOW_THREADS=6
+From a clean checkout of commit `f4ad12e` with an empty `build/`, one `make -j2 signoff THREADS=6 FLOW_THREADS=6
 SIGNOFF_FLAGS=--record` built both levels from RTL to GDS, ran the sign-off command `signoff` on `filter_bank` and
-`home_agent`, built and checked the hand-off views, tested both ECO stages on the new top, and ran the project's own
-checks (run `signoff-10`). Sign-off gave SIGNOFF PASS on both levels in the whole runs and in the release runs after
+`home_agent`, built and checked the hand-off views, tested both ECO stages on the top, and ran the project's own
+checks (run `signoff-11`). Sign-off gave SIGNOFF PASS on both levels in the whole runs and in the release runs after
 them, and the own checks all passed. Releases are named by their commits in [runs/releases.tsv](runs/releases.tsv),
-since tags are missing from some checkouts. Commits after `d9687ed` change documents and `runs/` alone. The pending
-list [tb/pending](tb/pending) has no row. The figures below come from run `signoff-10` at commit `d9687ed`, and the
-run records are in [runs/](runs/README.rst). The patches of the metal-only steppings 1.2 and 1.4, which this layout
+since tags are missing from some checkouts. Commits after `f4ad12e` change `runs/` and documents that describe the
+release alone. The pending list [tb/pending](tb/pending) has no row. The figures below come from run `signoff-11` at
+commit `f4ad12e`, which gave the same values as run `signoff-10` at `d9687ed`, and the run records are in
+[runs/](runs/README.rst). The patches of the metal-only steppings 1.2 and 1.4, which this layout
 doesn't need, are kept in `eco/` outside the build and CI, and run at their own commits `7ca55bf` and `85ecb3f`.
 
 Release 1.6 (commit `d3d382b`, run `signoff-9`) and release 1.5 (commit `a070180`, run `signoff-8`) stay buildable
@@ -42,31 +49,31 @@ from their commits, with the function of stepping 0x03. Release 1.4 remains the 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz (1.000 ns), 30 ps setup uncertainty | bank +91.4 ps, top +83.8 ps setup slack at sign-off; flat +89.7 ps | `signoff-10` |
-| Hold, 8 ps uncertainty, SS and FF | no violation (we aim for at least 10 ps at FF) | bank +11.1 ps, top +11.6 ps (fast corner); flat +11.1 ps, and +11.5 ps in shift mode | `signoff-10` |
-| AXI4-Lite clock | 500 MHz, synchronous | timed with the top; mean arrival of clk 407.3 ps and axi_clk 398.3 ps at the top's registers (SS, flat) | `signoff-10` |
-| Offset between the `clk` and `axi_clk` pins | at least 30 ps each way, by design | the pins may stand 56 ps apart with axi_clk later and 50 ps with it earlier | `signoff-10`, `make check-clock-offset` |
-| Clock arrival at the banks | within 30 ps of the top's registers | banks' registers 417.2 ps, 9.9 ps after the top's (SS) | `signoff-10`, `make check-targets` |
-| Scan shift | 100 MHz, every chain | 19 clk chains of 1,582 or 1,583 flops and one axi_clk chain of 73, 20 of 20 shifted through; 1,583 cycles a pattern; a scan DEF of each level | `signoff-10`, `make check-scan-shift` |
-| Hold buffers | the top at most 4,096; the bank below 2,956 | top 779 (15 of them between clk and axi_clk), bank 363 | `signoff-10` |
-| Request to Retry or first snoop | at most 9 cycles | 7 cycles, also to the requester's own pair | bench `test=latency`, `signoff-10` |
-| Last acknowledge to Grant | at most 9 cycles | 8 cycles | bench `test=latency`, `signoff-10` |
-| Ready install under back-to-back lookups | starts within 9 cycles | by design: after seven cycles held back an install takes a lookup slot (the plan's Pipeline); the bench's review run puts installs under back-to-back lookups but does not time them. Under load on one bank every entry's wait from its last acknowledge to its Grant is at most 365 cycles (release 1.6: 21,279) | `test=review`, `test=install_rotation`, `signoff-10` |
-| Throughput on hit traffic | at least 990 requests in 1,000 cycles | 1,000 | bench `test=workload`, `signoff-10` |
-| SLVT share | at most 35% of cells | bank 15.2%, top 2.6% | `signoff-10`, `make check-targets` |
-| Bank utilization | 54% of the routed bank | 54.5%, within the 53 to 55% that the targets check holds, with the outline kept (53.5% in release 1.6; the tracker's change adds 110 registers) | `signoff-10`, `make check-targets` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz (1.000 ns), 30 ps setup uncertainty | bank +91.4 ps, top +83.8 ps setup slack at sign-off; flat +89.7 ps | `signoff-11` |
+| Hold, 8 ps uncertainty, SS and FF | no violation (we aim for at least 10 ps at FF) | bank +11.1 ps, top +11.6 ps (fast corner); flat +11.1 ps, and +11.5 ps in shift mode | `signoff-11` |
+| AXI4-Lite clock | 500 MHz, synchronous | timed with the top; mean arrival of clk 407.3 ps and axi_clk 398.3 ps at the top's registers (SS, flat) | `signoff-11` |
+| Offset between the `clk` and `axi_clk` pins | at least 30 ps each way, by design | the pins may stand 56 ps apart with axi_clk later and 50 ps with it earlier | `signoff-11`, `make check-clock-offset` |
+| Clock arrival at the banks | within 30 ps of the top's registers | banks' registers 417.2 ps, 9.9 ps after the top's (SS) | `signoff-11`, `make check-targets` |
+| Scan shift | 100 MHz, every chain | 19 clk chains of 1,582 or 1,583 flops and one axi_clk chain of 73, 20 of 20 shifted through; 1,583 cycles a pattern; a scan DEF of each level | `signoff-11`, `make check-scan-shift` |
+| Hold buffers | the top at most 4,096; the bank below 2,956 | top 779 (15 of them between clk and axi_clk), bank 363 | `signoff-11` |
+| Request to Retry or first snoop | at most 9 cycles | 7 cycles, also to the requester's own pair | bench `test=latency`, `signoff-11` |
+| Last acknowledge to Grant | at most 9 cycles | 8 cycles | bench `test=latency`, `signoff-11` |
+| Ready install under back-to-back lookups | starts within 9 cycles | by design: after seven cycles held back an install takes a lookup slot (the plan's Pipeline); the bench's review run puts installs under back-to-back lookups but does not time them. Under load on one bank every entry's wait from its last acknowledge to its Grant is at most 365 cycles (release 1.6: 21,279) | `test=review`, `test=install_rotation`, `signoff-11` |
+| Throughput on hit traffic | at least 990 requests in 1,000 cycles | 1,000 | bench `test=workload`, `signoff-11` |
+| SLVT share | at most 35% of cells | bank 15.2%, top 2.6% | `signoff-11`, `make check-targets` |
+| Bank utilization | 54% of the routed bank | 54.5%, within the 53 to 55% that the targets check holds, with the outline kept (53.5% in release 1.6; the tracker's change adds 110 registers) | `signoff-11`, `make check-targets` |
 | Die area | bank at most 18,900 um2, top at most 106,500 um2 | 18,892 and 106,424 um2, the outlines fixed at RTL freeze | floorplan |
 | Channels between banks | at most 12 um | 8.2 um, fixed by the floorplan | `make check-targets` |
 | Keep-out | 30 x 30 um at the south-east corner | empty in the layout and free on every layer of the abstract | `make check-targets`, `make views` |
-| Static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.285% VDD, 0.266% VSS; top 1.542% VDD, 1.710% VSS | `signoff-10` |
-| Power at the workload (TT) | reported | bank 46.42 mW, tile 201.33 mW, of which the top's own 15.66 mW; parts in the integration notes | `signoff-10` |
-| DRC, LVS | no class of error beyond a stock block's | clean at both levels | `signoff-10` |
+| Static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.285% VDD, 0.266% VSS; top 1.542% VDD, 1.710% VSS | `signoff-11` |
+| Power at the workload (TT) | reported | bank 46.42 mW, tile 201.33 mW, of which the top's own 15.66 mW; parts in the integration notes | `signoff-11` |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels | `signoff-11` |
 | Macros | 38, no 256x128 | 38, none in any netlist, DEF or GDS | `make check-targets` |
-| Cells | bank about 22,000, top about 14,000 | bank 23,219, top 21,820 at synthesis (the top's counts for each core explain the rest, see the plan's Sizes); placed bank 26,658, top 25,764 | `signoff-10` |
-| Spare cells | about 0.5% of each level, for metal-only fixes | bank 140 in 14 clusters (0.53% of 26,658), top 150 in 15 clusters (0.58% of 25,764), all free | `signoff-10`, `make views` |
+| Cells | bank about 22,000, top about 14,000 | bank 23,219, top 21,820 at synthesis (the top's counts for each core explain the rest, see the plan's Sizes); placed bank 26,658, top 25,764 | `signoff-11` |
+| Spare cells | about 0.5% of each level, for metal-only fixes | bank 140 in 14 clusters (0.53% of 26,658), top 150 in 15 clusters (0.58% of 25,764), all free | `signoff-11`, `make views` |
 | ID register | tells the steppings apart | 0x53484104 on the RTL and the top's final netlist; a netlist with read data bits 1 and 2 swapped reads 0x53484102 and fails | bench, `make check-gatesim-registers` |
-| Acknowledge past the tracker | error 5, left out of ACKS, from stepping 0x03 | the bench's `test=ack_entry` (also run within `test=axi`) on the RTL and both levels' netlists: passes | `signoff-10` |
-| Masks | a full new set | every layer new; a metal-only ECO on this release changes M2, V1, V2 and M3 (4 of 49 layers) | `make mask-list` |
+| Acknowledge past the tracker | error 5, left out of ACKS, from stepping 0x03 | the bench's `test=ack_entry` (also run within `test=axi`) on the RTL and both levels' netlists: passes | `signoff-11` |
+| Masks | a full new set for stepping 0x04 | release 1.7's in every layer (the same GDS); a metal-only ECO on this release changes M2, V1, V2 and M3 (4 of 49 layers) | `signoff-11`, `make mask-list` |
 
 Release 1.7's fixes, against release 1.6 (commit `3bbd095`) on the same bench:
 
@@ -123,8 +130,8 @@ It runs `make check`: the bench, coverage and mutants on the RTL through sign-of
 placement of the bank with the floorplan and 256x128 checks, the equivalence proof of the placed bank against its RTL,
 the early sign-off of both placed levels, and the tests that the project's own checks fail on bad inputs. The steps
 go in two lanes side by side with half of the threads each, and their logs are printed in order at the end (also in
-`build/check/`). On a clean clone of commit `d9687ed` with 8 threads and an empty `HOME` it gave "12 passed, 0 failed"
-in 598 s, with the release build's own checks and the top's release run beside it.
+`build/check/`). On a clean clone of commit `f4ad12e` with 8 threads and an empty `HOME` it gave "12 passed, 0 failed"
+in 640 s, with the end of the release build and the bank's release run beside it.
 Other targets:
 
 | Target | What it does |
